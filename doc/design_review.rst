@@ -1,0 +1,172 @@
+=========================
+Lemon-IPF design review
+=========================
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show, each with its failing case. R1 to R15 are those
+findings. D1 to D4 come from a second reading of the plan after the first
+fixes, and D5 and D6 from a reading of the exact decisions that the
+specification now holds. Every fix is in the specification. The runs named
+``+test=...`` are the testbench runs of the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Two lines from expansion in one filter macro in one cycle. A line shared
+       by two hits goes out twice, or the second waits and the rate falls to
+       about 150 a 100 cycles.
+     - serious
+     - Lanes bound to line-address bit 0, filter bank equal to queue lane.
+     - ``+test=same_line``, ``+test=workload``, assertion of one read and one
+       insert a filter macro a cycle
+   * - R2
+     - Both lanes of a cycle given to one new hit. With two hitting targets a
+       cycle the fourth reaches the port after 13 cycles.
+     - serious
+     - Each new hit gets one lane for its first line ahead of older entries.
+       The second of two hits on one lane uses the spare cycle.
+     - ``+test=latency_pairs``
+   * - R3
+     - Queue bypass only into an empty head. In a burst every line after the
+       first goes through the macro and arrives in cycle 13.
+     - serious
+     - Head written when it has room and the FIFO, with reads in flight, is
+       empty.
+     - ``+test=queue_burst``
+   * - R4
+     - After a reset of one domain alone the control values in use differ from
+       the read-back, a write in flight is lost by chance, and a counter read
+       mixes two counts.
+     - serious
+     - Control copied again after either reset, lookups off until the copy
+       lands, counters copied whole into a hold register.
+     - ``+test=reset_clk``, ``+test=reset_ring``, ``+test=reset_both``,
+       four-state reset simulation
+   * - R5
+     - The skid entry pushed a conflict-free lookup back every cycle, so the
+       plan's spare register did not exist.
+     - serious
+     - New lookups always take the lanes. The skid entry uses a free lane or
+       is dropped by a new conflict.
+     - ``+test=conflicts``
+   * - R6
+     - The installed 256x64 macro model ORs writes and drives X when idle, so
+       the sweep leaves X and merges never clear a bit.
+     - serious
+     - Own models of the three macros, in which a write replaces the word.
+     - ``+test=sweep_miss``, four-state reset simulation
+   * - R7
+     - The 248.6 um macro row fits a 2:1 core at 48% only while the cells take
+       at least about 5,400 um2.
+     - minor
+     - Narrow the pin channels first, then up to 2.1:1.
+     - floorplan check in CI, also at ``EXPANSION_ENTRIES=4``
+   * - R8
+     - One M7 strap drops about 6 mV over the macro row, and a feed row 26 um
+       from the edge alone drops 18 mV.
+     - minor
+     - Two M7 straps a net at each feed column, lattice centred on the core.
+     - sign-off IR check
+   * - R9
+     - Macro hold at FF (50 ps, 55 ps derated) leaves about 25 ps on up to
+       1,460 input pins.
+     - minor
+     - Macro clocks about 40 ps early, write masks tied off, one hold cell a
+       pin budgeted.
+     - FF hold in sign-off after the clock tree, with the hold cell count
+   * - R10
+     - Through a plain synchronizer, outputs stayed on for two or three cycles
+       after the pin fell, and for ever with the clock stopped.
+     - minor
+     - Asynchronous assertion, with latency, pulse width and running clocks
+       stated.
+     - ``+test=reset_clk`` (reset with ``pf_valid`` and ``pf_ready`` high)
+   * - R11
+     - When a lane filled, lines already inserted into the filter were lost or
+       overwrote the FIFO.
+     - minor
+     - Back-pressure counts every line between the filter and the queue.
+     - ``+test=backpressure``
+   * - R12
+     - ``ring_*`` also matched ``ring_clk`` and ``ring_rst_n``, and 5% OCV on
+       the typical-only macros would fail.
+     - minor
+     - Budgets name ``ring_in_*`` and ``ring_out_*``, macros derated 10%.
+     - ``signoff run --early`` in CI
+   * - R13
+     - With the test enable held at 1 the flow sees gated registers as
+       untimed in shift and repairs no hold there.
+     - minor
+     - The flow's SDC leaves ``scan_en`` free, and no chain ends on a
+       synchronizer's first stage.
+     - shift-mode hold and crossings check in sign-off
+   * - R14
+     - A forced grant of two cycles cannot hold a read-merge-write whose write
+       comes three cycles after its read, so write-backs starve and drop in a
+       tight loop.
+     - minor
+     - The forced grant reserves the read cycle, and the write cycle is always
+       reserved.
+     - ``+test=training_loop``
+   * - R15
+     - A hit whose first lines were requested recently reaches the port with
+       its first new line after more than 12 cycles.
+     - minor
+     - Latency counted for hits none of whose lines was requested recently.
+     - ``+test=latency_pairs``, ``+test=workload``
+   * - D1
+     - A ``rst_n`` pulse of 2.22 ns can fall between two ``ring_clk`` edges.
+       The ring domain never sees it, marks no control register dirty, and
+       lookups stay off for ever.
+     - serious
+     - Control is copied continuously, so every clk-domain reset is followed
+       by a full copy.
+     - ``+test=reset_clk``
+   * - D2
+     - The asynchronous output of a reset synchronizer drove the synchronous
+       reset logic of about 2,000 flops directly. Flops entered reset on
+       different edges or went metastable, and ``ring_out_valid`` could leave
+       with a half-reset packet.
+     - serious
+     - Two ordinary retiming flops behind each synchronizer, so the domain
+       enters reset on one edge. The stated assertion latency includes them.
+     - ``+test=reset_ring``, ``+test=reset_clk``, crossings check in sign-off
+   * - D3
+     - After one stall a queue lane with a two-entry head issued two requests
+       every three cycles, 133 a 100 cycles on two lanes.
+     - serious
+     - Three-entry head, refilled while head entries plus reads in flight are
+       fewer than three.
+     - ``+test=queue_burst``
+   * - D4
+     - Hits A and B in cycle 0 and C and D in cycle 1, all with even lines
+       only, took more than 12 cycles with no bank conflict.
+     - serious
+     - A waiting first line takes its lane ahead of new hits, and a hit whose
+       first line cannot leave by its own cycle 7 is dropped and counted.
+     - ``+test=latency_pairs``
+   * - D5
+     - Back-pressure that counts the expansion output and the two filter
+       stages, but not the expansion stage that registers the lane choice,
+       lets 68 lines into a lane of 67 while ``pf_ready`` is low. At 63 lines
+       queued and four in flight, one more line is chosen.
+     - serious
+     - The count includes the expansion's choice register, so a lane is held
+       unless its free places exceed all four stages.
+     - ``+test=backpressure``
+   * - D6
+     - Lines X, Y, X of one lane on one filter index, Y of another tag, in
+       consecutive cycles. A compare that drops a line matching any line in
+       flight drops the second X, although Y has replaced X in the table.
+     - minor
+     - The youngest line in flight with the same index stands for the word,
+       and the read word is used only when none has that index.
+     - ``+test=same_line``

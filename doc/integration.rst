@@ -1,0 +1,220 @@
+=============================
+Lemon-IPF integration notes
+=============================
+
+Lemon-IPF is one hard block a core, placed beside the fetch unit. It is closed
+flat on ASAP7 with M1 to M7 only, and every wide interface faces the fetch
+unit on the block's south edge. These notes give what the chip needs to place
+it, feed it, clock it and time it. The ports are specified in the interface
+document and the design in the specification.
+
+Placing the block
+=================
+
+The core is about 262 x 131 um in this trial version (2:1), and the die adds
+a margin of 2.16 um on every side. The exact outline is in the LEF abstract,
+and it is fixed at RTL freeze.
+
+.. list-table:: Edges
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Layer
+     - Pins
+   * - south
+     - M5
+     - predict (west third), prefetch (middle third), retire (east third)
+   * - west
+     - M4
+     - scan inputs, ring input, clocks and resets near mid-height, ring
+       output, scan outputs
+   * - north, east
+     -
+     - none
+
+The block uses M1 to M7 across its whole area and has nothing above M7. Its
+power grid and the bank buses share M6 and M7, so the chip routes no wire
+over the block.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are M7 straps that run the height of the core. They are
+the block's supply pins, and the chip connects to them at its feed points. The
+straps stand in feed columns on the chip's 30 um pitch, with two straps of
+0.544 um for each net in every column.
+
+The feed lattice is centred on the core. The chip must therefore place the
+block so that the centre of its core falls on a point of its 30 um feed
+lattice. With a core of width W and height H, the first feed column lies
+``(W/2) mod 30`` um east of the west core edge and the first feed row
+``(H/2) mod 30`` um north of the south core edge. For the 262 x 131 um core
+this is 11 um and 5.5 um from the core edges, or 13.16 um and 7.66 um from the
+die edges, and the block has nine feed columns and five feed rows.
+
+Static IR drop inside the block is held within 2.5% of the typical supply
+(17.5 mV on each rail) from the feed points down to the cells. The chip's own
+drop down to the feed points comes on top of this and belongs to the chip's
+budget. The block's analysis uses these powers.
+
+.. list-table:: Powers used for IR drop
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Load
+     - Count
+     - Each
+     - Total
+   * - ``fakeram_256x64``
+     - 12
+     - 1.5 mW
+     - 18.0 mW
+   * - ``fakeregfile_128x64``
+     - 2
+     - 0.8 mW
+     - 1.6 mW
+   * - ``fakeregfile_64x64``
+     - 2
+     - 0.8 mW
+     - 1.6 mW
+   * - logic, from the workload's activity
+     -
+     -
+     - 15 to 25 mW (estimate)
+
+Clocks and resets
+=================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Clock
+     - Function
+     - Shift
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns (100 MHz)
+   * - ``ring_clk``
+     - 8.0 ns (125 MHz), asynchronous to ``clk``
+     - 10 ns (100 MHz)
+
+The two clocks are independent, and the block needs no phase relation between
+them. Both clocks must run while either reset is asserted.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and may be asserted
+and released at any time, each alone or both together. Each pulse must last at
+least two periods of its own clock (2.22 ns and 16 ns). The path from a reset
+pin to its synchronizer is held within 500 ps. A domain is in reset at most
+three periods plus a setup time after its pin falls. After ``rst_n`` rises,
+the block ignores the predict and retire streams for about 260 ``clk`` cycles
+while it clears its memories (the specification, section Resets, gives the
+exact edge). ``pf_valid`` is low during that time, and the ring keeps working.
+After ``ring_rst_n`` rises, the ring takes packets from the fifth ``ring_clk``
+edge on.
+
+Port timing
+===========
+
+The budgets are the external delays at the pins. They count from the mean
+arrival of the block's clock at its registers, so the chip must deliver the
+clock with the insertion delay of the Liberty views.
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Ports
+     - Clock
+     - Delay
+     - Kind
+   * - ``pred_*``
+     - clk
+     - 450 ps
+     - input, max (min 0 ps)
+   * - ``retire_*``
+     - clk
+     - 550 ps
+     - input, max (min 0 ps)
+   * - ``pf_valid``, ``pf_line_0``, ``pf_line_1``
+     - clk
+     - 500 ps
+     - output, max (min 0 ps)
+   * - ``pf_ready``
+     - clk
+     - 500 ps
+     - input, max (min 0 ps)
+   * - ``ring_in_*``
+     - ring_clk
+     - 4 ns
+     - input, max (min 0 ps)
+   * - ``ring_out_*``
+     - ring_clk
+     - 4 ns
+     - output, max (min 0 ps)
+
+Every input is characterized with a ``BUFx4_ASAP7_75t_R`` driver and every
+output with a 10 fF load. Every functional input but ``pf_ready`` goes into a
+register at the pin, and no path runs from an input to an output without a
+register.
+
+Scan
+====
+
+The block has sixteen scan chains, built after placement. Chains 0 to 13
+shift on ``clk`` and chains 14 and 15 on ``ring_clk``. The flops of the two
+reset synchronizers are left off the chains.
+``scan_en`` must be held at 0 in function. In shift both clocks run at 100 MHz
+and the test interface launches and strobes the scan data 2 ns from the shift
+edge. The netlist of the RTL has ``scan_out`` tied to 0, and the chains appear
+only in the netlists from placement on.
+
+Hand-off
+========
+
+``make`` leaves the hand-off views in ``build/handoff/``.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``lemon_ipf.gds``
+     - layout with the cells and macros merged, M1 to M7 only
+   * - ``lemon_ipf.lef``
+     - abstract with pins, supply straps and routing blockages
+   * - ``lemon_ipf_SS.lib``, ``lemon_ipf_FF.lib``
+     - timing models at SS (0.63 V, 100 C) and FF
+   * - ``lemon_ipf.v``
+     - routed netlist with the scan chains
+   * - ``lemon_ipf.spef``
+     - extracted parasitics of the routed netlist
+   * - ``lemon_ipf.sdc``
+     - constraints of the functional mode
+   * - ``lemon_ipf_pins.csv``
+     - pin list with edge, layer, position and clock
+   * - ``stack.tcl``
+     - the script that derives the seven-layer set-up from the installed kit
+
+Known limits
+============
+
+* The macro timing views are typical only, with 50 ps setup and hold at every
+  corner. Timing through the macros is derated by 10% and rests on these
+  views, so every macro figure is an estimate.
+* The IR figures rest on the macro powers above and on logic power from the
+  testbench's workload, not on a chip-level activity.
+* The outline is that of the trial netlist and may change at RTL freeze by the
+  rule in the specification, section Floorplan. The feed offsets then follow
+  the rule above.
+* The ring and the predict and retire streams have no back-pressure. Lookups
+  and hits that the block cannot serve are dropped and counted, and never
+  delay the fetch unit.
+* The first-line latency of 11 or 12 cycles holds only for a lookup without a
+  bank conflict, whose lines were not requested recently, with ``pf_ready``
+  high.
+* After a reset of the clk domain, lookups start only once the ring domain has
+  copied its control values across, so ``ring_clk`` must run and the ring
+  domain must be out of reset.

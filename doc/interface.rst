@@ -1,0 +1,541 @@
+===================
+Lemon-IPF interface
+===================
+
+Lemon-IPF talks to the fetch unit over three wide streams on the south edge
+and to the rest of the chip over a register ring on the west edge. The fetch
+unit sends the predicted taken branches (the predict stream) and the retired
+branches and lines (the retire stream), and it takes prefetch requests over
+valid/ready (the prefetch port). The ring carries control writes and counter
+reads on its own clock. This document gives what is seen at the ports and
+registers. How the block works inside is in the specification.
+
+Ports
+=====
+
+All times are at the block's pins. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Input and output delays
+are the budgets below as maximum and 0 ps as minimum, counted from the mean
+arrival of the clock at the block's registers. Scan chains 0 to 13 shift on
+``clk`` and chains 14 and 15 on ``ring_clk``.
+
+.. list-table:: Clocks, resets and scan
+   :header-rows: 1
+   :widths: 18 8 8 14 14 38
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - 1.111 ns period
+     - main clock
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - pulse at least 2.22 ns
+     - reset of the clk domain, active low
+   * - ``ring_clk``
+     - 1
+     - in
+     -
+     - 8.0 ns period
+     - ring clock, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - async
+     - pulse at least 16 ns
+     - reset of the ring domain, active low
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - shift mode
+     - scan shift enable, held at 0 in function
+   * - ``scan_in``
+     - 16
+     - in
+     - both
+     - shift mode
+     - one input for each scan chain
+   * - ``scan_out``
+     - 16
+     - out
+     - both
+     - shift mode
+     - one output for each scan chain
+
+.. list-table:: Predict stream
+   :header-rows: 1
+   :widths: 18 8 8 14 14 38
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Budget
+     - Meaning
+   * - ``pred_valid``
+     - 2
+     - in
+     - clk
+     - 450 ps
+     - slot valid, bit 0 for slot 0
+   * - ``pred_target_0``
+     - 48
+     - in
+     - clk
+     - 450 ps
+     - predicted taken-branch target of slot 0, byte address
+   * - ``pred_target_1``
+     - 48
+     - in
+     - clk
+     - 450 ps
+     - predicted taken-branch target of slot 1, byte address
+
+.. list-table:: Prefetch port
+   :header-rows: 1
+   :widths: 18 8 8 14 14 38
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Budget
+     - Meaning
+   * - ``pf_valid``
+     - 2
+     - out
+     - clk
+     - 500 ps
+     - request valid, bit p for lane p
+   * - ``pf_line_0``
+     - 42
+     - out
+     - clk
+     - 500 ps
+     - line address of lane 0 (bit 0 always 0)
+   * - ``pf_line_1``
+     - 42
+     - out
+     - clk
+     - 500 ps
+     - line address of lane 1 (bit 0 always 1)
+   * - ``pf_ready``
+     - 2
+     - in
+     - clk
+     - 500 ps
+     - fetch unit takes the request, bit p for lane p
+
+.. list-table:: Retire stream
+   :header-rows: 1
+   :widths: 18 8 8 14 14 38
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Budget
+     - Meaning
+   * - ``retire_valid``
+     - 2
+     - in
+     - clk
+     - 550 ps
+     - retired taken branch valid, bit 0 for slot 0
+   * - ``retire_target_0``
+     - 48
+     - in
+     - clk
+     - 550 ps
+     - retired taken-branch target of slot 0
+   * - ``retire_target_1``
+     - 48
+     - in
+     - clk
+     - 550 ps
+     - retired taken-branch target of slot 1
+   * - ``retire_line_valid``
+     - 1
+     - in
+     - clk
+     - 550 ps
+     - retired line valid
+   * - ``retire_line``
+     - 42
+     - in
+     - clk
+     - 550 ps
+     - line address of a retired instruction line
+
+.. list-table:: Ring
+   :header-rows: 1
+   :widths: 18 8 8 14 14 38
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Budget
+     - Meaning
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - ring_clk
+     - 4 ns
+     - packet valid
+   * - ``ring_in_packet``
+     - 48
+     - in
+     - ring_clk
+     - 4 ns
+     - packet into station 0
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - ring_clk
+     - 4 ns
+     - packet valid
+   * - ``ring_out_packet``
+     - 48
+     - out
+     - ring_clk
+     - 4 ns
+     - packet out of station 3
+
+The block has one parameter, ``EXPANSION_ENTRIES`` (8, accepted from 4 to
+12), which changes no port and no rate.
+
+Pin order
+=========
+
+The south edge carries the three wide interfaces in the fetch unit's pin
+order, on M5. From west to east the groups are predict, prefetch and retire,
+and each group is spread evenly over its own third of the edge, above the
+logic that serves it. Within a group every vector keeps its bits together, low
+bit first, and each valid stands just west of its data.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Group
+     - Pins in order
+     - Count
+   * - predict
+     - ``pred_valid[0]``, ``pred_target_0[0]`` to ``pred_target_0[47]``,
+       ``pred_valid[1]``, ``pred_target_1[0]`` to ``pred_target_1[47]``
+     - 98
+   * - prefetch
+     - ``pf_valid[0]``, ``pf_ready[0]``, ``pf_line_0[0]`` to ``pf_line_0[41]``,
+       ``pf_valid[1]``, ``pf_ready[1]``, ``pf_line_1[0]`` to ``pf_line_1[41]``
+     - 88
+   * - retire
+     - ``retire_valid[0]``, ``retire_target_0[0]`` to ``retire_target_0[47]``,
+       ``retire_valid[1]``, ``retire_target_1[0]`` to
+       ``retire_target_1[47]``, ``retire_line_valid``, ``retire_line[0]`` to
+       ``retire_line[41]``
+     - 141
+
+The west edge carries the ring, the clocks, the resets and scan, on M4, with
+the clocks near mid-height.
+
+.. list-table:: West edge, south to north
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Pins in order
+     - Count
+   * - ``scan_in[0]`` to ``scan_in[15]``, ``scan_en``
+     - 17
+   * - ``ring_in_valid``, ``ring_in_packet[0]`` to ``ring_in_packet[47]``
+     - 49
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - 4
+   * - ``ring_out_valid``, ``ring_out_packet[0]`` to ``ring_out_packet[47]``
+     - 49
+   * - ``scan_out[0]`` to ``scan_out[15]``
+     - 16
+
+No pins are on the north and east edges.
+
+Predict and retire streams
+==========================
+
+Both streams have no back-pressure. A slot is taken in every cycle in which
+its valid is high, unless the clk domain is in reset or sweeping, in which
+case it is ignored. Slot 0 is older than slot 1, and slot 1 may be valid while
+slot 0 is not. A target is a byte address, of which the block uses bits 47 to
+6 as its line address and bits 47 to 11 as its region.
+
+The retire stream's events of one cycle are taken in this order: target
+slot 0, target slot 1, then the retired line. The retired line of a cycle
+therefore follows that cycle's retired targets.
+
+Prefetch port
+=============
+
+The two lanes are independent valid/ready channels. Lane 0 carries only even
+line addresses and lane 1 only odd ones.
+
+* ``pf_valid[p]`` and ``pf_line_p`` come from registers.
+* A request is transferred at a rising edge of ``clk`` at which
+  ``pf_valid[p]`` and ``pf_ready[p]`` are both high.
+* While ``pf_valid[p]`` is high and ``pf_ready[p]`` is low, ``pf_valid[p]``
+  stays high and ``pf_line_p`` holds. The only exception is a reset of the clk
+  domain, which drops ``pf_valid`` from its edge a3 on (see the
+  specification, section Resets). A transfer at a3 or earlier has taken place.
+* ``pf_ready[p]`` may be high or low in any cycle and may change at any time.
+  It has no effect while ``pf_valid[p]`` is low or the domain is in reset.
+* Within a lane the requests leave in the order in which their lines passed
+  the filter. Between the lanes there is no order.
+* Every line that passes the filter is issued exactly once, however long
+  ``pf_ready`` stays low. A lane holds up to 67 lines, and expansion stops
+  feeding the lane before it overflows.
+* With ``pf_ready`` held high a lane issues one request a cycle.
+
+The first line of a hit is valid at the port 11 or 12 cycles after its target
+was valid at the predict port, for a lookup without a bank conflict whose
+lines were not requested recently and with ``pf_ready`` high.
+
+Ring port
+=========
+
+A packet is taken in every ``ring_clk`` cycle in which ``ring_in_valid`` is
+high, and it leaves on ``ring_out`` exactly four ring cycles later, answered or
+unchanged. Invalid cycles pass as invalid. The ring has no back-pressure.
+
+.. list-table:: Packet
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Values
+   * - ``[47:44]``
+     - opcode
+     - 1 READ, 2 WRITE, 9 READ_ACK, 10 WRITE_ACK, 15 ERROR
+   * - ``[43:40]``
+     - station
+     - 0 lookup, 1 expansion, 2 filter and queue, 3 training
+   * - ``[39:32]``
+     - address
+     - register address in the station
+   * - ``[31:0]``
+     - data
+     - write data, or the answer
+
+The station named in a READ or WRITE answers it in place and keeps the
+station and address fields. A READ of a known address returns READ_ACK with
+the value. A WRITE of ``CTRL`` stores the implemented bits and returns
+WRITE_ACK with the new value. A WRITE of a read-only or unknown address and a
+READ of an unknown address return ERROR with data 0. A packet for station 4 to
+15, and any packet with another opcode, leaves unchanged.
+
+Registers
+---------
+
+.. list-table:: Ring registers
+   :header-rows: 1
+   :widths: 8 10 14 8 18 42
+
+   * - Station
+     - Address
+     - Name
+     - Access
+     - Reset value
+     - Contents
+   * - 0
+     - ``0x00``
+     - ``CTRL``
+     - RW
+     - ``0x0000_0003``
+     - ``[0]`` ``lookup_enable``, ``[2:1]`` ``min_confidence``
+   * - 1
+     - ``0x00``
+     - ``CTRL``
+     - RW
+     - ``0x0000_0001``
+     - ``[0]`` ``expansion_enable``
+   * - 2
+     - ``0x00``
+     - ``CTRL``
+     - RW
+     - ``0x0000_0001``
+     - ``[0]`` ``filter_enable``
+   * - 3
+     - ``0x00``
+     - ``CTRL``
+     - RW
+     - ``0x0000_0001``
+     - ``[0]`` ``training_enable``
+   * - s
+     - ``0x01``
+     - ``ID``
+     - RO
+     - ``0x4950_4600`` + s
+     - station identity
+   * - s
+     - ``0x10`` to ``0x13``
+     - ``COUNT0`` to ``COUNT3``
+     - RO
+     - 0
+     - counter snapshots, below
+
+Bits of ``CTRL`` that are not listed read 0 and ignore writes. A written
+``CTRL`` value is read back at once and is in use in the clk domain at most
+16 ring cycles after the station takes the WRITE.
+
+.. list-table:: Counters
+   :header-rows: 1
+   :widths: 10 10 24 56
+
+   * - Station
+     - Address
+     - Counter
+     - Counts
+   * - 0
+     - ``0x10``
+     - ``lookups``
+     - table reads granted to lookups
+   * - 0
+     - ``0x11``
+     - ``hits``
+     - hits, also while expansion is off
+   * - 0
+     - ``0x12``
+     - ``bank_conflicts``
+     - new lookups rejected by a taken bank
+   * - 0
+     - ``0x13``
+     - ``skid_drops``
+     - lookups dropped at the skid buffer
+   * - 1
+     - ``0x10``
+     - ``lines``
+     - lines emitted by expansion
+   * - 1
+     - ``0x11``
+     - ``late_drops``
+     - hits dropped without a lane
+   * - 1
+     - ``0x12``
+     - ``entry_evictions``
+     - expansion entries replaced while holding lines
+   * - 1
+     - ``0x13``
+     - ``held_cycles``
+     - cycles with at least one lane held by back-pressure
+   * - 2
+     - ``0x10``
+     - ``filter_drops``
+     - lines dropped by the filter
+   * - 2
+     - ``0x11``
+     - ``prefetches``
+     - transfers at the prefetch port
+   * - 2
+     - ``0x12``
+     - ``fifo_writes``
+     - lines written into the queue's macro FIFOs
+   * - 2
+     - ``0x13``
+     - ``stall_cycles``
+     - cycles with ``pf_valid[p]`` high and ``pf_ready[p]`` low on some lane
+   * - 3
+     - ``0x10``
+     - ``footprints_closed``
+     - closed footprints entering the write-back buffer
+   * - 3
+     - ``0x11``
+     - ``writebacks``
+     - entries written by training
+   * - 3
+     - ``0x12``
+     - ``writeback_drops``
+     - buffered footprints dropped
+   * - 3
+     - ``0x13``
+     - ``forced_grants``
+     - write-back reads granted with force
+
+Counters are 32 bits, count in the clk domain, reset to 0 with it and wrap. A
+read returns a snapshot of all four counters of the station, taken at one
+``clk`` cycle at most 16 ring cycles before the station answers. To read an
+exact total, stop the predict and retire streams, hold ``pf_ready`` high until
+``pf_valid`` is low on both lanes, wait 32 more ``clk`` cycles for the
+write-backs and then 16 ring cycles, and read.
+
+Where requests meet
+===================
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two lookups on one bank in one cycle
+     - A bank conflict. The older lookup reads. The younger enters the skid
+       buffer and reads in a later cycle with a free lookup lane and a free
+       bank, or is dropped when a newer conflict needs the skid buffer. Each
+       rejected lookup counts one ``bank_conflicts``, each drop one
+       ``skid_drops``.
+   * - A lookup and a training access on one bank in one cycle
+     - A training write always wins. A forced training read wins over new
+       lookups. An unforced training read gets the bank only when no lookup
+       takes it. A lookup that loses is handled as in a bank conflict.
+   * - A lookup and a write-back on one entry
+     - The order is free. A lookup whose read falls within the write-back's
+       read-merge-write sees either the old or the new entry, and either is
+       correct.
+   * - Two write-backs on one entry
+     - In closing order. The second reads the entry after the first has
+       written it and merges into that.
+   * - Two lines on one filter bank or queue lane in one cycle
+     - Impossible. The lane of a line is its address bit 0, expansion emits at
+       most one line a lane a cycle, and filter bank p and queue lane p serve
+       lane p only. Each filter macro therefore sees at most one read and one
+       insert a cycle.
+   * - One line arriving twice
+     - The first copy passes the filter and the second is dropped while the
+       filter word still holds the line, also when they arrive one or two
+       cycles apart. For example, two hits in one cycle with the same first
+       line give exactly one request.
+   * - A line on both lanes
+     - Impossible, because the lane is the line's address bit 0.
+   * - Two hits needing the same lane
+     - The older takes the lane. The younger waits one cycle and then takes
+       the lane ahead of every new hit. If a waiter already holds that lane
+       for the next cycle, or the lane is held by back-pressure when the
+       waiter is due, the hit is dropped and counted in ``late_drops``.
+   * - A new hit and an older entry on one lane
+     - The new hit takes the lane, and the entry waits. Entries share what is
+       left, oldest first.
+   * - Ring writes to one register
+     - In ring order. The later write wins, and a READ after it returns it.
+       Continuous copying brings the latest value to the clk domain.
+   * - A ring write and a clk-domain reset
+     - The ring keeps the written value. After the reset the clk domain
+       receives it with the next copy, before lookups and training restart.
+   * - A ring write and a ring-domain reset
+     - The reset wins. ``CTRL`` returns to its default, a packet in the ring
+       at edge a3 is lost, and the clk domain follows the default.
+   * - A ring read of a counter while it counts
+     - The read returns a snapshot of all four counters taken in one ``clk``
+       cycle, at most 16 ring cycles old, never a mix of two counts.
+   * - A predict or retire transfer during reset or the sweep
+     - Ignored. The first accepted transfer is the one valid in the cycle
+       ending at edge e261 (see the specification, section Resets).
+   * - A prefetch request and a clk-domain reset
+     - A transfer at edge a3 or earlier has taken place. From a3 on
+       ``pf_valid`` is low, and lines still inside the block are lost.

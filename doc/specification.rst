@@ -1,0 +1,1106 @@
+=========================
+Lemon-IPF specification
+=========================
+
+This is the trial-netlist specification of Lemon-IPF. It holds for the first
+synthesis and layout runs. RTL freeze is declared later, and the outline then
+joins the sign-off limits.
+
+The design
+==========
+
+Lemon-IPF is the instruction prefetcher that sits beside the fetch unit of
+every core of a 96-core server processor. It watches the predicted taken
+branches, folds their targets into a signature of recent control flow, and
+looks that signature up in a footprint table. An entry of the table remembers
+which 64-byte lines the program touched the last time it followed the same
+path. Hits are expanded into line addresses, lines that were requested
+recently are filtered out, and up to two prefetch requests a cycle go back to
+the fetch unit. A training unit follows the retire stream and writes what the
+program really touched back into the table. Control registers and event
+counters hang on a slow register ring with a clock of its own.
+
+The block is closed flat as one level, ``lemon_ipf``, on ASAP7 with routing on
+M1 to M7 only. It holds about 50,000 cells and 16 SRAM macros.
+
+Data flows through the block like this (cycle numbers are those of the lookup
+pipeline below):
+
+#. Up to two predicted targets a cycle arrive on the predict stream and are
+   registered at the pins (cycle 0).
+#. The signature unit folds both targets into the 32-bit predict signature in
+   one cycle and forms one lookup key for each valid target (cycle 1).
+#. The lookup unit arbitrates the four banks of the footprint table between
+   two lookups and training, reads the entry and compares its tag
+   (cycles 2 to 5).
+#. The expansion unit turns every hit into line addresses and emits at most
+   one even line and one odd line a cycle (cycles 6 and 7).
+#. The filter drops lines that were requested recently (cycles 8 and 9).
+#. The queue holds the lines of each lane and drives the prefetch port over
+   valid/ready (cycles 10 and 11).
+#. On the retire side, the training unit folds the retired targets into its
+   own signature with the same hash, marks retired lines into up to eight open
+   footprints, and writes each closed footprint back by read-merge-write into
+   the bank its key selects.
+
+Every line has a lane given by its address bit 0. Even lines use lane 0 and
+odd lines use lane 1, through expansion, filter and queue, up to the port.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - What it does
+   * - signature
+     - ``ipf_signature``
+     - Pin registers of the predict stream, the predict signature and the
+       lookup keys.
+   * - lookup
+     - ``ipf_lookup``
+     - Bank arbitration, skid buffer, macro address registers, read-data
+       registers, tag compare, confidence check, the initialization sweep.
+   * - footprint table
+     - ``ipf_footprint_bank`` (x4)
+     - One bank of 256 entries of 192 bits in three 256x64 macros.
+   * - expansion
+     - ``ipf_expansion``
+     - ``EXPANSION_ENTRIES`` entries that each hold one hit and emit its lines.
+   * - filter
+     - ``ipf_filter``
+     - One direct-mapped table of recent lines for each lane, in a 128x64
+       register file.
+   * - queue
+     - ``ipf_queue``
+     - One FIFO for each lane, a 64x64 register file behind a three-entry flop
+       head that drives the port.
+   * - training
+     - ``ipf_training``
+     - Retire signature, eight open footprints, the write-back buffer and the
+       read-merge-write.
+   * - ring
+     - ``ipf_ring_station`` (x4)
+     - Control registers and counter snapshots on ``ring_clk``, with the
+       clock-domain crossings.
+   * - top
+     - ``lemon_ipf``
+     - Wiring, reset synchronizers, scan ports.
+
+The ports are listed bit by bit, with their timing budgets and the outcome of
+every collision, in the interface document. The groups are these.
+
+.. list-table:: Port groups
+   :header-rows: 1
+   :widths: 16 44 12 14 14
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget
+     - Edge
+   * - predict stream
+     - ``pred_valid[1:0]``, ``pred_target_0[47:0]``, ``pred_target_1[47:0]``
+     - clk
+     - input 450 ps
+     - south, west third
+   * - prefetch port
+     - ``pf_valid[1:0]``, ``pf_line_0[41:0]``, ``pf_line_1[41:0]`` out,
+       ``pf_ready[1:0]`` in
+     - clk
+     - 500 ps out and in
+     - south, middle third
+   * - retire stream
+     - ``retire_valid[1:0]``, ``retire_target_0[47:0]``,
+       ``retire_target_1[47:0]``, ``retire_line_valid``, ``retire_line[41:0]``
+     - clk
+     - input 550 ps
+     - south, east third
+   * - ring
+     - ``ring_in_valid``, ``ring_in_packet[47:0]``, ``ring_out_valid``,
+       ``ring_out_packet[47:0]``
+     - ring_clk
+     - 4 ns in and out
+     - west
+   * - clocks and resets
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     -
+     -
+     - west
+   * - scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - both, in shift
+     -
+     - west
+
+Every input except ``pf_ready``, ``scan_en``, the clocks and the resets is
+registered at the pin before it is used. No path runs from an input port to an
+output port without a register.
+
+Addresses, signature and keys
+=============================
+
+A target is a 48-bit byte address. Its line address is ``L = t[47:6]``
+(42 bits), the 2 KB region of a line is ``L[41:5]`` (37 bits) and the line in
+its region is ``L[4:0]``. The trigger region of a target is ``t[47:11]``.
+
+One target is folded into 32 bits and shifted into the signature by six bits,
+so that about the last six targets count::
+
+   fold(t)     = t[33:2] ^ {4'b0, t[47:20]}
+   next(sig,t) = {sig[25:0], 6'b0} ^ fold(t)
+
+The predict signature ``psig`` and the retire signature ``rsig`` are 32-bit
+registers that reset to 0 with the clk domain. In a cycle with valid slots,
+slot 0 folds first and then slot 1. An invalid slot does not fold. The key of
+slot 0 is the signature after slot 0, and the key of slot 1 is the signature
+after slot 0 (when valid) and slot 1. The register keeps the value after every
+valid slot of the cycle. Both signatures fold every accepted target whatever
+the control bits say, so they stay in step while lookups or training are
+switched off. Neither folds while the clk domain is in reset or sweeping.
+
+A 32-bit key K is split into the bank, the index and the tag.
+
+.. list-table:: Key split
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Bits
+     - Use
+   * - bank
+     - ``K[1:0]``
+     - one of the four banks
+   * - index
+     - ``K[9:2]``
+     - one of 256 entries of the bank
+   * - tag
+     - ``K[31:10]``
+     - 22 bits stored in the entry and compared on lookup
+
+Footprint entry
+===============
+
+An entry holds a tag, a two-bit confidence count and four region slots. Slot 0
+is the 2 KB region of the trigger target and slots 1 to 3 are the next three
+distinct regions that were touched. Each slot has a 32-bit line mask, and
+slots 1 to 3 have a 12-bit two's-complement region offset from the trigger
+region. The entry is three 64-bit words, one in each macro of the bank, and a
+write always writes all three, because the footprint macros have no write
+mask.
+
+.. list-table:: Entry format
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Word
+     - Macro
+     - Bits
+     - Field
+   * - 0
+     - head
+     - ``[0]``
+     - valid
+   * - 0
+     - head
+     - ``[22:1]``
+     - tag
+   * - 0
+     - head
+     - ``[24:23]``
+     - confidence
+   * - 0
+     - head
+     - ``[36:25]``
+     - ``off1``
+   * - 0
+     - head
+     - ``[48:37]``
+     - ``off2``
+   * - 0
+     - head
+     - ``[60:49]``
+     - ``off3``
+   * - 0
+     - head
+     - ``[63:61]``
+     - zero
+   * - 1
+     - second
+     - ``[31:0]``, ``[63:32]``
+     - ``mask0``, ``mask1``
+   * - 2
+     - third
+     - ``[31:0]``, ``[63:32]``
+     - ``mask2``, ``mask3``
+
+As one 192-bit vector the entry is ``{word2, word1, word0}``. Slot 0 has offset
+0 by definition. A slot is present when its mask is not zero, and a slot whose
+mask is zero is stored with offset 0.
+
+The lines of a hit with trigger region R are found like this. Slot s covers
+the region ``R_s = R + sext(off_s)`` (modulo 2^37), and every set bit b of
+``mask_s`` gives the line ``{R_s, b}``. The line's lane is ``b[0]``. For
+example, a hit in region ``0x1000`` with ``off1 = -1`` and ``mask1 = 0x0000_0006``
+gives the lines ``{0x0FFF, 1}`` on lane 1 and ``{0x0FFF, 2}`` on lane 0.
+
+Lookup pipeline
+===============
+
+Cycle 0 is the cycle in which a target is valid at the predict port. Every
+cycle boundary below is a register.
+
+.. list-table:: Lookup pipeline
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - signature
+     - Pin registers capture ``pred_*``.
+   * - 1
+     - signature
+     - Fold, hash to bank, index and tag. Lookup requests registered (valid,
+       key, trigger region).
+   * - 2
+     - lookup
+     - Bank arbitration. Macro chip enable, write enable and address registered.
+   * - 3
+     - footprint table
+     - Macros sample the address at the end of the cycle.
+   * - 4
+     - lookup
+     - Read data registered beside the macros.
+   * - 5
+     - lookup
+     - Lane select, tag compare, confidence check. Hit registered.
+   * - 6
+     - expansion
+     - Lane choice. The first line of each new hit may bypass the entries, one
+       lane each.
+   * - 7
+     - expansion
+     - Line addresses formed and registered.
+   * - 8
+     - filter
+     - Filter macros sample the read index at the end of the cycle.
+   * - 9
+     - filter
+     - Compare with the read word and with the lines still being inserted. Pass
+       registered.
+   * - 10
+     - queue
+     - Line written into the head, or into the macro FIFO.
+   * - 11
+     - queue
+     - ``pf_valid`` high at the port.
+
+A target whose lookup hits without a bank conflict reaches the port with the
+first line of its hit in cycle 11, or in cycle 12 when that line had to wait
+one cycle for its lane in expansion. The limit is 12 cycles, so the spare cycle
+is spent on the second of two hits that want the same lane, and no register may
+be added on this path without giving a cycle back elsewhere.
+
+The latency figure is the cycle in which ``pf_valid`` first shows a line of the
+hit minus the cycle in which its target was valid. It is counted for hits
+whose lookup was not delayed by a bank conflict and none of whose lines was
+requested recently, with ``pf_ready`` high on both lanes. With ``pf_ready``
+high a lane holds at most one line, which leaves at the edge at which the next
+one is written, so the bound holds at full rate.
+
+Bank arbitration and the skid buffer
+====================================
+
+The lookup unit has two lookup lanes, and each bank takes at most one access a
+cycle. In cycle 2 the arbiter sees the new lookups N0 (slot 0) and N1 (slot 1),
+the skid entry S, the training request T (bank, index and a force flag), and
+the write reservation W, which is the bank written by the write-back granted
+three cycles earlier. It serves them in this order, each step seeing the banks
+and lanes taken by earlier ones:
+
+#. The training write W takes its bank.
+#. A forced T takes its bank when the bank is free. Force is raised only when
+   the bank is not W's, so a forced T never waits more than one cycle.
+#. N0 takes its bank when it is free, and is rejected otherwise. N1 follows.
+#. S goes out when fewer than two new lookups were granted and its bank is
+   free.
+#. An unforced T takes its bank when it is still free.
+#. The youngest rejected new lookup (N1 before N0) enters the skid buffer.
+   Every other rejected new lookup, and S when it stayed and is displaced, is
+   dropped and counted in ``skid_drops``. Every rejected new lookup counts one
+   ``bank_conflicts``.
+
+A conflict-free lookup is therefore never delayed, and the predict stream is
+never stalled. Granted lookups take the lookup lanes oldest first (S before N0
+before N1), and the hits of a cycle keep that order, so hit 0 is older than
+hit 1.
+
+A hit is a lookup whose word 0 is valid, whose tag is equal and whose
+confidence is at least ``min_confidence``. Misses produce nothing.
+
+Lookups are issued only while ``lookup_on = lookup_enable & ctrl_valid &
+!sweeping`` is high. While it is low the skid buffer holds nothing, and an
+entry that it held is dropped without being counted. Training requests are
+served while ``training_on`` is high or write-backs are still buffered, so a
+buffered write-back finishes after training is switched off. None is served
+during the sweep.
+
+Expansion
+=========
+
+Each expansion entry holds one hit and emits its remaining lines. The unit
+emits at most one line a lane a cycle, one even line on lane 0 and one odd line
+on lane 1, at any ``EXPANSION_ENTRIES`` from 4 to 12 (8 in this version).
+Within a hit the lines of one lane are emitted in slot order 0 to 3 and, within
+a slot, in ascending bit order. The first line of a hit is the first line of
+the lane that the hit was given.
+
+Every cycle the lanes are chosen in this order:
+
+#. A lane whose back-pressure condition (below) fails is held and takes
+   nothing.
+#. Waiters go first. There is at most one waiter a lane, a new hit of the
+   previous cycle that could not get its lane. The waiter takes its lane and
+   emits its first line. A waiter whose lane is held is dropped and counted in
+   ``late_drops``.
+#. The new hits of the cycle (up to two) are assigned to the lanes still free
+   and not held, each only to a lane of a parity it has lines of. The
+   assignment places as many hits as possible. Among equal choices hit 0 takes
+   lane 0 rather than lane 1, and hit 0 is placed rather than hit 1. A new hit
+   that gets no lane becomes the waiter, for the next cycle, of a lane of its
+   parity that has no waiter (lane 0 first, hit 0 choosing first). If there is
+   none, the hit is dropped and counted in ``late_drops``.
+#. The lanes still free and not held go to the entries. On each lane the
+   oldest entry (by allocation) with a remaining line of that lane's parity
+   emits its next line.
+
+A hit that emitted its first line is given an entry for its remaining lines,
+if it has any, and the entry can emit from the next cycle on. A waiter holds
+its whole hit until it emits. When every entry is busy, the oldest entry is
+replaced, its remaining lines are lost and ``entry_evictions`` counts it. An
+entry is freed when it has no remaining line. In a sustained burst of hits the
+older entries can get no lane, and they are evicted and counted.
+
+The waiter rule bounds latency at 12. For example, with hits A and B in
+cycle 0 and C and D in cycle 1 that all have even lines only, A takes lane 0
+in its cycle 6 and B waits and goes out in its cycle 7. In the next cycle B
+holds lane 0, so C becomes the waiter and goes out in its own cycle 7. D finds
+no free waiter place and is dropped and counted. Without the rule C and D
+would reach the port after more than 12 cycles with no bank conflict.
+
+While ``expansion_enable`` is 0, new hits are ignored and not counted.
+
+Back-pressure
+-------------
+
+A lane is held unless ``q_free_p > busy_p``, where ``q_free_p`` is the number
+of free places in queue lane p and ``busy_p`` is the number of lane-p lines
+between the lane choice and the queue. Four registers can hold such a line:
+the expansion stage that registers the choice (valid in cycle 7), the
+expansion output register (cycle 8), the filter read stage (cycle 9) and the
+filter pass register (cycle 10). All values are taken from registers, so the
+line chosen now plus at most four in flight always find a place. A lane is
+therefore never held while it has five free places. The count must include
+the expansion's own choice register. Counting only the output register and the
+two filter stages lets 68 lines into the 67 places when ``pf_ready`` stays
+low.
+
+Filter
+======
+
+Each lane has its own filter macro, which is a direct-mapped table of 128
+words. A line L of lane p has the index ``L[7:1]`` and the tag ``L[41:8]``
+(34 bits). A word holds the tag in ``[33:0]`` and valid in ``[34]``, and its
+other bits are zero.
+
+The filter behaves exactly like this. The lines of a lane are checked in lane
+order. A line passes when the word at its index is not valid with its tag.
+Every passing line is then written into its word, replacing what was there.
+Lines that do not pass are dropped and counted in ``filter_drops``. While
+``filter_enable`` is 0 every line passes and is still written.
+
+The read index is sampled at the end of cycle 8 and the word is compared in
+cycle 9. The insert is driven from the pass register, so the macro holds a
+passing line from the end of its cycle 10. The lines that passed in the two
+previous cycles are not yet visible to the read, and the compare takes them
+from the pass register and one register behind it. The youngest of these with
+the same index stands for the word, and the read word is used only when
+neither has the same index. For example, with X and Y on the same index and of
+different tags in two cycles, followed by X again one cycle later, the second
+X passes, because Y replaced X in the table.
+
+The two lanes never meet in one filter macro, because a line's lane is its
+address bit 0. Each filter macro therefore sees at most one read and one
+insert a cycle, and the same line can never be on both lanes.
+
+Queue
+=====
+
+Each lane has a head of three flop entries, of which entry 0 drives
+``pf_valid[p]`` and ``pf_line_p``, and a 64-word FIFO in the lane's macro.
+A lane holds 67 lines, and their order is kept exactly.
+
+* A passing line goes into the head when the head holds fewer than three lines
+  and the FIFO, counting reads in flight, is empty. Otherwise it is written
+  into the FIFO.
+* A FIFO read starts when head entries plus reads in flight are fewer than
+  three and the FIFO holds a written word. The word lands in the head in the
+  next cycle.
+* The macro is never read at the edge that writes the same word.
+* ``pf_valid[p]`` is high while the head holds a line, and a transfer takes
+  place at a rising edge of ``clk`` with ``pf_valid[p]`` and ``pf_ready[p]``
+  both high.
+* ``q_free_p = 67 - (head entries + FIFO words + reads in flight)``, from
+  registers.
+
+The head has three entries because a FIFO read takes one cycle to land. With
+two entries and the refill rule "fewer than two", a lane that had stalled once
+issued only two lines every three cycles while it drained the FIFO, which is
+133 requests per 100 cycles on two lanes. With three entries a read is always
+in flight while one line leaves, so each lane issues one line a cycle, also
+after a stall. The capacity of 67 is the 64 FIFO words plus the three head
+entries.
+
+Training
+========
+
+The pin registers capture ``retire_*`` in the training unit's cycle 0. The
+events of one retire cycle are processed in this order: target slot 0, target
+slot 1, then the retired line. A cycle's retired line is therefore marked into
+the footprints opened by that cycle's targets.
+
+Open footprints
+---------------
+
+Eight open footprints are held in flops. A retired target t folds into
+``rsig`` and opens a new footprint with key ``rsig`` (after t), trigger region
+``t[47:11]``, all masks zero and slots 1 to 3 unused.
+
+A retired line L marks every open footprint F, including those opened in the
+same cycle. With ``d = L[41:5] - F.region`` (37 bits, two's complement):
+
+* When d is zero, bit ``L[4:0]`` of ``mask0`` is set.
+* Otherwise, when a used slot s of 1 to 3 has ``off_s = d``, the bit is set in
+  ``mask_s``.
+* Otherwise, when d lies in -2048 to 2047 and a slot is unused, the lowest
+  unused slot takes ``off = d`` and the bit is set.
+* Otherwise nothing is marked.
+
+While ``training_on`` is low, targets still fold ``rsig`` but open nothing,
+and lines mark nothing.
+
+Closing
+-------
+
+An open footprint is closed only when a target needs its place. When all
+eight are in use, the oldest by opening is closed before the new one opens,
+and two targets in one cycle close the two oldest in turn. Footprints are not
+closed by time, and they stay open while training is switched off. A reset of
+the clk domain discards them without closing.
+
+A closed footprint whose masks are all zero is discarded. Any other one enters
+the four-entry write-back buffer and counts one ``footprints_closed``. When
+the buffer is full, the oldest buffered footprint is dropped to make room and
+counted in ``writeback_drops``.
+
+Read-merge-write
+----------------
+
+The buffer issues in closing order, and only its oldest footprint can request.
+The request carries the bank and index of the footprint's key. For a grant in
+cycle g the timing is this.
+
+.. list-table:: Write-back pipeline
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Work
+   * - g
+     - Read granted, address registered at the end of the cycle.
+   * - g+1
+     - Macros read at the end of the cycle.
+   * - g+2
+     - Read data registered.
+   * - g+3
+     - Merge. The write takes its bank first in arbitration (W), and the write
+       is registered at the end of the cycle.
+   * - g+4
+     - Macros write at the end of the cycle. ``writebacks`` counts one.
+
+At most one write-back is in flight a bank, so a second write-back to the same
+entry reads the result of the first. A buffered footprint that has waited 16
+cycles without a grant requests with force, and takes its read cycle ahead of
+new lookups (``forced_grants`` counts a grant with force). Its write cycle is
+always reserved by step 1 of the arbitration.
+
+The merge of a stored entry E with a closed footprint F is this:
+
+* When E is valid and ``E.tag = F.tag``, the confidence becomes
+  ``min(E.conf + 1, 3)`` and ``mask0`` becomes ``E.mask0 | F.mask0``. Then
+  each present slot s of F, in order 1 to 3, goes into the present slot j of E
+  with ``off_j = off_s`` (the masks are ORed), or else into the lowest slot of
+  E whose mask is zero, where slots filled earlier in this merge count as
+  present. A slot of F that finds no place is dropped.
+* Otherwise the entry is replaced by F, with valid 1, F's tag, confidence 1,
+  and F's offsets and masks.
+
+A lookup of an entry that a write-back is rewriting in nearby cycles sees
+either the old or the new entry. The order is free.
+
+Memories
+========
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 20 18 8 16 38
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - footprint table
+     - ``fakeram_256x64`` (1RW)
+     - 12
+     - 16.72 x 42.0
+     - four banks of three, behind ``ipf_sram_1rw_256x64``
+   * - filter
+     - ``fakeregfile_128x64`` (1R1W)
+     - 2
+     - 8.36 x 33.6
+     - one a lane, behind ``ipf_sram_1r1w_128x64``
+   * - queue
+     - ``fakeregfile_64x64`` (1R1W)
+     - 2
+     - 8.36 x 28.0
+     - one a lane, behind ``ipf_sram_1r1w_64x64``
+
+Every simulation uses the project's own models of the three macros, in
+``model/``. In them a write replaces the word, a read returns the word as it
+was before a write at the same edge, read data holds until the next read, and
+the contents start unknown. The installed behavioural model of the 256x64
+macro ORs a write into the old word and drives X while idle, so it cannot
+clear a bit and is not used. The register files' write masks are tied to all
+ones in the wrappers. The design uses read data only in the cycle after its
+read.
+
+Initialization sweep
+--------------------
+
+Macro contents are random after power-up and survive a reset, so after every
+reset of the clk domain an initialization sweep writes zero into every
+footprint entry and every filter word. It takes 256 cycles. In sweep cycle i
+all twelve footprint macros are written at index i, and for i below 128 both
+filter macros too. While the domain is in reset or sweeping, predict and
+retire traffic is ignored (no fold, no lookup, no training) and ``pf_valid``
+is low. The queue macros need no sweep, because the queue never reads a word
+that it has not written.
+
+Register ring
+=============
+
+Four stations on ``ring_clk`` form a chain: ``ring_in``, station 0 (lookup),
+station 1 (expansion), station 2 (filter and queue), station 3 (training),
+``ring_out``. Each station registers the packet, so a packet valid on
+``ring_in`` in ring cycle k is on ``ring_out`` in cycle k+4.
+
+.. list-table:: Ring packet
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Values
+   * - ``[47:44]``
+     - opcode
+     - 1 READ, 2 WRITE, 9 READ_ACK, 10 WRITE_ACK, 15 ERROR
+   * - ``[43:40]``
+     - station
+     - 0 to 3
+   * - ``[39:32]``
+     - register address
+     - see the register map
+   * - ``[31:0]``
+     - data
+     - register value
+
+A station answers a packet whose opcode is READ or WRITE and whose station
+field equals its own number, in place, keeping the station and address
+fields.
+
+* A READ of a known address becomes READ_ACK with the register value.
+* A WRITE of a writable address updates the register's implemented bits and
+  becomes WRITE_ACK with the new value.
+* A WRITE of a read-only or unknown address and a READ of an unknown address
+  become ERROR with data 0.
+
+Every other packet passes unchanged, and invalid cycles pass as invalid.
+
+.. list-table:: Register map (every station)
+   :header-rows: 1
+   :widths: 18 14 10 58
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - ``0x00``
+     - ``CTRL``
+     - RW
+     - control bits of the station
+   * - ``0x01``
+     - ``ID``
+     - RO
+     - ``32'h4950_4600`` plus the station number
+   * - ``0x10`` to ``0x13``
+     - ``COUNT0`` to ``COUNT3``
+     - RO
+     - counter snapshots
+
+.. list-table:: Control bits (other bits read 0)
+   :header-rows: 1
+   :widths: 12 14 26 12 36
+
+   * - Station
+     - Bits
+     - Name
+     - Default
+     - Effect
+   * - 0
+     - ``[0]``
+     - ``lookup_enable``
+     - 1
+     - lookups issued
+   * - 0
+     - ``[2:1]``
+     - ``min_confidence``
+     - 1
+     - least confidence of a hit
+   * - 1
+     - ``[0]``
+     - ``expansion_enable``
+     - 1
+     - new hits expanded
+   * - 2
+     - ``[0]``
+     - ``filter_enable``
+     - 1
+     - recent lines dropped
+   * - 3
+     - ``[0]``
+     - ``training_enable``
+     - 1
+     - footprints opened and marked
+
+Counters
+--------
+
+Counters are 32 bits wide, count in the clk domain, reset to 0 with it and
+wrap. Each counts up to two events a cycle.
+
+.. list-table:: Counters
+   :header-rows: 1
+   :widths: 10 10 24 56
+
+   * - Station
+     - Register
+     - Counter
+     - Counts
+   * - 0
+     - ``COUNT0``
+     - ``lookups``
+     - table reads granted to lookups
+   * - 0
+     - ``COUNT1``
+     - ``hits``
+     - hits, also while expansion is off
+   * - 0
+     - ``COUNT2``
+     - ``bank_conflicts``
+     - rejected new lookups
+   * - 0
+     - ``COUNT3``
+     - ``skid_drops``
+     - lookups dropped from or instead of the skid buffer
+   * - 1
+     - ``COUNT0``
+     - ``lines``
+     - lines emitted by expansion
+   * - 1
+     - ``COUNT1``
+     - ``late_drops``
+     - hits dropped without a lane
+   * - 1
+     - ``COUNT2``
+     - ``entry_evictions``
+     - entries replaced while they held lines
+   * - 1
+     - ``COUNT3``
+     - ``held_cycles``
+     - cycles in which at least one lane is held
+   * - 2
+     - ``COUNT0``
+     - ``filter_drops``
+     - lines dropped by the filter
+   * - 2
+     - ``COUNT1``
+     - ``prefetches``
+     - transfers at the prefetch port
+   * - 2
+     - ``COUNT2``
+     - ``fifo_writes``
+     - lines written into the macro FIFOs
+   * - 2
+     - ``COUNT3``
+     - ``stall_cycles``
+     - cycles with ``pf_valid[p]`` high and ``pf_ready[p]`` low on some lane
+   * - 3
+     - ``COUNT0``
+     - ``footprints_closed``
+     - footprints entering the write-back buffer
+   * - 3
+     - ``COUNT1``
+     - ``writebacks``
+     - entries written by training
+   * - 3
+     - ``COUNT2``
+     - ``writeback_drops``
+     - buffered footprints dropped
+   * - 3
+     - ``COUNT3``
+     - ``forced_grants``
+     - write-back reads granted with force
+
+Crossings
+---------
+
+Both crossings use a four-phase request/acknowledge handshake on two-flop
+synchronizers (``ipf_cdc_handshake`` on ``ipf_cdc_sync``). The source holds
+its data in a register without reset that changes only when a new transfer
+starts, so the data is stable whenever the other side may sample it.
+
+Control is copied continuously. Each station starts a new transfer of its
+``CTRL`` value to the clk domain whenever its handshake is idle, so the value
+in use is refreshed every few ring cycles whether or not anything was written.
+A written value is in use in the clk domain typically about 6 ring cycles
+after the station takes the WRITE, and at most 16. The clk side holds a flag
+``ctrl_valid`` for each station, which is cleared by the clk-domain reset and
+set by the first landing after it. Lookups and training stay off until every
+station's copy has landed, which takes far less than the 256-cycle sweep when
+the ring domain is running.
+
+Continuous copying is what makes a reset of one domain alone safe. A reset
+of the clk domain, however short, is followed by a full copy of every station,
+even when it falls between two ``ring_clk`` edges and the ring domain never
+sees it. A reset of the ring domain returns ``CTRL`` to its defaults, and the
+clk copy follows with the next transfers. A write that is in flight to the clk
+domain when either reset lands is not lost. It is sent again, and the latest
+value wins.
+
+Counters are copied the other way. The clk side copies all four counters of a
+station at once into a hold register and hands it over, and the ring side
+copies it into the snapshot registers. Transfers run continuously, so a read
+returns a snapshot at most 16 ring cycles old and never a mix of two counts.
+Snapshots reset to 0 with the ring domain.
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins.
+Each goes into its own domain's ``ipf_reset_sync``: two flops with an
+asynchronous reset, which assert at once and release on the second clock edge,
+followed by two ordinary retiming flops. The domain's reset is the inverted
+output of the second retiming flop, and every other flop of the domain is
+reset synchronously from it or has no reset. The retiming flops make the whole
+domain, about 2,000 flops on the larger side, enter reset at one clock edge.
+Without them the asynchronous assertion would reach the synchronous reset
+logic of every flop at once, flops could enter reset on different edges or go
+metastable, and a packet could leave on ``ring_out`` half reset. Only the two
+synchronizer flops of each domain have an asynchronous reset, and they stay
+off the scan chains. The crossing synchronizers have no reset.
+
+Clocks must run during reset. Times below count rising edges of the domain's
+own clock.
+
+* Assertion. Let a1 be the first edge at which the first retiming flop sees
+  the pin low. The domain is in its reset state after edge a3, and
+  ``pf_valid`` or ``ring_out_valid`` is low from a3 on. From the pin, this is
+  at least two and at most three periods plus a setup time (3.4 ns for clk,
+  24 ns for ring_clk). With the clock stopped nothing happens until it runs.
+* Release. Let e1 be the first edge at which the first synchronizer flop takes
+  the high level. The domain's reset is low after edge e4, and e5 is the first
+  edge at which the domain acts on its inputs.
+* Least pulse width. Two periods of the domain's clock (2.22 ns for ``rst_n``,
+  16 ns for ``ring_rst_n``).
+
+Edges a1 and a2 are ordinary edges. A transfer at the prefetch port at a1, a2
+or a3 has taken place and its line is issued. Everything in flight inside the
+domain at a3 is discarded.
+
+.. list-table:: Ports in reset and after it
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Port
+     - In reset (a3 to e4)
+     - First accepted transfer
+   * - ``pred_*``
+     - ignored
+     - valid in the cycle ending at e261, after the sweep
+   * - ``retire_*``
+     - ignored
+     - valid in the cycle ending at e261, after the sweep
+   * - ``pf_*``
+     - ``pf_valid`` low, ``pf_ready`` ignored
+     - ``pf_valid`` rises 11 cycles after the first accepted target at the
+       earliest
+   * - ``ring_in_*``
+     - ignored
+     - valid in the cycle ending at e5 of ``ring_clk``
+   * - ``ring_out_*``
+     - ``ring_out_valid`` low
+     - the answer to that packet, four ring cycles later
+
+The sweep runs in the 256 cycles that end at e5 to e260 of ``clk``. The pin
+registers of the predict and retire streams take a valid only when the domain
+is neither in reset nor sweeping, so a target valid in the cycle ending at
+e260 is ignored and one valid in the cycle ending at e261 is taken.
+
+.. list-table:: Reset of one domain or both
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - clk domain
+     - ring domain
+   * - ``rst_n`` alone
+     - Pipelines, queue, open footprints, write-back buffer, signatures and
+       counters cleared. Sweep, then ``ctrl_valid`` set by the next copies
+       and lookups start with the first accepted target.
+     - Keeps running and answering. ``CTRL`` keeps its values, which are
+       copied again. Counter snapshots keep their last values until the
+       cleared counts arrive.
+   * - ``ring_rst_n`` alone
+     - Keeps running with the control copy it holds, and ``ctrl_valid``
+       stays set. Within 16 ring cycles after the ring domain's e5 the
+       copy equals the defaults.
+     - Stations, packets in flight, ``CTRL`` (to defaults) and snapshots (to
+       0) reset. Snapshots show the running counts within 16 ring cycles.
+   * - both
+     - As for ``rst_n`` alone, but lookups and training stay off until the
+       ring domain has left reset and every station's copy has landed.
+     - As for ``ring_rst_n`` alone.
+
+Clocking
+========
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - everything but the ring stations
+   * - ``ring_clk``
+     - 8.0 ns (125 MHz)
+     - ring stations, control registers and snapshots, asynchronous to ``clk``
+   * - shift
+     - 10 ns on both clock ports
+     - scan shift
+
+The sign-off modes are ``func`` and ``shift``, and the SDC clock names equal
+their ports. Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF.
+Uncertainty is 30 ps for setup and 8 ps for hold on every clock in both modes.
+Cells and nets are derated by 5% for on-chip variation and the macros by 10%,
+because their only timing view is typical, with 50 ps setup and hold at every
+corner.
+
+The clock pins of the macros are hung on the ``clk`` tree about 40 ps ahead of
+the registers that drive them. At FF a macro input then needs about
+55 - 40 + 8 = 23 ps of hold from its driving register, which most paths give
+without a hold cell, and the read path gains the same 40 ps. Up to one hold
+cell for each macro input pin is budgeted (about 1,200 pins, the tied write
+masks left out).
+
+The crossings between ``clk`` and ``ring_clk`` are all inside the handshakes.
+Their data paths must stay within one ``clk`` period, because the destination
+may sample the held data two of its own cycles after the request toggles.
+
+Clock gates are instantiated through ``ipf_clock_gate`` around the ASAP7 ICG
+cell, for register groups of 32 or more flops that load together, with the
+test enable on ``scan_en``. Sixteen scan chains are built after placement.
+Each chain stays within one clock domain, the ring domain's flops have chains
+of their own, and no chain ends on a synchronizer's first stage. In ``func``
+``scan_en`` is held at 0 and in ``shift`` at 1. The flow's own SDC leaves
+``scan_en`` free, so that the shift paths through the clock gates are timed
+and repaired.
+
+Floorplan
+=========
+
+The outline comes from the area. About 50,000 cells take about 7,000 um2 (one
+cell in six is a 0.36 um2 scan flop), and the macros take
+12 x 702.2 + 2 x 280.9 + 2 x 234.1 = 9,457 um2. At 48% utilization the core
+is (7,000 + 9,457) / 0.48 = 34,285 um2, which at 2:1 is about 262 x 131 um.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - cells
+     - about 7,000 um2
+   * - macros
+     - 9,457 um2
+   * - utilization
+     - 48%
+   * - core
+     - about 262 x 131 um (2:1)
+   * - macro row
+     - 248.6 x 42.0 um
+   * - routing layers
+     - M1 to M7
+
+The twelve footprint macros form one row along the north core edge, in six
+mirrored pairs (``MY`` then ``R0``). The macros' pins are on one long side on
+M4, so in each pair they face a shared pin channel of 8 um, and a pair takes
+16.72 + 8 + 16.72 = 41.44 um. Six pairs take 248.6 um, leaving about 6.7 um
+at each end. Bank 0 is the three westmost macros and bank 3 the three
+eastmost. Over the macros only M1 to M4 are blocked, so nets can leave over
+the macro bodies on M5 to M7.
+
+The row fits a 2:1 core only while the cells take at least about 5,400 um2,
+because a core 248.6 um wide at 2:1 holds (248.6 x 124.3 x 0.48) - 9,457 =
+5,375 um2 of cells. If the freeze netlist comes in below that, the pin
+channels are narrowed first, and then the aspect ratio may go up to 2.1:1.
+
+Every wide interface is on the long south edge, so the data flow is laid out
+as a U. Predictions come in at the south-west and go north to the table, hits
+come back to the centre, and requests leave at the south-centre. Retires come
+in at the south-east and go north to the table.
+
+* The read-data registers form a band directly south of the macro row, under
+  the channel mouths. Lane select and tag compare are at the north-centre and
+  expansion in the centre.
+* The filter and queue macros form two mirrored pairs side by side at the
+  centre, with their pins facing an 8 um channel in each pair and 10 um
+  between the pairs. Their south edges are 20 um north of the south core edge,
+  which leaves a clear band for the port registers and the pin routes.
+* The signature unit and the lookup front end are in the west third, training
+  in the east third.
+* The ring enters at the west, passes the stations of lookup, expansion,
+  filter and queue, and training, and returns to the west.
+
+South edge pins are on M5, in three groups from west to east (predict,
+prefetch, retire), each over the logic that serves it. West edge pins are on
+M4 with the clocks near mid-height. The bit order of both edges is given in
+the interface document.
+
+Power grid
+==========
+
+M1 and M2 carry the cell rails, M5 and M6 form a strap mesh, and M7 carries
+vertical straps, which are the block's supply pins. The chip feeds the block
+at M7 feed points on a 30 um lattice that is centred on the core. Every point
+of the core then lies within 15 um of a feed row and of a feed column. For the
+262 x 131 um core the feed columns are at 11 + 30k um from the west core edge
+(k = 0 to 8) and the feed rows at 5.5 + 30k um from the south core edge
+(k = 0 to 4). The feed points (``power.sources``) are where the M7 straps
+cross the feed rows.
+
+Each net has two M7 straps of the widest legal width, 0.544 um, at each feed
+column, because one strap drops about 6 mV over the macro row alone. M5 straps
+cross the M4 supply pins of every macro. A 0.544 um strap with the 0.072 um
+spacing that it needs from a signal wire blocks about 11 tracks of the 64 nm
+M7 pitch, so the four straps of a feed column block about 44 of the 469 tracks
+of 30 um, or 9.4%. The grid is planned at no more than 20% of the tracks of
+each of M6 and M7, against a limit of 30%, to leave the rest to the bank
+buses. The share is measured on the routed design as the fraction of tracks
+on which a minimum-width wire would break spacing to a supply shape.
+
+Static IR drop is checked at the typical corner (0.7 V), so 2.5% is 17.5 mV
+on each of VDD and VSS. It is taken from the feed points, and the chip's own
+drop down to them comes on top.
+
+.. list-table:: IR budget per rail
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Budget
+   * - M7 straps and V6
+     - 5 mV
+   * - M5 and M6 mesh
+     - 7 mV
+   * - rails and macro pins
+     - 5 mV
+   * - margin
+     - 0.5 mV
+   * - total
+     - 17.5 mV
+
+The macros draw 12 x 1.5 + 4 x 0.8 = 21.2 mW and the logic an estimated 15 to
+25 mW, which at 0.7 V is 52 to 66 mA, about 60 mA in all.
+
+Seven-layer stack
+=================
+
+The product has no M8 and M9, so signals and the power grid share M1 to M7.
+A script derives the stack from the installed platform at build time. It
+writes the technology LEF without M8, M9, V7, V8 and every layer above them,
+the routing and track set-up without them, and the RC rules without them. The
+derived LEF states each remaining layer's resistance, so that the IR analysis
+uses the kit's values. The flow and sign-off read that LEF, and the kit's DRC
+and LVS decks are used unchanged. A script checks that the GDS carries no
+shape on M8, M9, V7 or V8 (GDS layers 80, 90, 75 and 85).
+
+Size
+====
+
+.. list-table:: Size estimate
+   :header-rows: 1
+   :widths: 56 20 24
+
+   * - Unit
+     - Flops
+     - Cells
+   * - signature and input registers
+     - 500
+     - 2,000
+   * - lookup, arbitration, read-data registers, compare
+     - 1,800
+     - 8,000
+   * - expansion, 8 entries
+     - 1,500
+     - 11,000
+   * - filter
+     - 400
+     - 3,000
+   * - queue
+     - 400
+     - 3,000
+   * - training, open footprints, write-back buffer
+     - 2,600
+     - 13,000
+   * - ring stations, counters, crossings
+     - 2,000
+     - 5,000
+   * - port buffers, macro hold cells, clock gates
+     -
+     - 4,000
+   * - total
+     - about 9,200
+     - about 49,000
+
+An expansion entry is about 1,200 cells, so ``EXPANSION_ENTRIES`` moves the
+total by about 5,000 cells for every four entries. It is set after the first
+synthesis and placement so that the placed count, without fill and taps, comes
+nearest 50,000. Peak rate stays two lookups and two prefetch requests a cycle
+at any value from 4 to 12.
