@@ -470,12 +470,12 @@ module ipf_lookup
   // At most one access per bank and two lookups per cycle. The sweep is left out
   // because these checks must also hold from the random state before reset.
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       $onehot0({write_hot[b], force_hot[b], new0_hot[b], new1_hot[b], skid_hot[b], train_hot[b]}))
       else $error("bank %0d has two accesses in one cycle", b);
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(new0_grant & new1_grant & skid_grant))
     else $error("three lookups granted in one cycle");
 
