@@ -1,0 +1,256 @@
+# Lemon-IPF scan: flop swap after the floorplan, chains stitched by location after placement
+
+# Plain rising-edge flops and their scan twins. ASAP7's SDFH has QN only, like DFFHQN,
+# so the function is kept and every chain inverts at each stage.
+proc scan_twin {master_name} {
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavour]} {
+        return SDFHx${drive}_ASAP7_75t_$flavour
+    }
+    return ""
+}
+
+proc is_scan_flop {master_name} {
+    regexp {^SDFHx[1-4]_ASAP7_75t_} $master_name
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc input_iterms {inst} {
+    lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# The clock port behind a register's clock pin, through buffers, inverters and clock gates
+proc clock_port_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[llength [input_iterms $driver]] == 1} {
+            set net [[lindex [input_iterms $driver] 0] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# A flop whose data comes straight, or through buffers and inverters, from a flop of the
+# other clock domain: the first stage of a synchronizer.
+proc is_first_stage {inst domains} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {[dict exists $domains [$driver getName]]} {
+            return [expr {[dict get $domains [$driver getName]] ne [dict get $domains [$inst getName]]}]
+        }
+        if {[llength [input_iterms $driver]] != 1} {
+            return 0
+        }
+        set net [[lindex [input_iterms $driver] 0] getNet]
+    }
+    return 0
+}
+
+proc swap_scan_flops {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    set kept {}
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        set twin [scan_twin $master_name]
+        if {$twin eq ""} {
+            if {[regexp {^(DFF|SDF)} $master_name]} {
+                lappend kept "[$inst getName] ($master_name)"
+            }
+            continue
+        }
+        # The scan flop has more pins than the plain one, so the master cannot simply be
+        # swapped: the flop is made anew under its own name with its nets.
+        set name [$inst getName]
+        set nets [lmap iterm [$inst getITerms] { list [[$iterm getMTerm] getName] [$iterm getNet] }]
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+        foreach pair $nets {
+            lassign $pair pin net
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                [$inst findITerm $pin] connect $net
+            }
+        }
+        [$inst findITerm SE] connect $scan_enable
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped for scan flops; [llength $kept] flops kept off the chains"
+    foreach line $kept {
+        puts "scan:   kept $line"
+    }
+    return $swapped
+}
+
+# Position along a Hilbert curve over a 1024 x 1024 grid of the core
+proc hilbert_index {x y} {
+    set index 0
+    for {set size 512} {$size > 0} {set size [expr {$size / 2}]} {
+        set rx [expr {($x & $size) > 0}]
+        set ry [expr {($y & $size) > 0}]
+        set index [expr {$index + $size * $size * ((3 * $rx) ^ $ry)}]
+        if {!$ry} {
+            if {$rx} {
+                set x [expr {$size - 1 - $x}]
+                set y [expr {$size - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+# The buffers and tie cells that drove a port before it joined a chain go, as far as
+# they now drive nothing.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && [llength [input_iterms $driver]] > 1} {
+            return
+        }
+        odb::dbNet_destroy $net
+        if {$driver eq "NULL"} {
+            return
+        }
+        set inputs [input_iterms $driver]
+        set net [expr {[llength $inputs] ? [[lindex $inputs 0] getNet] : "NULL"}]
+        odb::dbInst_destroy $driver
+    }
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Chains 0 to (count - ring chains - 1) take the clk domain, the listed ring chains the
+# ring_clk domain. Each domain's flops are ordered along a Hilbert curve and cut into
+# chains of equal length.
+proc stitch_scan_chains {count ring_chains} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set width [expr {double([$core dx])}]
+    set height [expr {double([$core dy])}]
+    set domains [dict create]
+    set members [dict create clk {} ring_clk {}]
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop [[$inst getMaster] getName]]} {
+            continue
+        }
+        set port [clock_port_of $inst]
+        if {$port ni {clk ring_clk}} {
+            error "scan: [$inst getName] is clocked from '$port', not from clk or ring_clk"
+        }
+        dict set domains [$inst getName] $port
+        lassign [$inst getLocation] x y
+        set key [hilbert_index [expr {int(1023 * ($x - [$core xMin]) / $width)}] \
+            [expr {int(1023 * ($y - [$core yMin]) / $height)}]]
+        dict lappend members $port [list $key $inst]
+    }
+
+    set core_chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        if {$chain ni $ring_chains} {
+            lappend core_chains $chain
+        }
+    }
+    set report {}
+    foreach {port chains} [list clk $core_chains ring_clk $ring_chains] {
+        set ordered [lmap pair [lsort -integer -index 0 [dict get $members $port]] { lindex $pair 1 }]
+        set total [llength $ordered]
+        if {$total < [llength $chains]} {
+            error "scan: $total flops in the $port domain cannot fill [llength $chains] chains"
+        }
+        set share [llength $chains]
+        for {set position 0} {$position < $share} {incr position} {
+            set chain [lindex $chains $position]
+            set flops [lrange $ordered [expr {$position * $total / $share}] [expr {($position + 1) * $total / $share - 1}]]
+
+            # No chain may end on a synchronizer's first stage, whose output would then
+            # reach a port straight from the other domain.
+            if {[is_first_stage [lindex $flops end] $domains]} {
+                set others [lmap flop $flops { expr {[is_first_stage $flop $domains] ? [continue] : $flop} }]
+                if {![llength $others]} {
+                    error "scan: chain $chain holds synchronizer first stages only"
+                }
+                set last [lindex $others end]
+                set flops [concat [lsearch -all -inline -not -exact $flops $last] [list $last]]
+            }
+
+            set net [port_net "scan_in\[$chain\]"]
+            foreach flop $flops {
+                set si [$flop findITerm SI]
+                if {[$si getNet] ne "NULL"} {
+                    $si disconnect
+                }
+                $si connect $net
+                set net [[$flop findITerm QN] getNet]
+                if {$net eq "NULL"} {
+                    set net [odb::dbNet_create $block "scan_q_[$flop getId]"]
+                    [$flop findITerm QN] connect $net
+                }
+            }
+            set bterm [$block findBTerm "scan_out\[$chain\]"]
+            set old [$bterm getNet]
+            if {$old ne "NULL"} {
+                $bterm disconnect
+                remove_dead_drivers $old
+            }
+            $bterm connect $net
+            lappend report [list $chain $port [llength $flops]]
+        }
+    }
+    foreach line $report {
+        lassign $line chain port length
+        puts "scan: chain $chain on $port, $length flops"
+    }
+    return $report
+}

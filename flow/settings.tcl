@@ -1,0 +1,81 @@
+# Lemon-IPF layout settings, by stage
+
+# Paths
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$build_dir/platform"}]
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set layout_dir $build_dir/layout
+set design lemon_ipf
+set flow_sdc constraints/lemon_ipf.sdc
+file mkdir $layout_dir
+
+# Libraries
+# Layout times at the slow corner. SLVT cells stay in the design where synthesis put
+# them, but the repairs may not add more.
+set corner SS
+set flavours {R L SL}
+set tech_lef $platform_dir/asap7_tech_m1m7.lef
+set cell_lefs [lmap flavour $flavours { subst $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs [lmap master $macro_masters { subst $kit_dir/lef/$master.lef }]
+set liberty_files {}
+foreach flavour {RVT LVT SLVT} {
+    lappend liberty_files \
+        $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib \
+        $kit_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+        $kit_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+        $kit_dir/lib/NLDM/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+        $kit_dir/lib/NLDM/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+}
+foreach master $macro_masters {
+    lappend liberty_files $kit_dir/lib/NLDM/$master.lib
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_SL}
+
+proc read_libraries {} {
+    global tech_lef cell_lefs macro_lefs liberty_files
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach liberty $liberty_files {
+        read_liberty $liberty
+    }
+}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Floorplan
+set site asap7sc7p5t
+set target_utilization 0.48
+set aspect_ratio 2.0
+set max_aspect_ratio 2.1
+set core_margin 2.16
+set footprint_channel 8.0
+set least_footprint_channel 4.0
+set regfile_channel 8.0
+set regfile_pair_gap 10.0
+set regfile_lift 20.0
+set macro_halo 1.0
+set south_pin_layer M5
+set west_pin_layer M4
+
+# Power grid
+set feed_pitch 30.0
+set feed_strap_width 0.544
+set feed_strap_spacing 0.096
+set mesh_m5_width 0.12
+set mesh_m5_pitch 5.376
+set mesh_m6_width 0.288
+set mesh_m6_pitch 5.376
+set macro_m5_pitch 2.688
+
+# Placement
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set placement_density 0.62
+set scan_chains 16
+set scan_ring_chains {14 15}
