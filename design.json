@@ -28,17 +28,30 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "lemon_ipf_tb",
-    "files": ["model/fakeram_256x64.v", "model/fakeregfile_128x64.v", "model/fakeregfile_64x64.v", "model/ipf_ref_model.sv", "tb/lemon_ipf_tb.sv"],
+    "files": ["model/fakeram_256x64.v", "model/fakeregfile_128x64.v", "model/fakeregfile_64x64.v", "model/ipf_ref_model.sv", "tb/lemon_ipf_tb_pkg.sv", "tb/lemon_ipf_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency_pairs",
+      "+test=same_line",
+      "+test=queue_burst",
+      "+test=backpressure",
+      "+test=conflicts",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=ring_regs",
+      "+test=training_loop",
+      "+test=sweep_miss"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ipf_ref_model.sv",
   "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/lemon_ipf.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/lemon_ipf.sdc"]},
   "goal": {"figure": "bench_prefetches_per_100_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

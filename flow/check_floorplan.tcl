@@ -1,5 +1,5 @@
 # Lemon-IPF floorplan and scan check on a placed layout; exits 1 on any violation
-#   CHECK_LAYOUT=file.def (default the placed design) laypnr -exit flow/check_floorplan.tcl
+#   CHECK_LAYOUT=file.def selects another layout than the placed design
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]

@@ -1,0 +1,209 @@
+# Lemon-IPF build: seven-layer platform, synthesis, layout, checks and sign-off
+
+THREADS ?= 4
+EXPANSION_ENTRIES ?= 8
+
+TOP := lemon_ipf
+BUILD := build
+STAMPS := $(BUILD)/stamps
+PLATFORM_DIR := $(BUILD)/platform
+LAYOUT := $(BUILD)/layout
+KIT := $(FLOW_HOME)/platforms/asap7
+CONFIG := signoff/$(TOP).toml
+SDC := constraints/$(TOP).sdc
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# The layout scripts find their folders here
+export BUILD_DIR := $(BUILD)
+export PLATFORM_DIR
+export THREADS
+
+# build may be a link into the cache, whose folder may not exist on a new machine
+$(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
+
+.PHONY: all platform synth floorplan place ci-flow eqcheck early check-floorplan bench picture \
+	cts route finish signoff ci ci-bench tools-check clean FORCE
+
+all: place
+
+# Content stamps
+# A stage runs again only when the content of its inputs changes, whatever the dates
+# say. Its .inputs file holds the hashes of its input files and its settings, and is
+# written anew on every call but keeps its date while its content stays the same.
+# Arguments: stage, input files, settings, stages that must be done first.
+define stamp
+$(STAMPS)/$(1).inputs: FORCE | $(4)
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Seven-layer platform
+PLATFORM_FILES := $(PLATFORM_DIR)/asap7_tech_m1m7.lef $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
+$(eval $(call stamp,platform,flow/stack.tcl $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl \
+	$(KIT)/openRoad/make_tracks.tcl $(KIT)/KLayout/asap7.lyt,$(realpath $(BUILD))))
+
+$(STAMPS)/platform.done: $(STAMPS)/platform.inputs
+	rm -rf $(PLATFORM_DIR)
+	tclsh flow/stack.tcl $(PLATFORM_DIR)
+	touch $@
+
+platform: $(STAMPS)/platform.done
+
+# Synthesis
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(SDC) $(PLATFORM_FILES),\
+	$(TOP) EXPANSION_ENTRIES=$(EXPANSION_ENTRIES) $(SYNTH_VT) $(TOOL_VERSIONS),$(STAMPS)/platform.done))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	rm -rf $(BUILD)/synth
+	mkdir -p $(BUILD)/synth
+	$(call synthesize,$(BUILD)/synth) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	grep -h 'FLOW-04[0-2]' $(BUILD)/synth/synth.log | cut -c1-240
+	cat $(BUILD)/synth/reports/cells.txt
+	touch $@
+
+synth: $(STAMPS)/synth.done
+
+# Layout stages
+# Each reads the database of the stage before and writes its own under build/layout.
+SHARED_LAYOUT := flow/settings.tcl $(wildcard flow/scan.tcl flow/pdn.tcl)
+
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(BUILD)/synth/$(TOP).v,\
+	$(TOOL_VERSIONS),$(STAMPS)/synth.done))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	mkdir -p $(LAYOUT)
+	$(call layout_stage,flow/floorplan.tcl) > $(LAYOUT)/2_floorplan.log 2>&1 || { tail -30 $(LAYOUT)/2_floorplan.log; exit 1; }
+	grep -h '^floorplan:' $(LAYOUT)/2_floorplan.log || true
+	touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+$(eval $(call stamp,place,flow/place.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(LAYOUT)/2_floorplan.odb,\
+	$(TOOL_VERSIONS),$(STAMPS)/floorplan.done))
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(call layout_stage,flow/place.tcl) > $(LAYOUT)/3_place.log 2>&1 || { tail -30 $(LAYOUT)/3_place.log; exit 1; }
+	grep -h '^place:' $(LAYOUT)/3_place.log || true
+	touch $@
+
+place: $(STAMPS)/place.done
+
+# The CI flow ends with the placed design, scan stitched. Its gate fails on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal cell or macro,
+# or an unconnected supply. It runs after detailed placement, because cells are not
+# legal before it.
+$(eval $(call stamp,flow-checks,tools/flow_checks.tcl flow/settings.tcl $(SDC) $(LAYOUT)/3_place.odb,\
+	$(TOOL_VERSIONS),$(STAMPS)/place.done))
+
+$(STAMPS)/flow-checks.done: $(STAMPS)/flow-checks.inputs
+	$(call flow_checks,$(LAYOUT)/3_place.odb,$(LAYOUT)/3_place.checks.json) > $(LAYOUT)/3_place.checks.log 2>&1 \
+		|| { grep -h '^macros:\|ERROR\|run ends' $(LAYOUT)/3_place.checks.log; $(show_checks); exit 1; }
+	$(show_checks)
+	touch $@
+
+show_checks = python3 -c 'import json, sys; [print("flow check:", c["name"], c["state"], c.get("detail", "")) \
+	for c in json.load(open(sys.argv[1]))["checks"]]' $(LAYOUT)/3_place.checks.json
+
+ci-flow: $(STAMPS)/flow-checks.done
+
+# Equivalence of the last netlist of the CI flow with the RTL
+eqcheck: $(STAMPS)/place.done
+	$(call equivalence,$(LAYOUT)/3_place.odb,$(BUILD)/eqcheck)
+
+# Constraints and taps on the placed design, the floorplan and scan check, the testbench
+early: $(STAMPS)/place.done
+	signoff run $(CONFIG) -j $(THREADS) --early $(LAYOUT)/3_place.def
+
+check-floorplan: $(STAMPS)/place.done
+	$(call layout_stage,flow/check_floorplan.tcl)
+
+bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Layout picture of the placed design, drawn by OpenROAD from the DEF
+picture: $(STAMPS)/place.done
+	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/picture.tcl
+
+# Later stages
+$(eval $(call stamp,cts,flow/cts.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(LAYOUT)/3_place.odb,\
+	$(TOOL_VERSIONS),$(STAMPS)/place.done))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(call layout_stage,flow/cts.tcl) > $(LAYOUT)/4_cts.log 2>&1 || { tail -30 $(LAYOUT)/4_cts.log; exit 1; }
+	touch $@
+
+cts: $(STAMPS)/cts.done
+
+$(eval $(call stamp,route,flow/route.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(LAYOUT)/4_cts.odb,\
+	$(TOOL_VERSIONS),$(STAMPS)/cts.done))
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(call layout_stage,flow/route.tcl) > $(LAYOUT)/5_route.log 2>&1 || { tail -30 $(LAYOUT)/5_route.log; exit 1; }
+	touch $@
+
+route: $(STAMPS)/route.done
+
+# The final database and DEF come from the finishing script, the GDS from KLayout's
+# merge of the DEF with the cells' GDS on the seven-layer technology. The macros
+# have no GDS in the kit and stay empty cells.
+$(eval $(call stamp,finish,flow/finish.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(PLATFORM_DIR)/asap7.lyt \
+	$(LAYOUT)/5_route.odb,$(TOOL_VERSIONS),$(STAMPS)/route.done))
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.inputs
+	$(call layout_stage,flow/finish.tcl) > $(LAYOUT)/6_finish.log 2>&1 || { tail -30 $(LAYOUT)/6_finish.log; exit 1; }
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(LAYOUT)/final.def \
+		-rd in_files="$(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(LAYOUT)/final.gds \
+		-rd tech_file=$(PLATFORM_DIR)/asap7.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(LAYOUT)/6_gds.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/6_gds.log; exit 1; }
+	touch $@
+
+finish: $(STAMPS)/finish.done
+
+signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done
+	signoff run $(CONFIG) -j $(THREADS)
+
+# CI
+# The testbench, its mutants and the project lock run beside the flow. A step that
+# cannot run because the flow stopped counts as failed.
+ci-bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/summary
+	@passed=0; failed=0; \
+	$(MAKE) --no-print-directory ci-bench > $(BUILD)/ci/bench.log 2>&1 & bench_job=$$!; \
+	if $(MAKE) --no-print-directory ci-flow; then \
+		passed=$$((passed + 1)); echo "ci: ci-flow passed"; flow=1; \
+	else \
+		failed=$$((failed + 1)); echo "ci: ci-flow FAILED"; flow=0; \
+	fi; \
+	for step in eqcheck early check-floorplan; do \
+		if [ $$flow = 0 ]; then \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED (no placed design)"; \
+		elif $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "ci: $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+		fi; \
+	done; \
+	if wait $$bench_job; then \
+		passed=$$((passed + 1)); tail -3 $(BUILD)/ci/bench.log; echo "ci: bench passed"; \
+	else \
+		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench.log; echo "ci: bench FAILED"; \
+	fi; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary; \
+	[ $$failed = 0 ]
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
