@@ -1,7 +1,7 @@
 # Lemon-IPF build: seven-layer platform, synthesis, layout, checks and sign-off
 
 THREADS ?= 4
-EXPANSION_ENTRIES ?= 8
+EXPANSION_ENTRIES ?= 7
 
 TOP := lemon_ipf
 BUILD := build

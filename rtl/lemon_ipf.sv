@@ -2,7 +2,7 @@
 module lemon_ipf
   import ipf_pkg::*;
 #(
-  parameter int EXPANSION_ENTRIES = 8
+  parameter int EXPANSION_ENTRIES = 7
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
