@@ -32,3 +32,15 @@ tools-check:
 	@for command in $(SYNTH) $(PNR) $(EQUIV) signoff tclsh klayout openroad; do \
 		command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
 	done
+
+# Own checks
+# Check script $(1) in the layout tool, on the database or DEF $(2)
+layout_check = CHECK_LAYOUT=$(2) $(PNR) -threads $(THREADS) -exit $(1)
+
+# Netlist $(2) written from the layout $(1)
+layout_netlist = CHECK_LAYOUT=$(1) CHECK_NETLIST=$(2) $(PNR) -threads $(THREADS) -exit checks/write_netlist.tcl
+
+# Four-state simulation of top $(1) over the files $(2) with plusargs $(3), and the same
+# for gate netlists, whose cell models run without their specify blocks
+simulate = $(SIM) sim --top $(1) --threads $(THREADS) $(2) $(3)
+simulate_gates = $(SIM) sim -nospecify --top $(1) --threads $(THREADS) $(2) $(3)
