@@ -207,3 +207,75 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+# Own checks
+# The targets of the specification that the sign-off command does not measure, and the
+# scan and reset simulations. Each check prints a FIGURE line and a verdict, and fails on
+# a violation or when it cannot run. The grid and GDS checks need the routed design.
+CHECKS := $(BUILD)/checks
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+SLVT_LAYOUT ?= $(firstword $(wildcard $(LAYOUT)/final.odb) $(LAYOUT)/3_place.odb)
+GRID_LAYOUT ?= $(LAYOUT)/final.odb
+GDS_FILE ?= $(LAYOUT)/final.gds
+SCAN_LAYOUT ?= $(LAYOUT)/3_place.odb
+MACRO_MODELS := model/fakeram_256x64.v model/fakeregfile_128x64.v model/fakeregfile_64x64.v
+CHECK_TIMEOUT := timeout --kill-after=30 1200
+
+.PHONY: check-slvt check-grid check-gds check-reset-x check-scan check-selftest own-checks
+
+check-slvt:
+	$(call layout_check,checks/slvt_share.tcl,$(SLVT_LAYOUT))
+
+check-grid:
+	$(call layout_check,checks/grid_tracks.tcl,$(GRID_LAYOUT))
+
+check-gds:
+	$(PYTHON) checks/gds_layers.py $(GDS_FILE)
+
+reset_x_run = $(CHECK_TIMEOUT) $(call simulate,reset_x_tb,$(MACRO_MODELS) checks/icg_model.v $(1) checks/reset_x_tb.sv)
+
+check-reset-x:
+	$(call reset_x_run,$(RTL))
+
+# The kit's cell models in all three threshold voltages, made at run time
+$(CHECKS)/cells.v: checks/cell_models.py
+	mkdir -p $(CHECKS)
+	python3 checks/cell_models.py $@
+
+scan_run = $(CHECK_TIMEOUT) $(call simulate_gates,scan_shift_tb,$(CHECKS)/cells.v checks/icg_model.v \
+	$(MACRO_MODELS) $(1) checks/scan_shift_tb.sv,+flops=$$(grep -c '^ *SDFHx' $(1) || true))
+
+check-scan: $(CHECKS)/cells.v
+	$(call layout_netlist,$(SCAN_LAYOUT),$(CHECKS)/scan_netlist.v)
+	$(call scan_run,$(CHECKS)/scan_netlist.v)
+
+# Each check must run on its faulty input in tests/cases and report the fault there
+expect_fault = if $(1) > $(CHECKS)/selftest_$(2).log 2>&1; then \
+		grep -h '^FIGURE' $(CHECKS)/selftest_$(2).log; echo "selftest: $(2) passed its faulty input"; exit 1; \
+	elif grep -q '^FIGURE' $(CHECKS)/selftest_$(2).log && grep -q ': FAIL' $(CHECKS)/selftest_$(2).log; then \
+		grep -h '^FIGURE' $(CHECKS)/selftest_$(2).log; echo "selftest: $(2) fails on its faulty input"; \
+	else \
+		tail -5 $(CHECKS)/selftest_$(2).log; echo "selftest: $(2) did not run on its faulty input"; exit 1; \
+	fi
+
+check-selftest: $(CHECKS)/cells.v
+	@$(call expect_fault,$(call layout_check,checks/slvt_share.tcl,tests/cases/slvt_bad.def),slvt)
+	@$(call expect_fault,$(call layout_check,checks/grid_tracks.tcl,tests/cases/grid_bad.def),grid)
+	@$(call expect_fault,$(PYTHON) checks/gds_layers.py tests/cases/upper_layers_bad.gds,gds)
+	@$(call expect_fault,$(call reset_x_run,$(RTL:rtl/ipf_reset_sync.sv=tests/cases/reset_x_bad_sync.sv)),reset-x)
+	@$(call expect_fault,$(call scan_run,tests/cases/scan_bad.v),scan)
+
+own-checks:
+	@mkdir -p $(CHECKS)
+	@passed=0; failed=0; \
+	for check in check-slvt check-grid check-gds check-reset-x check-scan check-selftest; do \
+		if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
+			passed=$$((passed + 1)); result=passed; \
+		else \
+			failed=$$((failed + 1)); result=FAILED; \
+		fi; \
+		grep -h '^FIGURE\|: PASS\|: FAIL\|^selftest:\|^check:\|^gds: no' $(CHECKS)/$$check.log | cut -c1-200 || true; \
+		echo "own checks: $$check $$result"; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/summary; \
+	[ $$failed = 0 ]
