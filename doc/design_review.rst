@@ -7,8 +7,10 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults they could show, each with its failing case. R1 to R15 are those
 findings. D1 to D4 come from a second reading of the plan after the first
 fixes, and D5 and D6 from a reading of the exact decisions that the
-specification now holds. Every fix is in the specification. The runs named
-``+test=...`` are the testbench runs of the verification plan.
+specification now holds. D7 is a fault found while the RTL was integrated.
+Every fix is in the specification. The runs named ``+test=...`` are the
+testbench runs, and the ``check-...`` targets the own checks, of the
+verification plan. Sign-off checks are named by the command's check names.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +27,8 @@ specification now holds. Every fix is in the specification. The runs named
        about 150 a 100 cycles.
      - serious
      - Lanes bound to line-address bit 0, filter bank equal to queue lane.
-     - ``+test=same_line``, ``+test=workload``, assertion of one read and one
-       insert a filter macro a cycle
+     - ``+test=same_line``, ``+test=workload``, the filter's assertions that
+       lane p carries only lines of parity p
    * - R2
      - Both lanes of a cycle given to one new hit. With two hitting targets a
        cycle the fourth reaches the port after 13 cycles.
@@ -49,7 +51,7 @@ specification now holds. Every fix is in the specification. The runs named
      - Control copied again after either reset, lookups off until the copy
        lands, counters copied whole into a hold register.
      - ``+test=reset_clk``, ``+test=reset_ring``, ``+test=reset_both``,
-       four-state reset simulation
+       ``+test=ring_regs`` (snapshots under traffic), ``check-reset-x``
    * - R5
      - The skid entry pushed a conflict-free lookup back every cycle, so the
        plan's spare register did not exist.
@@ -62,52 +64,55 @@ specification now holds. Every fix is in the specification. The runs named
        the sweep leaves X and merges never clear a bit.
      - serious
      - Own models of the three macros, in which a write replaces the word.
-     - ``+test=sweep_miss``, four-state reset simulation
+     - ``+test=sweep_miss``, ``+test=training_loop`` (a second write replaces
+       the first), ``check-reset-x``
    * - R7
      - The 248.6 um macro row fits a 2:1 core at 48% only while the cells take
        at least about 5,400 um2.
      - minor
      - Narrow the pin channels first, then up to 2.1:1.
-     - floorplan check in CI, also at ``EXPANSION_ENTRIES=4``
+     - ``check-floorplan`` (aspect ratio, footprint row) in CI
    * - R8
      - One M7 strap drops about 6 mV over the macro row, and a feed row 26 um
        from the edge alone drops 18 mV.
      - minor
      - Two M7 straps a net at each feed column, lattice centred on the core.
-     - sign-off IR check
+     - sign-off ``ir`` check
    * - R9
      - Macro hold at FF (50 ps, 55 ps derated) leaves about 25 ps on up to
        1,460 input pins.
      - minor
      - Macro clocks about 40 ps early, write masks tied off, one hold cell a
        pin budgeted.
-     - FF hold in sign-off after the clock tree, with the hold cell count
+     - sign-off ``slack`` check, hold at FF after the clock tree
    * - R10
      - Through a plain synchronizer, outputs stayed on for two or three cycles
        after the pin fell, and for ever with the clock stopped.
      - minor
      - Asynchronous assertion, with latency, pulse width and running clocks
        stated.
-     - ``+test=reset_clk`` (reset with ``pf_valid`` and ``pf_ready`` high)
+     - ``+test=reset_clk`` (reset with ``pf_valid`` and ``pf_ready`` high),
+       ``check-reset-x``
    * - R11
      - When a lane filled, lines already inserted into the filter were lost or
        overwrote the FIFO.
      - minor
      - Back-pressure counts every line between the filter and the queue.
-     - ``+test=backpressure``
+     - ``+test=backpressure``, the queue's overflow assertions
    * - R12
      - ``ring_*`` also matched ``ring_clk`` and ``ring_rst_n``, and 5% OCV on
        the typical-only macros would fail.
      - minor
      - Budgets name ``ring_in_*`` and ``ring_out_*``, macros derated 10%.
-     - ``signoff run --early`` in CI
+     - sign-off ``sdc`` check, also in ``signoff run --early`` in CI
    * - R13
      - With the test enable held at 1 the flow sees gated registers as
        untimed in shift and repairs no hold there.
      - minor
      - The flow's SDC leaves ``scan_en`` free, and no chain ends on a
        synchronizer's first stage.
-     - shift-mode hold and crossings check in sign-off
+     - sign-off ``slack`` check in ``shift``, ``crossings`` check,
+       ``check-scan``, ``check-floorplan`` (chain ends)
    * - R14
      - A forced grant of two cycles cannot hold a read-merge-write whose write
        comes three cycles after its read, so write-backs starve and drop in a
@@ -138,14 +143,16 @@ specification now holds. Every fix is in the specification. The runs named
      - serious
      - Two ordinary retiming flops behind each synchronizer, so the domain
        enters reset on one edge. The stated assertion latency includes them.
-     - ``+test=reset_ring``, ``+test=reset_clk``, crossings check in sign-off
+     - ``+test=reset_ring``, ``+test=reset_clk``, sign-off ``crossings``
+       check, ``check-reset-x``
    * - D3
      - After one stall a queue lane with a two-entry head issued two requests
        every three cycles, 133 a 100 cycles on two lanes.
      - serious
      - Three-entry head, refilled while head entries plus reads in flight are
        fewer than three.
-     - ``+test=queue_burst``
+     - ``+test=queue_burst`` (no idle lane while a line is due),
+       ``+test=backpressure`` (67 lines in a row after the stall)
    * - D4
      - Hits A and B in cycle 0 and C and D in cycle 1, all with even lines
        only, took more than 12 cycles with no bank conflict.
@@ -161,7 +168,7 @@ specification now holds. Every fix is in the specification. The runs named
      - serious
      - The count includes the expansion's choice register, so a lane is held
        unless its free places exceed all four stages.
-     - ``+test=backpressure``
+     - ``+test=backpressure``, the queue's overflow assertions
    * - D6
      - Lines X, Y, X of one lane on one filter index, Y of another tag, in
        consecutive cycles. A compare that drops a line matching any line in
@@ -169,4 +176,15 @@ specification now holds. Every fix is in the specification. The runs named
      - minor
      - The youngest line in flight with the same index stands for the word,
        and the read word is used only when none has that index.
-     - ``+test=same_line``
+     - The scoreboard's filter-window check in every run. No run places X,
+       Y, X on one index in consecutive cycles yet.
+   * - D7
+     - After a clk-domain reset the counter crossing's source could restart a
+       transfer and reload its hold register while the ring side still
+       sampled it for the request that the reset removed, so a snapshot could
+       take a changing word.
+     - serious
+     - The counter crossing waits 32 ``clk`` cycles after a clk-domain reset
+       before its first transfer.
+     - ``+test=reset_clk``, sign-off ``crossings`` check, which verifies the
+       structure but not this timing

@@ -11,9 +11,10 @@ document and the design in the specification.
 Placing the block
 =================
 
-The core is about 262 x 131 um in this trial version (2:1), and the die adds
-a margin of 2.16 um on every side. The exact outline is in the LEF abstract,
-and it is fixed at RTL freeze.
+In this trial version the core is 265.572 x 131.760 um and the die, with a
+margin of 2.16 um on every side, 269.892 x 136.080 um. The outline follows the
+netlist by the rule in the specification, section Floorplan, and is fixed at
+RTL freeze. The LEF abstract gives it exactly.
 
 .. list-table:: Edges
    :header-rows: 1
@@ -24,11 +25,12 @@ and it is fixed at RTL freeze.
      - Pins
    * - south
      - M5
-     - predict (west third), prefetch (middle third), retire (east third)
+     - predict (4% to 30% of the core width), prefetch (middle 20%), retire
+       (70% to 96%)
    * - west
      - M4
-     - scan inputs, ring input, clocks and resets near mid-height, ring
-       output, scan outputs
+     - scan at the bottom, ring input, clocks and resets at mid-height, ring
+       output, all south of the macro row
    * - north, east
      -
      - none
@@ -49,9 +51,10 @@ The feed lattice is centred on the core. The chip must therefore place the
 block so that the centre of its core falls on a point of its 30 um feed
 lattice. With a core of width W and height H, the first feed column lies
 ``(W/2) mod 30`` um east of the west core edge and the first feed row
-``(H/2) mod 30`` um north of the south core edge. For the 262 x 131 um core
-this is 11 um and 5.5 um from the core edges, or 13.16 um and 7.66 um from the
-die edges, and the block has nine feed columns and five feed rows.
+``(H/2) mod 30`` um north of the south core edge. For the trial outline this
+is 12.786 um and 5.88 um from the core edges, or 14.946 um and 8.040 um from
+the die edges. The block has nine feed columns and five feed rows, which give
+90 feed points on each net.
 
 Static IR drop inside the block is held within 2.5% of the typical supply
 (17.5 mV on each rail) from the feed points down to the cells. The chip's own
@@ -155,25 +158,28 @@ clock with the insertion delay of the Liberty views.
      - output, max (min 0 ps)
 
 Every input is characterized with a ``BUFx4_ASAP7_75t_R`` driver and every
-output with a 10 fF load. Every functional input but ``pf_ready`` goes into a
-register at the pin, and no path runs from an input to an output without a
-register.
+output with a 10 fF load. The predict and retire streams go into registers
+at the pins. ``pf_ready`` acts on the queue heads directly, and ``ring_in_*``
+is decoded by the first ring station before its output register. No path runs
+from an input to an output without a register.
 
 Scan
 ====
 
-The block has sixteen scan chains, built after placement. Chains 0 to 13
-shift on ``clk`` and chains 14 and 15 on ``ring_clk``. The flops of the two
-reset synchronizers are left off the chains.
-``scan_en`` must be held at 0 in function. In shift both clocks run at 100 MHz
-and the test interface launches and strobes the scan data 2 ns from the shift
-edge. The netlist of the RTL has ``scan_out`` tied to 0, and the chains appear
-only in the netlists from placement on.
+The block has sixteen scan chains, stitched after global placement. Chains 0
+to 13 shift on ``clk`` (712 or 713 flops each) and chains 14 and 15 on
+``ring_clk`` (373 each). The four flops of the two reset synchronizers that
+have an asynchronous reset are left off the chains. Every scan flop passes its
+data on inverted, so a pattern comes out of a chain inverted once for each
+flop. ``scan_en`` must be held at 0 in function. In shift both clocks run at
+100 MHz and the test interface launches and strobes the scan data 2 ns from
+the shift edge. The netlist of the RTL has ``scan_out`` tied to 0, and the
+chains appear only in the netlists from placement on.
 
 Hand-off
 ========
 
-``make`` leaves the hand-off views in ``build/handoff/``.
+``make handoff`` leaves the hand-off views in ``build/handoff/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -189,12 +195,15 @@ Hand-off
      - timing models at SS (0.63 V, 100 C) and FF
    * - ``lemon_ipf.v``
      - routed netlist with the scan chains
-   * - ``lemon_ipf.spef``
-     - extracted parasitics of the routed netlist
-   * - ``lemon_ipf.sdc``
-     - constraints of the functional mode
+   * - ``lemon_ipf_SS.spef``, ``lemon_ipf_FF.spef``
+     - extracted parasitics of the routed netlist at each corner
+   * - ``sdc/``
+     - the constraints of both modes and the flow's own
+   * - ``platform/``
+     - the derived seven-layer technology LEF, tracks, RC set-up and layer
+       map
    * - ``lemon_ipf_pins.csv``
-     - pin list with edge, layer, position and clock
+     - pin list with direction, edge, layer and position
    * - ``stack.tcl``
      - the script that derives the seven-layer set-up from the installed kit
 

@@ -17,7 +17,10 @@ All times are at the block's pins. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Input and output delays
 are the budgets below as maximum and 0 ps as minimum, counted from the mean
 arrival of the clock at the block's registers. Scan chains 0 to 13 shift on
-``clk`` and chains 14 and 15 on ``ring_clk``.
+``clk`` and chains 14 and 15 on ``ring_clk``. In the functional mode the scan
+ports are held to 500 ps against their chain's clock, and ``scan_en`` against
+both clocks, so that the shift paths stay short. In shift both clocks have a
+period of 10 ns and the scan data ports have the test interface's 2 ns.
 
 .. list-table:: Clocks, resets and scan
    :header-rows: 1
@@ -57,19 +60,19 @@ arrival of the clock at the block's registers. Scan chains 0 to 13 shift on
      - 1
      - in
      - both
-     - shift mode
+     - 500 ps
      - scan shift enable, held at 0 in function
    * - ``scan_in``
      - 16
      - in
-     - both
-     - shift mode
+     - chain's
+     - 500 ps, 2 ns in shift
      - one input for each scan chain
    * - ``scan_out``
      - 16
      - out
-     - both
-     - shift mode
+     - chain's
+     - 500 ps, 2 ns in shift
      - one output for each scan chain
 
 .. list-table:: Predict stream
@@ -212,17 +215,18 @@ arrival of the clock at the block's registers. Scan chains 0 to 13 shift on
      - 4 ns
      - packet out of station 3
 
-The block has one parameter, ``EXPANSION_ENTRIES`` (8, accepted from 4 to
+The block has one parameter, ``EXPANSION_ENTRIES`` (7, accepted from 4 to
 12), which changes no port and no rate.
 
 Pin order
 =========
 
 The south edge carries the three wide interfaces in the fetch unit's pin
-order, on M5. From west to east the groups are predict, prefetch and retire,
-and each group is spread evenly over its own third of the edge, above the
-logic that serves it. Within a group every vector keeps its bits together, low
-bit first, and each valid stands just west of its data.
+order, on M5. From west to east the groups are predict, prefetch and retire.
+The predict group is spread evenly from 4% to 30% of the core width, the
+prefetch group over the middle 20% and the retire group from 70% to 96%, each
+above the logic that serves it. Within a group the pins follow in the order
+below, every vector low bit first.
 
 .. list-table:: South edge, west to east
    :header-rows: 1
@@ -232,22 +236,25 @@ bit first, and each valid stands just west of its data.
      - Pins in order
      - Count
    * - predict
-     - ``pred_valid[0]``, ``pred_target_0[0]`` to ``pred_target_0[47]``,
-       ``pred_valid[1]``, ``pred_target_1[0]`` to ``pred_target_1[47]``
+     - ``pred_valid[0]``, ``pred_valid[1]``, ``pred_target_0[0]`` to
+       ``pred_target_0[47]``, ``pred_target_1[0]`` to ``pred_target_1[47]``
      - 98
    * - prefetch
-     - ``pf_valid[0]``, ``pf_ready[0]``, ``pf_line_0[0]`` to ``pf_line_0[41]``,
-       ``pf_valid[1]``, ``pf_ready[1]``, ``pf_line_1[0]`` to ``pf_line_1[41]``
+     - ``pf_valid[0]``, ``pf_valid[1]``, ``pf_ready[0]``, ``pf_ready[1]``,
+       ``pf_line_0[0]`` to ``pf_line_0[41]``, ``pf_line_1[0]`` to
+       ``pf_line_1[41]``
      - 88
    * - retire
-     - ``retire_valid[0]``, ``retire_target_0[0]`` to ``retire_target_0[47]``,
-       ``retire_valid[1]``, ``retire_target_1[0]`` to
+     - ``retire_valid[0]``, ``retire_valid[1]``, ``retire_target_0[0]`` to
+       ``retire_target_0[47]``, ``retire_target_1[0]`` to
        ``retire_target_1[47]``, ``retire_line_valid``, ``retire_line[0]`` to
        ``retire_line[41]``
      - 141
 
-The west edge carries the ring, the clocks, the resets and scan, on M4, with
-the clocks near mid-height.
+The west edge carries the ring, the clocks, the resets and scan, on M4, all
+south of the macro row. The clocks and resets sit within 1.5 um of the core's
+mid-height, the ring output above them and the ring input below them, and
+scan at the bottom, from 4 um above the south core edge.
 
 .. list-table:: West edge, south to north
    :header-rows: 1
@@ -255,16 +262,15 @@ the clocks near mid-height.
 
    * - Pins in order
      - Count
-   * - ``scan_in[0]`` to ``scan_in[15]``, ``scan_en``
-     - 17
-   * - ``ring_in_valid``, ``ring_in_packet[0]`` to ``ring_in_packet[47]``
+   * - ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
+       ``scan_out[15]``, ``scan_en``
+     - 33
+   * - ``ring_in_packet[0]`` to ``ring_in_packet[47]``, ``ring_in_valid``
      - 49
-   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+   * - ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``
      - 4
    * - ``ring_out_valid``, ``ring_out_packet[0]`` to ``ring_out_packet[47]``
      - 49
-   * - ``scan_out[0]`` to ``scan_out[15]``
-     - 16
 
 No pins are on the north and east edges.
 
@@ -521,6 +527,11 @@ Where requests meet
    * - A new hit and an older entry on one lane
      - The new hit takes the lane, and the entry waits. Entries share what is
        left, oldest first.
+   * - Lookups switched off while lookups are in flight
+     - A lookup that has passed the signature cycle completes. The skid entry
+       and the youngest rejected lookup of the cycle are dropped without
+       counting ``skid_drops``, and an older rejected lookup of that cycle
+       counts one as usual. Rejected lookups still count ``bank_conflicts``.
    * - Ring writes to one register
      - In ring order. The later write wins, and a READ after it returns it.
        Continuous copying brings the latest value to the clk domain.

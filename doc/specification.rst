@@ -103,19 +103,19 @@ every collision, in the interface document. The groups are these.
      - ``pred_valid[1:0]``, ``pred_target_0[47:0]``, ``pred_target_1[47:0]``
      - clk
      - input 450 ps
-     - south, west third
+     - south, west part
    * - prefetch port
      - ``pf_valid[1:0]``, ``pf_line_0[41:0]``, ``pf_line_1[41:0]`` out,
        ``pf_ready[1:0]`` in
      - clk
      - 500 ps out and in
-     - south, middle third
+     - south, centre
    * - retire stream
      - ``retire_valid[1:0]``, ``retire_target_0[47:0]``,
        ``retire_target_1[47:0]``, ``retire_line_valid``, ``retire_line[41:0]``
      - clk
      - input 550 ps
-     - south, east third
+     - south, east part
    * - ring
      - ``ring_in_valid``, ``ring_in_packet[47:0]``, ``ring_out_valid``,
        ``ring_out_packet[47:0]``
@@ -133,9 +133,11 @@ every collision, in the interface document. The groups are these.
      -
      - west
 
-Every input except ``pf_ready``, ``scan_en``, the clocks and the resets is
-registered at the pin before it is used. No path runs from an input port to an
-output port without a register.
+The predict and retire streams are registered at the pins before they are
+used. ``pf_ready`` acts directly on the queue heads, and ``ring_in_*`` is
+decoded by station 0 and registered in that station's output register, which
+the 4 ns ring budget leaves ample time for. No path runs from an input port to
+an output port without a register.
 
 Addresses, signature and keys
 =============================
@@ -143,6 +145,7 @@ Addresses, signature and keys
 A target is a 48-bit byte address. Its line address is ``L = t[47:6]``
 (42 bits), the 2 KB region of a line is ``L[41:5]`` (37 bits) and the line in
 its region is ``L[4:0]``. The trigger region of a target is ``t[47:11]``.
+Bits 1 and 0 of a target are never read, by the fold or anywhere else.
 
 One target is folded into 32 bits and shifted into the signature by six bits,
 so that about the last six targets count::
@@ -157,7 +160,8 @@ slot 0 is the signature after slot 0, and the key of slot 1 is the signature
 after slot 0 (when valid) and slot 1. The register keeps the value after every
 valid slot of the cycle. Both signatures fold every accepted target whatever
 the control bits say, so they stay in step while lookups or training are
-switched off. Neither folds while the clk domain is in reset or sweeping.
+switched off. Neither folds while the clk domain is in reset or sweeping. A
+target is ignored when ``sweeping`` was high in its port cycle.
 
 A 32-bit key K is split into the bank, the index and the tag.
 
@@ -321,8 +325,9 @@ three cycles earlier. It serves them in this order, each step seeing the banks
 and lanes taken by earlier ones:
 
 #. The training write W takes its bank.
-#. A forced T takes its bank when the bank is free. Force is raised only when
-   the bank is not W's, so a forced T never waits more than one cycle.
+#. A forced T takes its bank when the bank is not W's. Training never
+   requests a bank that has a write-back in flight, so in practice a forced T
+   always gets its bank.
 #. N0 takes its bank when it is free, and is rejected otherwise. N1 follows.
 #. S goes out when fewer than two new lookups were granted and its bank is
    free.
@@ -340,19 +345,27 @@ hit 1.
 A hit is a lookup whose word 0 is valid, whose tag is equal and whose
 confidence is at least ``min_confidence``. Misses produce nothing.
 
-Lookups are issued only while ``lookup_on = lookup_enable & ctrl_valid &
-!sweeping`` is high. While it is low the skid buffer holds nothing, and an
-entry that it held is dropped without being counted. Training requests are
-served while ``training_on`` is high or write-backs are still buffered, so a
-buffered write-back finishes after training is switched off. None is served
-during the sweep.
+New lookups are gated by ``lookup_on = lookup_enable & ctrl_valid &
+!sweeping`` (``ctrl_valid`` of all four stations) in the signature cycle only.
+A lookup that got past cycle 1 is arbitrated and completes even when
+``lookup_on`` falls behind it. In a cycle 2 in which ``lookup_on`` is low, the
+skid entry is not issued and is dropped without being counted, and the
+youngest rejected new lookup is dropped without being counted instead of
+entering the skid buffer. A second rejected lookup of that cycle still counts
+one ``skid_drops``, and every rejected lookup still counts one
+``bank_conflicts``.
+
+Training requests do not depend on ``training_on``. The write-back buffer
+requests as long as it holds a footprint, so a buffered write-back finishes
+after training is switched off. No training grant is given while
+``sweeping`` is high.
 
 Expansion
 =========
 
 Each expansion entry holds one hit and emits its remaining lines. The unit
 emits at most one line a lane a cycle, one even line on lane 0 and one odd line
-on lane 1, at any ``EXPANSION_ENTRIES`` from 4 to 12 (8 in this version).
+on lane 1, at any ``EXPANSION_ENTRIES`` from 4 to 12 (7 in this version).
 Within a hit the lines of one lane are emitted in slot order 0 to 3 and, within
 a slot, in ascending bit order. The first line of a hit is the first line of
 the lane that the hit was given.
@@ -377,11 +390,19 @@ Every cycle the lanes are chosen in this order:
    emits its next line.
 
 A hit that emitted its first line is given an entry for its remaining lines,
-if it has any, and the entry can emit from the next cycle on. A waiter holds
-its whole hit until it emits. When every entry is busy, the oldest entry is
-replaced, its remaining lines are lost and ``entry_evictions`` counts it. An
-entry is freed when it has no remaining line. In a sustained burst of hits the
-older entries can get no lane, and they are evicted and counted.
+if it has any, and the entry can emit from the next cycle on. When two hits
+need an entry in one cycle, they take entries in hit order, a waiter before a
+new hit and the older waiter first. A waiter holds its whole hit until it
+emits. A new hit that has no line at all is dropped and counted in
+``late_drops``.
+
+An entry is free when it has no remaining line, and an entry that emits its
+last line in the cycle of an allocation already counts as free. A hit takes
+the lowest-numbered free entry. When every entry is busy, the oldest entry is
+replaced and its remaining lines are lost. ``entry_evictions`` counts only
+replaced entries that still had lines, which by this rule is every one. In a
+sustained burst of hits the older entries can get no lane, and they are
+evicted and counted.
 
 The waiter rule bounds latency at 12. For example, with hits A and B in
 cycle 0 and C and D in cycle 1 that all have even lines only, A takes lane 0
@@ -448,7 +469,8 @@ A lane holds 67 lines, and their order is kept exactly.
 * A FIFO read starts when head entries plus reads in flight are fewer than
   three and the FIFO holds a written word. The word lands in the head in the
   next cycle.
-* The macro is never read at the edge that writes the same word.
+* The macro is never read at the edge that writes the same word. Because of
+  the back-pressure count this cannot happen, and an assertion checks it.
 * ``pf_valid[p]`` is high while the head holds a line, and a transfer takes
   place at a rising edge of ``clk`` with ``pf_valid[p]`` and ``pf_ready[p]``
   both high.
@@ -466,10 +488,13 @@ entries.
 Training
 ========
 
-The pin registers capture ``retire_*`` in the training unit's cycle 0. The
-events of one retire cycle are processed in this order: target slot 0, target
-slot 1, then the retired line. A cycle's retired line is therefore marked into
-the footprints opened by that cycle's targets.
+The pin registers capture ``retire_*`` at the end of the port cycle, and
+``sweeping`` and ``training_on`` are sampled with them. The events of one
+retire cycle are processed in this order: target slot 0, target slot 1, then
+the retired line. A cycle's retired line is therefore marked into the
+footprints opened by that cycle's targets. In hardware the region differences
+are formed in the cycle after the port cycle and the masks change in the cycle
+after that, which gives the same result.
 
 Open footprints
 ---------------
@@ -500,10 +525,17 @@ and two targets in one cycle close the two oldest in turn. Footprints are not
 closed by time, and they stay open while training is switched off. A reset of
 the clk domain discards them without closing.
 
-A closed footprint whose masks are all zero is discarded. Any other one enters
-the four-entry write-back buffer and counts one ``footprints_closed``. When
-the buffer is full, the oldest buffered footprint is dropped to make room and
-counted in ``writeback_drops``.
+A footprint closed by a target has every line of earlier cycles marked, but
+not the line of its own closing cycle, because that line is processed after
+the targets. A closed footprint whose masks are all zero is discarded. Any
+other one enters the four-entry write-back buffer and counts one
+``footprints_closed``. The closings of port cycle c enter the buffer at the
+end of cycle c+2.
+
+A footprint counts as buffered until its read is granted. A grant frees its
+place before the closings of the same cycle are entered. When the buffer
+would then hold more than four, the oldest buffered footprints are dropped to
+make room and counted in ``writeback_drops``.
 
 Read-merge-write
 ----------------
@@ -530,11 +562,19 @@ cycle g the timing is this.
    * - g+4
      - Macros write at the end of the cycle. ``writebacks`` counts one.
 
-At most one write-back is in flight a bank, so a second write-back to the same
-entry reads the result of the first. A buffered footprint that has waited 16
-cycles without a grant requests with force, and takes its read cycle ahead of
-new lookups (``forced_grants`` counts a grant with force). Its write cycle is
-always reserved by step 1 of the arbitration.
+At most one write-back is in flight a bank. The buffer does not request a
+bank again before cycle g+4, so a second write-back to the same entry reads
+the result of the first. The oldest footprint counts the cycles in which it
+requests without a grant. After 16 such cycles its next request carries force
+and takes its read cycle ahead of new lookups (``forced_grants`` counts a
+grant with force). The count restarts whenever the oldest footprint changes,
+by a grant or a drop. The write cycle is always reserved by step 1 of the
+arbitration.
+
+Note that when two footprints close every cycle, a buffered footprint is
+displaced before it has waited 16 cycles, so forced grants do not happen
+under that load. They happen when closings are rarer than the bank conflicts
+that hold the oldest footprint back.
 
 The merge of a stored entry E with a closed footprint F is this:
 
@@ -699,7 +739,16 @@ Counters
 --------
 
 Counters are 32 bits wide, count in the clk domain, reset to 0 with it and
-wrap. Each counts up to two events a cycle.
+wrap. Each counts up to three events a cycle. Three happens only in
+``late_drops``, when two waiters are dropped on held lanes and a new hit is
+dropped in the same cycle.
+
+Every station registers its increments before adding them, so a count lags
+its event by one cycle. The lookup unit registers ``lookups``,
+``bank_conflicts`` and ``skid_drops``, and the expansion unit registers
+``late_drops``, ``entry_evictions`` and ``held_cycles``, one cycle more.
+``hits`` is counted from the hit register and ``lines`` from the expansion
+output register.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -785,8 +834,9 @@ starts, so the data is stable whenever the other side may sample it.
 Control is copied continuously. Each station starts a new transfer of its
 ``CTRL`` value to the clk domain whenever its handshake is idle, so the value
 in use is refreshed every few ring cycles whether or not anything was written.
-A written value is in use in the clk domain typically about 6 ring cycles
-after the station takes the WRITE, and at most 16. The clk side holds a flag
+One transfer takes about six ring cycles, so a written value is in use in the
+clk domain at most 16 ring cycles after the station takes the WRITE. The clk
+side holds a flag
 ``ctrl_valid`` for each station, which is cleared by the clk-domain reset and
 set by the first landing after it. Lookups and training stay off until every
 station's copy has landed, which takes far less than the 256-cycle sweep when
@@ -801,10 +851,16 @@ domain when either reset lands is not lost. It is sent again, and the latest
 value wins.
 
 Counters are copied the other way. The clk side copies all four counters of a
-station at once into a hold register and hands it over, and the ring side
-copies it into the snapshot registers. Transfers run continuously, so a read
-returns a snapshot at most 16 ring cycles old and never a mix of two counts.
-Snapshots reset to 0 with the ring domain.
+station at once, as one 128-bit word, into a hold register and hands it over,
+and the ring side copies it into the snapshot registers. Transfers run
+continuously, so a read returns a snapshot at most 16 ring cycles old and
+never a mix of two counts. Snapshots reset to 0 with the ring domain.
+
+After a reset of the clk domain the counter crossing waits 32 ``clk`` cycles
+before its first transfer. The reset clears the request, but the ring side may
+still be sampling the hold register for the request that the reset removed. A
+new transfer would reload the hold register under it, so we wait for three
+``ring_clk`` edges of the request synchronizer to pass.
 
 Resets
 ======
@@ -815,7 +871,7 @@ asynchronous reset, which assert at once and release on the second clock edge,
 followed by two ordinary retiming flops. The domain's reset is the inverted
 output of the second retiming flop, and every other flop of the domain is
 reset synchronously from it or has no reset. The retiming flops make the whole
-domain, about 2,000 flops on the larger side, enter reset at one clock edge.
+domain, about 10,000 flops on the clk side, enter reset at one clock edge.
 Without them the asynchronous assertion would reach the synchronous reset
 logic of every flop at once, flops could enter reset on different edges or go
 metastable, and a packet could leave on ``ring_out`` half reset. Only the two
@@ -825,14 +881,17 @@ off the scan chains. The crossing synchronizers have no reset.
 Clocks must run during reset. Times below count rising edges of the domain's
 own clock.
 
-* Assertion. Let a1 be the first edge at which the first retiming flop sees
-  the pin low. The domain is in its reset state after edge a3, and
-  ``pf_valid`` or ``ring_out_valid`` is low from a3 on. From the pin, this is
-  at least two and at most three periods plus a setup time (3.4 ns for clk,
-  24 ns for ring_clk). With the clock stopped nothing happens until it runs.
-* Release. Let e1 be the first edge at which the first synchronizer flop takes
-  the high level. The domain's reset is low after edge e4, and e5 is the first
-  edge at which the domain acts on its inputs.
+* Assertion. The pin falls before edge a1, the first edge at which the first
+  retiming flop sees it low. The domain's reset is high from edge a2, and the
+  synchronously reset flops take their reset at edge a3. From a3 on
+  ``pf_valid``, ``ring_out_valid``, ``ctrl_valid`` and every internal valid
+  are low, and ``sweeping`` is high. From the pin, this is at least two and at
+  most three periods plus a setup time (3.4 ns for clk, 24 ns for ring_clk).
+  With the clock stopped nothing happens until it runs.
+* Release. Let e1 be the first edge at which the first synchronizer flop
+  samples the pin high. The domain's reset is low after edge e4, and e5 is the
+  first edge at which the domain acts on its inputs. In the ring domain a
+  packet sampled at e5 appears on ``ring_out`` after e8.
 * Least pulse width. Two periods of the domain's clock (2.22 ns for ``rst_n``,
   16 ns for ``ring_rst_n``).
 
@@ -864,7 +923,11 @@ domain at a3 is discarded.
      - ``ring_out_valid`` low
      - the answer to that packet, four ring cycles later
 
-The sweep runs in the 256 cycles that end at e5 to e260 of ``clk``. The pin
+In the clk domain the sweep registers index 0 to 255 at edges e5 to e260, and
+``sweeping`` is low after e260. ``sweeping`` resets to 1, so it is high during
+the reset too and stays high for exactly 256 cycles after it. ``ctrl_valid``
+is set again 2 to 6 ring cycles after e4, well inside the sweep, when the ring
+domain is running. The pin
 registers of the predict and retire streams take a valid only when the domain
 is neither in reset nor sweeping, so a target valid in the cycle ending at
 e260 is ignored and one valid in the cycle ending at e261 is taken.
@@ -934,9 +997,17 @@ may sample the held data two of its own cycles after the request toggles.
 
 Clock gates are instantiated through ``ipf_clock_gate`` around the ASAP7 ICG
 cell, for register groups of 32 or more flops that load together, with the
-test enable on ``scan_en``. Sixteen scan chains are built after placement.
-Each chain stays within one clock domain, the ring domain's flops have chains
-of their own, and no chain ends on a synchronizer's first stage. In ``func``
+test enable on ``scan_en``.
+
+Every plain flop is replaced by a scan flop after the floorplan, and sixteen
+chains are stitched after global placement. Each clock domain's flops are
+ordered along a space-filling curve over the core and cut into chains of equal
+length. Chains 0 to 13 hold the ``clk`` domain (712 or 713 flops each) and
+chains 14 and 15 the ``ring_clk`` domain (373 each), 10,718 flops in all. The
+four asynchronously reset flops of the two reset synchronizers are left off
+the chains, and no chain ends on a synchronizer's first stage. Note that the
+ASAP7 scan flop (``SDFH``) has only an inverted output, like the plain flop it
+replaces, so the data inverts at every stage along a chain. In ``func``
 ``scan_en`` is held at 0 and in ``shift`` at 1. The flow's own SDC leaves
 ``scan_en`` free, so that the shift paths through the clock gates are timed
 and repaired.
@@ -944,42 +1015,51 @@ and repaired.
 Floorplan
 =========
 
-The outline comes from the area. About 50,000 cells take about 7,000 um2 (one
-cell in six is a 0.36 um2 scan flop), and the macros take
-12 x 702.2 + 2 x 280.9 + 2 x 234.1 = 9,457 um2. At 48% utilization the core
-is (7,000 + 9,457) / 0.48 = 34,285 um2, which at 2:1 is about 262 x 131 um.
+The outline comes from the synthesized netlist. The floorplan script adds up
+the cell area, the growth of every flop into the scan flop that replaces it,
+and the macros, and divides by the utilization of 48%. For the trial netlist
+(7 expansion entries) this is (6,689.8 + 781.3 + 9,456.8) / 0.48 =
+35,266.6 um2, which at 2:1 gives a core 265.6 um wide. The width is rounded to
+the 0.054 um site and the height to a multiple of eight rows (2.16 um), so
+that the macro row under the north edge has its M4 pins on the M4 tracks. The
+die adds a margin of 2.16 um on every side.
 
-.. list-table:: Outline
+.. list-table:: Outline of the trial netlist
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
    * - cells
-     - about 7,000 um2
-   * - macros
-     - 9,457 um2
-   * - utilization
-     - 48%
+     - 6,689.8 um2
+   * - growth to scan flops
+     - 781.3 um2
+   * - macros (12 x 702.2 + 2 x 280.9 + 2 x 234.1)
+     - 9,456.8 um2
    * - core
-     - about 262 x 131 um (2:1)
+     - 265.572 x 131.760 um (2.02:1, 48.4% used)
+   * - die
+     - 269.892 x 136.080 um
    * - macro row
-     - 248.6 x 42.0 um
+     - 248.64 x 42.0 um
    * - routing layers
-     - M1 to M7
+     - M1 to M7 (signals on M2 to M7)
 
-The twelve footprint macros form one row along the north core edge, in six
-mirrored pairs (``MY`` then ``R0``). The macros' pins are on one long side on
-M4, so in each pair they face a shared pin channel of 8 um, and a pair takes
-16.72 + 8 + 16.72 = 41.44 um. Six pairs take 248.6 um, leaving about 6.7 um
-at each end. Bank 0 is the three westmost macros and bank 3 the three
-eastmost. Over the macros only M1 to M4 are blocked, so nets can leave over
-the macro bodies on M5 to M7.
+The twelve footprint macros form one row flush with the north core edge,
+centred, in six mirrored pairs (``MY`` then ``R0``). The macros' pins are on
+one long side on M4, so in each pair they face a shared pin channel of 8 um,
+and a pair takes 16.72 + 8 + 16.72 = 41.44 um. Six pairs take 248.64 um,
+leaving about 8.5 um at each end. Bank 0 is the three westmost macros and
+bank 3 the three eastmost. Over the macros only M1 to M4 are blocked, so nets
+can leave over the macro bodies on M5 to M7. Rows stop 1 um short of every
+macro.
 
-The row fits a 2:1 core only while the cells take at least about 5,400 um2,
-because a core 248.6 um wide at 2:1 holds (248.6 x 124.3 x 0.48) - 9,457 =
-5,375 um2 of cells. If the freeze netlist comes in below that, the pin
-channels are narrowed first, and then the aspect ratio may go up to 2.1:1.
+The row and its 1 um halos fit a 2:1 core only while the cells, scan growth
+included, take at least about 5,600 um2, because a core 250.64 um wide at 2:1
+holds 250.64 x 125.32 x 0.48 - 9,457 = 5,620 um2 of cells. Below that, the
+floorplan script narrows the pin channels in steps of 0.5 um down to 4 um,
+then raises the aspect ratio up to 2.1:1, and stops with an error if the row
+still does not fit.
 
 Every wide interface is on the long south edge, so the data flow is laid out
 as a U. Predictions come in at the south-west and go north to the table, hits
@@ -990,18 +1070,22 @@ in at the south-east and go north to the table.
   the channel mouths. Lane select and tag compare are at the north-centre and
   expansion in the centre.
 * The filter and queue macros form two mirrored pairs side by side at the
-  centre, with their pins facing an 8 um channel in each pair and 10 um
-  between the pairs. Their south edges are 20 um north of the south core edge,
-  which leaves a clear band for the port registers and the pin routes.
+  centre, filter to the west, with their pins facing an 8 um channel in each
+  pair and 10 um between the pairs. Their south edges are 20 um north of the
+  south core edge, which leaves a clear band for the port registers and the
+  pin routes.
 * The signature unit and the lookup front end are in the west third, training
-  in the east third.
+  in the east third. Placement decides their cells, guided by the pins and
+  macros.
 * The ring enters at the west, passes the stations of lookup, expansion,
   filter and queue, and training, and returns to the west.
 
-South edge pins are on M5, in three groups from west to east (predict,
-prefetch, retire), each over the logic that serves it. West edge pins are on
-M4 with the clocks near mid-height. The bit order of both edges is given in
-the interface document.
+South edge pins are on M5, in three groups from west to east. The predict
+stream is spread from 4% to 30% of the core width, the prefetch port over the
+middle 20%, and the retire stream from 70% to 96%. West edge pins are on M4,
+with the clocks and resets at mid-height, the ring output above them, the ring
+input below them and scan at the bottom, all south of the macro row. The bit
+order of both edges is given in the interface document.
 
 Power grid
 ==========
@@ -1009,21 +1093,40 @@ Power grid
 M1 and M2 carry the cell rails, M5 and M6 form a strap mesh, and M7 carries
 vertical straps, which are the block's supply pins. The chip feeds the block
 at M7 feed points on a 30 um lattice that is centred on the core. Every point
-of the core then lies within 15 um of a feed row and of a feed column. For the
-262 x 131 um core the feed columns are at 11 + 30k um from the west core edge
-(k = 0 to 8) and the feed rows at 5.5 + 30k um from the south core edge
-(k = 0 to 4). The feed points (``power.sources``) are where the M7 straps
-cross the feed rows.
+of the core then lies within 15 um of a feed row and of a feed column. The
+feed points (``power.sources``) are where the M7 straps cross the feed rows,
+and the grid script writes them out for the current outline. The integration
+notes give their offsets.
 
-Each net has two M7 straps of the widest legal width, 0.544 um, at each feed
-column, because one strap drops about 6 mV over the macro row alone. M5 straps
-cross the M4 supply pins of every macro. A 0.544 um strap with the 0.072 um
-spacing that it needs from a signal wire blocks about 11 tracks of the 64 nm
-M7 pitch, so the four straps of a feed column block about 44 of the 469 tracks
-of 30 um, or 9.4%. The grid is planned at no more than 20% of the tracks of
-each of M6 and M7, against a limit of 30%, to leave the rest to the bank
-buses. The share is measured on the routed design as the fraction of tracks
-on which a minimum-width wire would break spacing to a supply shape.
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layer
+     - Shapes
+   * - M1, M2
+     - rails along the cell rows, 0.018 um wide
+   * - M5
+     - straps 0.12 um wide at a pitch of 5.376 um, and over every macro at
+       2.688 um, crossing the macros' M4 supply pins
+   * - M6
+     - straps 0.288 um wide at a pitch of 5.376 um
+   * - M7
+     - one feed column every 30 um, each of four straps 0.544 um wide (VDD,
+       VSS, VSS, VDD), so both nets are centred on the lattice line
+
+Each net has two M7 straps of the widest legal width at each feed column,
+because one strap drops about 6 mV over the macro row alone. The straps sit on
+M7 tracks, 0.096 um apart within a pair and with the pairs 0.16 um apart,
+because the grid generator drops a strap that comes closer than that to a
+strap of another pattern. The V6 cuts between M6 and M7 are set at a pitch of
+0.08 um by hand, because the stock via puts them closer than the rule deck's
+V6 spacing.
+
+The grid is planned at no more than 20% of the tracks of each of M6 and M7,
+against a limit of 30%, to leave the rest to the bank buses. The share of a
+layer is the fraction of its track length inside the core on which a
+wire of the least width would break spacing to a supply shape.
 
 Static IR drop is checked at the typical corner (0.7 V), so 2.5% is 17.5 mV
 on each of VDD and VSS. It is taken from the feed points, and the chip's own
@@ -1064,43 +1167,35 @@ shape on M8, M9, V7 or V8 (GDS layers 80, 90, 75 and 85).
 Size
 ====
 
-.. list-table:: Size estimate
+The block was planned at about 49,000 cells with eight expansion entries of
+about 1,200 cells each. Synthesis shows that an entry costs about 1,780 cells
+and 250 registers, because every entry keeps four 32-bit masks of remaining
+lines with the next line of each parity worked out ahead. The rest of the
+expansion unit is about 6,000 cells. ``EXPANSION_ENTRIES`` therefore moves the
+total by about 7,100 cells for every four entries.
+
+``EXPANSION_ENTRIES`` is set so that the placed count, scan flops and repair
+buffers included but without taps, fill and macros, comes nearest 50,000. The
+runs record "Expansion entries from the placed cell count" gives the counts,
+of which these decide the value.
+
+.. list-table:: Placed cells against expansion entries
    :header-rows: 1
-   :widths: 56 20 24
+   :widths: 30 35 35
 
-   * - Unit
-     - Flops
-     - Cells
-   * - signature and input registers
-     - 500
-     - 2,000
-   * - lookup, arbitration, read-data registers, compare
-     - 1,800
-     - 8,000
-   * - expansion, 8 entries
-     - 1,500
-     - 11,000
-   * - filter
-     - 400
-     - 3,000
-   * - queue
-     - 400
-     - 3,000
-   * - training, open footprints, write-back buffer
-     - 2,600
-     - 13,000
-   * - ring stations, counters, crossings
-     - 2,000
-     - 5,000
-   * - port buffers, macro hold cells, clock gates
-     -
-     - 4,000
-   * - total
-     - about 9,200
-     - about 49,000
+   * - Entries
+     - Synthesized cells
+     - Placed cells
+   * - 6
+     - 44,627
+     - 48,636
+   * - 7
+     - 46,320
+     - 50,546
+   * - 8
+     - 48,034
+     - 52,315
 
-An expansion entry is about 1,200 cells, so ``EXPANSION_ENTRIES`` moves the
-total by about 5,000 cells for every four entries. It is set after the first
-synthesis and placement so that the placed count, without fill and taps, comes
-nearest 50,000. Peak rate stays two lookups and two prefetch requests a cycle
-at any value from 4 to 12.
+``EXPANSION_ENTRIES`` is 7. Peak rate stays two lookups and two prefetch
+requests a cycle at any value from 4 to 12. The clock tree and hold repair
+add cells that these counts do not include.

@@ -3,162 +3,284 @@ Lemon-IPF verification plan
 ===========================
 
 Lemon-IPF is verified at its ports. The self-checking testbench
-(``lemon_ipf_tb`` in ``tb/lemon_ipf_tb.sv``) drives the predict, retire and
-ring streams and the ready inputs, and a reference model checks everything the
-block gives back. The testbench is written from the specification and the
-interface document, not from the RTL, and by someone other than the RTL's
-author. Sign-off runs it on the RTL and on the netlists, and adds coverage and
-mutants.
+(``lemon_ipf_tb`` in ``tb/lemon_ipf_tb.sv``, with its runs in
+``tb/lemon_ipf_tests.sv``) drives the predict, retire and ring streams and the
+ready inputs, and a reference model checks what the block gives back. The
+testbench is written from the specification and the interface document, not
+from the RTL, and by someone other than the RTL's author. Sign-off runs it on
+the RTL and on the netlists, and adds coverage and mutants.
 
 Testbench and reference model
 =============================
 
-The reference model (``model/ipf_ref_model.sv``) is the scoreboard. It sees
-every transfer that the block accepts and follows the rules of the
-specification: signatures and keys, bank arbitration and the skid buffer,
-expansion with its lanes and waiters, the filter table, the queue, training
-and the merge, the ring and its registers. From these it gives, for each lane,
-the lines that the block must issue and their order, and the value of every
-counter. The testbench compares every prefetch transfer and every ring answer
-with it, and reads every counter after the traffic has drained (the interface
-document, section Registers, gives the rule). Where the interface leaves an
-order free, as for a lookup and a write-back on one entry, the scoreboard
-accepts either outcome.
+The reference model (``model/ipf_ref_model.sv``) sees every transfer that the
+block accepts. It follows the specification exactly for the signatures and
+keys, bank arbitration and the skid buffer, hits, the filter table, training
+with its merge, and the ring and its registers. From these it gives the hits
+and their lines, and the counts of ``lookups``, ``hits``, ``bank_conflicts``,
+``skid_drops``, ``footprints_closed`` and, where expansion dropped nothing,
+``lines``. The scoreboard takes every prefetch transfer and checks that its
+line belongs to an expected hit, is on the lane of its parity, follows the
+hit's order, and is not issued again while the filter still holds it. In
+strict phases every line of every hit must be issued unless the filter
+explains it. While latency is measured, every hit without a bank conflict and
+with no recently requested line must reach the port after 11 or 12 cycles.
+Where the interface leaves an order free, as for a lookup and a write-back on
+one entry, the scoreboard accepts either outcome.
 
-Every run also checks these rules at the ports and inside the block:
+Every run also checks these rules:
 
-* ``pf_line_p`` holds while ``pf_valid[p]`` is high and ``pf_ready[p]`` low,
-  and lane p carries only lines with bit 0 equal to p.
-* No line that passed the filter is lost or issued twice, and no queue lane
-  holds more than 67 lines.
-* Each filter macro sees at most one read and one insert a cycle, and each
-  footprint bank at most one access a cycle.
-* No output is unknown once its domain has left reset.
+* ``pf_valid`` is never unknown after reset, and ``pf_line_p`` holds while
+  ``pf_valid[p]`` is high and ``pf_ready[p]`` low.
+* ``pf_valid`` never falls before its line is taken, except at a reset, and
+  is low from edge a3 of a clk-domain reset until 11 cycles after the sweep.
+* Every ``ring_out`` cycle is compared with the expected packet, and
+  ``ring_out_valid`` is low while the ring domain is in reset.
+* Whenever the clk domain is quiet, the counters agree with each other and
+  with the port: ``prefetches`` and ``stall_cycles`` equal what the testbench
+  saw, ``lines`` equals ``prefetches`` plus ``filter_drops``, ``fifo_writes``
+  is at most ``prefetches``, ``writebacks`` plus ``writeback_drops`` equals
+  ``footprints_closed``, and ``hits`` is at most ``lookups``.
+* The RTL's assertions hold: one access a bank a cycle, at most two lookups
+  granted, lane p carrying only lines of parity p, no filter pass during the
+  sweep, no write into a full queue lane or FIFO, and the training protocol.
 
-The testbench uses the project's own macro models in ``model/``, so memory
-contents start unknown.
+The RTL's assertions hold from the first reset on. Runs from a random start
+are for netlists only, because some assertions of the filter and training
+fire from a random state before reset. The testbench uses the project's own
+macro models in ``model/``, so memory contents start unknown.
 
 Runs
 ====
 
-Each run is chosen by a plusarg and reports its checks as passed or failed.
-A run that cannot run fails.
+Each run is chosen by a plusarg and ends with ``BENCH PASS`` or
+``BENCH FAIL``. A run that cannot run fails.
 
 .. list-table:: Testbench runs
    :header-rows: 1
-   :widths: 22 43 35
+   :widths: 20 42 38
 
    * - Run
      - Stimulus
      - Checks
    * - ``+test=workload``
-     - Sustained traffic after training: two predicted targets a cycle that hit
-       with lines of both parities, retire traffic, ``pf_ready`` high.
-     - At least 198 lookups and 198 prefetches a 100 cycles, latency at most
-       12. Gives the activity for power.
+     - Four entries a bank trained with lines of both parities, then 1,000
+       cycles of two hitting targets a cycle, retire noise far from every open
+       footprint, ``pf_ready`` high.
+     - Lookup counters as the model, no late drop, filter drop or held cycle,
+       latency of every hit. Prints the figures below and gives the activity
+       for power.
    * - ``+test=latency_pairs``
-     - 100 cycles of two hitting targets a cycle, then pairs of hits on one
-       lane (A and B, then C and D, even lines only).
-     - Every first line within 12 cycles, ``late_drops`` as in the model.
+     - 100 cycles of two hitting targets a cycle, then hits A and B in one
+       cycle and C and D in the next, even lines only.
+     - ``late_drops`` equal to the hits left unissued, A at 11 cycles, B and C
+       at 12, D dropped and counted once.
    * - ``+test=same_line``
-     - Two hits in one cycle with the same first line, one line arriving one,
-       two and three cycles apart, lines X, Y, X on one filter index, the
-       filter switched off.
-     - Exactly one request for a shared line, the filter's exact table rule,
-       ``filter_drops``.
+     - Eight pairs of targets, both of a cycle hitting equal footprints or
+       footprints that share only their first lines.
+     - Exactly one request for each distinct line, ``filter_drops`` equal to
+       the repeats, lines as the model.
    * - ``+test=queue_burst``
-     - Bursts of three or more lines a lane with ``pf_ready`` high, then with
-       ``pf_ready`` toggling, then a drain after one stall.
-     - Every line within 12 cycles with ready high, order kept, nothing lost
-       or doubled, one request a lane a cycle after the stall.
+     - Single hits, four hits in two cycles, then ``pf_ready`` toggling at
+       random, then a stall with hits arriving and ready high again.
+     - Latency, no lane idle while a line is due, the burst issued new hits
+       first and then entries oldest first, nothing lost or doubled, FIFO
+       used, no held cycle.
    * - ``+test=backpressure``
-     - ``pf_ready`` low for 1,000 cycles under sustained hits, then high.
-     - Every line that passed the filter issued exactly once, no lane over 67
-       lines, ``held_cycles`` and ``late_drops`` as in the model.
+     - 150 hits with ``pf_ready`` low for 1,000 cycles, then high.
+     - Every issued line in its hit's order and not doubled, each lane issues
+       at least 67 lines in a row after the stall, ``held_cycles`` counted,
+       FIFOs filled.
    * - ``+test=conflicts``
-     - One forced bank conflict, then both predict slots valid for 200 cycles,
-       then repeated conflicts and training traffic on the same banks.
-     - Latency of every later conflict-free lookup, ``bank_conflicts``,
-       ``skid_drops``, ``lookups``.
+     - Conflicts on each bank, a skid entry beside a new conflict, a skid
+       entry displaced, a skid entry waiting for a lane, then one conflict
+       followed by 200 cycles of two conflict-free hits.
+     - ``lookups``, ``hits``, ``bank_conflicts`` and ``skid_drops`` as the
+       model, at least one skid drop, lines exact, latency of every later hit.
    * - ``+test=reset_clk``
-     - ``rst_n`` alone in mid-traffic, with ``pf_valid`` and ``pf_ready`` high,
-       landing on each cycle of a control transfer, and as a 2.22 ns pulse
-       between two ``ring_clk`` edges.
-     - ``pf_valid`` low from edge a3, targets ignored up to e260 and taken at
-       e261, control values in use equal to the read-back, lookups restart.
+     - ``min_confidence`` set to 2, ``rst_n`` alone in mid-traffic with
+       ``pf_valid`` and ``pf_ready`` high, ring reads during and just after
+       it, then two 2.22 ns pulses, the second between two ``ring_clk``
+       edges.
+     - First target taken in the cycle ending at e261, counters cleared, the
+       programmed ``min_confidence`` still in use, a lookup counted after each
+       pulse.
    * - ``+test=reset_ring``
-     - ``ring_rst_n`` alone in mid-traffic and during a packet stream.
-     - ``ring_out_valid`` low from edge a3, no half-reset packet, ``CTRL``
-       back to defaults in both domains, a packet at e5 answered, prefetching
-       goes on.
+     - ``ring_rst_n`` alone during a packet stream and clk traffic, then a
+       reset on each of ten ring cycles after a ``CTRL`` write.
+     - Every hit of the clk domain issued, no half-reset packet, packets from
+       e5 answered, ``CTRL`` back to its default and in use.
    * - ``+test=reset_both``
-     - Both resets together, and with either released first.
-     - Lookups and training start only after the sweep and the first copy of
-       every station, an access in the first accepted cycle of each port.
+     - ``min_confidence`` 2 and the filter off, then both resets together,
+       the ring released first.
+     - ``CTRL`` defaults read back, counters cleared, first target taken in
+       the cycle ending at e261, defaults in use (confidence 1 hits, the
+       filter drops a repeat).
    * - ``+test=ring_regs``
-     - Every register of every station read and written, back-to-back writes
-       to one register, unknown addresses and stations, other opcodes,
-       invalid cycles.
-     - Answers, ERROR cases, pass-through, IDs, write in use within 16 ring
-       cycles, snapshots never mixed, every counter after drain.
+     - Every register of every station read and written, read-only and
+       unknown addresses, stations 4 to 15, other opcodes, a back-to-back
+       mixture with gaps, each control bit switched off, counter reads under
+       traffic.
+     - Every answer, ERROR cases and pass-through, each control bit's effect,
+       snapshots even, in order and at most 16 ring cycles old.
    * - ``+test=training_loop``
-     - A tight two-branch loop in the retire stream with lookups on the same
-       banks, then its predictions.
-     - Merge results, ``footprints_closed``, ``writebacks``,
-       ``writeback_drops``, ``forced_grants``, later hits with the trained
-       lines.
+     - A two-branch loop retiring two taken branches a cycle for 256 cycles
+       and a line every 32 cycles, with lookups on the same two banks, then
+       its predictions, then one entry written twice with different tags.
+     - ``footprints_closed`` as the model, at least one dropped write-back and
+       one forced grant, the loop's entries hit, the second write replaces
+       the first.
    * - ``+test=sweep_miss``
-     - A lookup in the first accepted cycle after the sweep, an entry written
-       twice by training and then read.
-     - The first lookup misses, the second write replaces the first.
+     - An entry trained and hit, a clk reset, a footprint retired during the
+       sweep, the old entry's target in the first accepted cycle, retraining.
+     - The swept entry misses, nothing closes from the sweep, the first
+       target is taken at e261, training works after the sweep.
 
-The runs cover the findings of the design review as its table lists them.
+The loop of ``+test=training_loop`` retires a line only every 32 cycles on
+purpose. With two footprints closing every cycle, a buffered footprint is
+displaced before it waits 16 cycles, so a forced grant only happens when
+closings are rare. The run printed 58 footprints closed, 11 written, 47
+dropped and 8 forced grants.
 
 Figures
 =======
 
-``+test=workload`` prints the figures that the sign-off limits read:
+Every run that measures latency prints ``FIGURE latency_cycles``, and
+``+test=workload`` also prints the throughput over its 1,000-cycle window.
+The sign-off limits read them as goals. The values below are those of the
+sign-off bench check on the RTL with 7 expansion entries.
 
 .. list-table:: Figures
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 38 16 16 30
 
    * - Printed as
      - Goal
+     - Value
      - Meaning
    * - ``FIGURE lookups_per_100_cycles N``
      - at least 198
+     - 200
      - table reads granted to lookups a 100 cycles
    * - ``FIGURE prefetches_per_100_cycles N``
      - at least 198
+     - 200
      - prefetch transfers a 100 cycles
    * - ``FIGURE latency_cycles N``
      - at most 12
+     - 11 (workload), 12 (largest of all runs)
      - largest first-line latency, counted as the specification says
 
-Other simulations
-=================
+Own checks
+==========
 
-Two short simulations have scripts of their own, which follow the testbench.
+Short scripts of our own cover what the sign-off command does not measure.
+Each prints a ``FIGURE`` line and a verdict, and fails on a violation or when
+it cannot run. ``make own-checks`` runs the first six.
 
-* A four-state simulation of the netlist and of the RTL through both resets
-  checks that no control output (``pf_valid``, ``ring_out_valid``) and no
-  state that drives one is unknown after reset.
-* A scan shift simulation shifts a pattern through each of the sixteen chains
-  in the shift mode and checks it at ``scan_out``.
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Target
+     - Checks
+     - Needs
+   * - ``check-slvt``
+     - SLVT cells at most 35% of the standard cells, taps and fill aside
+     - routed design, else the placed one
+   * - ``check-grid``
+     - supply shapes on at most 30% of the tracks of each of M6 and M7
+     - routed design
+   * - ``check-gds``
+     - no shape on M8, M9, V7 or V8 (GDS layers 80, 90, 75 and 85)
+     - GDS
+   * - ``check-reset-x``
+     - four-state simulation of the RTL from an unknown start and through
+       each reset alone: no control output (``pf_valid``,
+       ``ring_out_valid``) unknown after reset
+     - RTL
+   * - ``check-scan``
+     - shift simulation of the stitched netlist, one clock domain at a time:
+       every one of the 16 chains shifts on its own clock and holds every
+       scan flop
+     - placed design
+   * - ``check-selftest``
+     - each check above fails on its faulty input in ``tests/cases``
+     - nothing else
+   * - ``check-floorplan``
+     - the placed design and the flow's settings against the floorplan and
+       scan targets: stack and routing layers, aspect ratio, utilization,
+       taps, macro row and orientation, filter and queue pairs, keep-outs,
+       pin sides and order, chains
+     - placed design
 
 Sign-off
 ========
 
-Sign-off runs the testbench on the RTL and on the netlists, measures coverage
-and inserts mutants into the RTL. Mutants run from the first landing whose
-testbench passes, and every survivor gets a better test. Coverage counts from
-RTL freeze on. Equivalence, clock-domain crossings, timing at SS and FF in
-both modes, the power grid and IR drop, and DRC and LVS are sign-off checks,
-not testbench runs.
+The installed sign-off command judges the block by these groups. CI runs the
+design, bench and mutants checks on every landing, the flow through global
+placement, equivalence of its last netlist with the RTL, ``signoff run
+--early`` on the placed design and ``check-floorplan``. Coverage counts from
+RTL freeze on. ``make signoff`` runs the whole command on the finished
+layout.
+
+.. list-table:: Sign-off groups
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Group
+     - Checks
+   * - function
+     - design, bench, coverage, mutants, gatesim
+   * - logic
+     - size, equiv, rtl, structure, crossings, frozen
+   * - timing
+     - corners, parasitics, slack, clocks, electrical, sdc, constrained,
+       exceptions
+   * - layout
+     - placement, macros, grid, routing, antenna, power, ir
+   * - decks
+     - drc, lvs
+   * - project
+     - lock, rebuilt, levels, goals, faults, record
 
 Status
 ======
 
-No run is recorded in this version of the plan. Results, with what failed or
-went unchecked, go into ``runs/``.
+What has been run on the trial netlist, with 7 expansion entries, is this.
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Check
+     - Result
+     - Figures
+   * - sign-off design, bench, coverage and mutants checks on the RTL
+     - pass
+     - 12 runs, 0.54 s of simulation, lines 99.8%, branches 99.6%, mutants
+       26 of 30 and 16 of 20 caught
+   * - ``check-reset-x``
+     - pass
+     - no unknown control output
+   * - ``check-scan``
+     - pass
+     - 10,718 flops on 16 chains
+   * - ``check-slvt`` on the placed design
+     - pass
+     - 0.00% SLVT
+   * - ``check-grid`` on the placed design
+     - pass
+     - M6 12.05%, M7 7.81%
+   * - ``check-floorplan``
+     - pass
+     - 13 checks
+   * - ``check-selftest``
+     - pass
+     - every check fails on its faulty input
+
+The layout has been built through global placement, and its figures are in
+``runs/``. Nothing from the clock tree on has been judged yet: the sign-off
+logic, timing, layout and decks groups, gatesim, the grid share and SLVT share
+on the routed design, and the GDS check. Every figure that passes through a
+macro rests on the typical-only macro views and is an estimate.
