@@ -199,8 +199,30 @@ package lemon_ipf_tb_pkg;
       return spec;
     endfunction
 
-    // One footprint through the retire stream: the target, then its lines, one a cycle
-    function void train(logic [31:0] key, spec_t spec);
+    // All four slots in use, masks from sparse to dense, with lines up to the top bits of slots 2 and 3
+    function spec_t dense_spec();
+      spec_t spec;
+      spec = '0;
+      for (int s = 1; s < 4; s++) begin
+        int distance;
+        distance = $urandom_range(1, 4094) - 2047;
+        spec.off[s] = {distance[11:3], 3'(s)};
+      end
+      for (int s = 0; s < 4; s++) begin
+        case ($urandom_range(0, 3))
+          0: spec.mask[s] = $urandom & $urandom;
+          1: spec.mask[s] = $urandom | $urandom;
+          default: spec.mask[s] = $urandom;
+        endcase
+        if (s >= 2) spec.mask[s][31:30] = 2'($urandom_range(1, 3));
+        if (spec.mask[s] == '0) spec.mask[s] = 32'h8000_0001;
+      end
+      return spec;
+    endfunction
+
+    // One footprint through the retire stream: the target, then its lines, one a cycle.
+    // Shuffled lines open the slots in another order and come back to used slots later.
+    function void train(logic [31:0] key, spec_t spec, bit shuffle = 0);
       target_t target;
       line_t lines[$];
       int cycles;
@@ -210,6 +232,7 @@ package lemon_ipf_tb_pkg;
           if (spec.mask[s][b]) lines.push_back({ipf_math::slot_region(target[47:11], s == 0 ? 12'h0 : spec.off[s]), 5'(b)});
         end
       end
+      if (shuffle) lines.shuffle();
       cycles = lines.size() > 6 ? lines.size() : 6;
       for (int i = 0; i < cycles; i++) begin
         retire_push(i == 0 ? 2'b01 : 2'b00, target, '0, i < lines.size(), i < lines.size() ? lines[i] : '0);
@@ -415,6 +438,9 @@ package lemon_ipf_tb_pkg;
                              label, now[C_WRITEBACKS], now[C_WB_DROPS], now[C_CLOSED]));
       end
       if (now[C_HITS] > now[C_LOOKUPS]) board.fail($sformatf("%s: more hits than lookups", label));
+      if (now[C_FORCED] > now[C_WRITEBACKS]) begin
+        board.fail($sformatf("%s: forced_grants %0d above writebacks %0d", label, now[C_FORCED], now[C_WRITEBACKS]));
+      end
     endfunction
 
     // Lookup counters against the model's arbitration, since the last clk reset

@@ -182,7 +182,7 @@
   task automatic test_queue_burst();
     logic [31:0] burst_keys[4];
     ipf_hit burst[4];
-    max_cycles = 6000;
+    max_cycles = 9000;
     bring_up();
     stim.train_banks(3, 2, 3, 6);
     stim.train_flush();
@@ -266,6 +266,42 @@
     counters.expect_delta("queue_burst", C_HELD, 0);
     if (counters.delta(C_FIFO_WRITES) == 0) board.fail("queue_burst: the stall put no line into the FIFO");
     finish_phase("queue_burst");
+
+    // Long-lived entries: seven dense hits keep every entry busy, each lane drains them oldest
+    // first, and every hit's lines leave in slot order and bit order
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] dense_keys[7];
+      string label;
+      label = $sformatf("queue_burst dense round %0d", round);
+      for (int i = 0; i < 7; i++) begin
+        dense_keys[i] = stim.random_key(i % 4);
+        stim.train(dense_keys[i], stim.dense_spec(), round == 2);
+      end
+      stim.train_flush();
+      settle_and_read($sformatf("%s training", label));
+      counters.expect_training($sformatf("%s training", label), model);
+
+      strict_on();
+      gap_check = 1;
+      board.latency_on = 1;
+      // Two hits a cycle, then one a cycle, then one every third cycle
+      if (round == 0) begin
+        for (int i = 0; i < 6; i += 2) stim.pred_keys(2'b11, dense_keys[i], dense_keys[i + 1]);
+        stim.pred_keys(2'b01, dense_keys[6], '0);
+      end
+      else begin
+        for (int i = 0; i < 7; i++) begin
+          stim.pred_keys(2'b01, dense_keys[i], '0);
+          stim.pred_idle(round == 1 ? 0 : 2);
+        end
+      end
+      settle_and_read(label, 300);
+      gap_check = 0;
+      board.latency_on = 0;
+      counters.expect_lookups(label, model);
+      counters.expect_lines(label, model);
+      finish_phase(label);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -352,6 +388,26 @@
     settle_and_read("conflicts then full traffic");
     counters.expect_lookups("conflicts then full traffic", model);
     counters.expect_delta("conflicts then full traffic", C_CONFLICTS, 1);
+
+    // Slot 0 reads bank 1 and slot 1 reads bank 2 in every cycle, so a write-back to bank 1 waits
+    // until it is forced. The forced read and its write each reject slot 0 alone. The second
+    // rejected lookup stays in the skid buffer until the stream stops, then reads bank 1 and hits.
+    // Expansion is off because the reference model does not arbitrate training against lookups.
+    ring_write(1, 8'h00, 32'h0);
+    ctrl_settle();
+    model.expansion_on = 0;
+    board.latency_on = 0;
+    counters.mark_base();
+    stim.train(stim.random_key(1), stim.random_spec(2, 1, 3));
+    stim.train_flush();
+    for (int c = 0; c < 200; c++) stim.pred_keys(2'b11, stim.bank_keys[1][0], stim.bank_keys[2][0]);
+    settle_and_read("conflicts forced read");
+    counters.expect_delta("conflicts forced read", C_FORCED, 1);
+    counters.expect_delta("conflicts forced read", C_WRITEBACKS, 1);
+    counters.expect_delta("conflicts forced read", C_CONFLICTS, 2);
+    counters.expect_delta("conflicts forced read", C_SKID_DROPS, 1);
+    counters.expect_delta("conflicts forced read", C_LOOKUPS, 2 * 200 - 1);
+    counters.expect_delta("conflicts forced read", C_HITS, 2 * 200 - 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -602,12 +658,14 @@
     logic [31:0] key;
     logic [31:0] key_sweep;
     spec_t spec;
+    spec_t spec_first;
     logic [13:0] top;
     int cycles;
     max_cycles = 6000;
     bring_up();
     key = stim.random_key(0);
-    stim.train(key, stim.random_spec(2, 2, 4));
+    spec_first = stim.random_spec(2, 2, 4);
+    stim.train(key, spec_first);
     stim.train_flush();
     settle_and_read("sweep_miss training");
 
@@ -655,14 +713,16 @@
     settle_and_read("sweep_miss sweep footprint");
     counters.expect_count("sweep_miss sweep footprint", C_HITS, 0);
 
-    // Training works again after the sweep
+    // Training works again after the sweep. The footprint and target of the first hit come back,
+    // and its lines, issued before the reset, must pass a filter that the sweep has cleared.
     strict_on();
     stim.retire_sync();
-    stim.train(key, stim.random_spec(2, 2, 4));
+    stim.train(key, spec_first);
     stim.train_flush();
     stim.retire_idle(40);
     wait_streams();
-    stim.pred_keys(2'b01, key, '0);
+    stim.plan_psig = '0;
+    stim.pred_pattern(key, top, 7, 0);
     stim.pred_idle(20);
     settle_and_read("sweep_miss retrained");
     counters.expect_count("sweep_miss retrained", C_HITS, 1);
