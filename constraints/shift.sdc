@@ -69,3 +69,12 @@ set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 # synchronizer absorbs a release that lands near an edge.
 set_max_delay -ignore_clock_latency 500 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Clock crossings
+# Every flop takes its scan input in this mode, so the functional paths between the two
+# domains carry nothing and no chain crosses between them. They keep a bound of one
+# shift period, and hold between the two unrelated tester clocks is not checked.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
