@@ -54,7 +54,10 @@
     ipf_hit hit;
     int start;
     int expected[3];
-    max_cycles = 6000;
+    logic [31:0] crossed_keys[8];
+    logic [31:0] tree_keys[$];
+    longint lines_before;
+    max_cycles = 12000;
     bring_up();
     stim.train_banks(6, 2, 1, 4);
     for (int i = 0; i < 4; i++) begin
@@ -101,7 +104,85 @@
         board.fail($sformatf("latency_pairs: target %0d reached the port after %0d cycles, expected %0d", i, hit.latency, expected[i]));
       end
     end
+    board.retire_all();
+
+    // Crossed pairs: hit 0 has odd lines only and hit 1 even lines only, so both are placed at once
+    for (int i = 0; i < 4; i++) begin
+      crossed_keys[2 * i] = stim.random_key(i);
+      crossed_keys[2 * i + 1] = stim.random_key((i + 1) % 4);
+      stim.train(crossed_keys[2 * i], stim.random_spec(1, 1, 3));
+      stim.train(crossed_keys[2 * i + 1], stim.random_spec(0, 1, 3));
+    end
+
+    // Two lines on the other lane of a hit, one pair for every node of the 64-line tree that
+    // counts them, so the entry of each hit knows it has a second line there
+    for (int level = 1; level <= 6; level++) begin
+      for (int node = 0; node < (64 >> level); node++) begin
+        int leaf;
+        leaf = node << level;
+        // Straight pairs count the second lane of both hits, crossed pairs the first lane of one
+        for (int kind = 0; kind < 6; kind++) begin
+          logic [31:0] key;
+          spec_t spec;
+          key = stim.random_key((tree_keys.size() + kind % 2) % 4);
+          tree_keys.push_back(key);
+          case (kind)
+            0: spec = two_line_spec(0, leaf, leaf + (1 << (level - 1)));
+            1: spec = two_line_spec(1, leaf, leaf + (1 << (level - 1)));
+            2: spec = two_line_spec(1, leaf, leaf + (1 << (level - 1)));
+            3: spec = stim.random_spec(0, 1, 1);
+            4: spec = stim.random_spec(1, 1, 1);
+            default: spec = two_line_spec(0, leaf, leaf + (1 << (level - 1)));
+          endcase
+          stim.train(key, spec);
+        end
+      end
+    end
+    stim.train_flush();
+    settle_and_read("latency_pairs crossed training");
+    counters.expect_training("latency_pairs crossed training", model);
+    counters.mark_base();
+    lines_before = model.lines;
+    strict_on();
+    stim.pred_push(2'b00, '0, '0, 3);
+    for (int i = 0; i < 4; i++) begin
+      stim.pred_keys(2'b11, crossed_keys[2 * i], crossed_keys[2 * i + 1]);
+      stim.pred_idle(20);
+    end
+    wait_streams();
+    wait_clk(30);
+    for (int i = 0; i < 8; i++) begin
+      hit = find_hit(crossed_keys[i], marks[3]);
+      if (hit == null) board.fail($sformatf("latency_pairs: no hit for crossed target %0d", i));
+      else if (hit.latency != 11) begin
+        board.fail($sformatf("latency_pairs: crossed target %0d reached the port after %0d cycles, expected 11", i, hit.latency));
+      end
+    end
+    for (int i = 0; i < tree_keys.size(); i += 2) begin
+      stim.pred_keys(2'b11, tree_keys[i], tree_keys[i + 1]);
+      stim.pred_idle(6);
+    end
+    settle_and_read("latency_pairs crossed");
+    counters.expect_lookups("latency_pairs crossed", model);
+    counters.expect_delta("latency_pairs crossed", C_LATE_DROPS, 0);
+    counters.expect_delta("latency_pairs crossed", C_EVICTIONS, 0);
+    counters.expect_delta("latency_pairs crossed", C_LINES, model.lines - lines_before);
+    finish_phase("latency_pairs crossed");
   endtask
+
+  // Hit whose first line is on lane `first`, with one line of that lane in each used slot and
+  // exactly two lines on the other lane, at lane positions a and b (16 a slot)
+  function automatic spec_t two_line_spec(int first, int a, int b);
+    spec_t spec;
+    spec = '0;
+    for (int s = 0; s <= b / 16; s++) begin
+      if (s != 0) spec.off[s] = {9'($urandom_range(1, 511)), 3'(s)};
+      spec.mask[s][14 + first] = 1'b1;
+    end
+    spec.mask[a / 16][2 * (a % 16) + 1 - first] = 1'b1;
+    spec.mask[b / 16][2 * (b % 16) + 1 - first] = 1'b1;
+    return spec;
+  endfunction
 
   // ---------------------------------------------------------------------------
   task automatic test_same_line();
@@ -110,7 +191,10 @@
     int distinct;
     longint issued_before;
     line_t seen[line_t];
-    max_cycles = 5000;
+    target_t window_targets[$];
+    line_t window_x[5];
+    line_t window_y;
+    max_cycles = 8000;
     bring_up();
 
     // Both targets of a cycle share a region, so equal footprints give equal lines
@@ -176,13 +260,83 @@
     end
     counters.expect_delta("same_line", C_FILTER_DROPS, model.lines - distinct);
     finish_phase("same_line");
+
+    // Filter window on lane 0: hit A and then hit B both start with line X of A's region. B follows
+    // one to four cycles later and its X is dropped. In the last case A emits Y, on X's index with
+    // another tag, between the two, and the second X passes.
+    settle_and_read("same_line window start");
+    counters.mark_base();
+    sig = stim.plan_psig;
+    window_targets.delete();
+    for (int i = 0; i < 5; i++) begin
+      target_t target0;
+      target_t target1;
+      logic [31:0] key0;
+      logic [31:0] key1;
+      spec_t spec;
+      int bit_x;
+      do begin
+        target0 = {stim.fresh_top(), 32'($urandom), 2'b0};
+        target1 = target0;
+        target1[2] = ~target1[2];
+        key0 = ipf_math::sig_next(sig, target0);
+        key1 = ipf_math::sig_next(key0, target1);
+      end while (stim.slot_taken[key0[9:0]] || stim.slot_taken[key1[9:0]] || key0[9:0] == key1[9:0]);
+      stim.slot_taken[key0[9:0]] = 1;
+      stim.slot_taken[key1[9:0]] = 1;
+      sig = key1;
+      window_targets.push_back(target0);
+      window_targets.push_back(target1);
+      bit_x = 2 * $urandom_range(0, 15);
+      spec = '0;
+      spec.mask[0][bit_x] = 1'b1;
+      stim.train(key1, spec);
+      window_x[i] = {target0[47:11], 5'(bit_x)};
+      if (i == 4) begin
+        spec.off[1] = 12'h8 << $urandom_range(0, 7);
+        spec.mask[1][bit_x] = 1'b1;
+        window_y = {ipf_math::slot_region(target0[47:11], spec.off[1]), 5'(bit_x)};
+      end
+      stim.train(key0, spec);
+    end
+    stim.train_flush();
+    settle_and_read("same_line window training");
+    counters.mark_base();
+    lane_log[0].delete();
+    lane_log[1].delete();
+    lane_log_on = 1;
+    strict_on();
+    for (int i = 0; i < 5; i++) begin
+      stim.pred_push(2'b01, window_targets[2 * i], '0);
+      stim.pred_idle(i == 4 ? 1 : i);
+      stim.pred_push(2'b01, window_targets[2 * i + 1], '0);
+      stim.pred_idle(30);
+    end
+    settle_and_read("same_line window");
+    lane_log_on = 0;
+    begin
+      line_t expected[$];
+      for (int i = 0; i < 4; i++) expected.push_back(window_x[i]);
+      expected.push_back(window_x[4]);
+      expected.push_back(window_y);
+      expected.push_back(window_x[4]);
+      if (lane_log[0] != expected || lane_log[1].size() != 0) begin
+        board.fail($sformatf("same_line window: lane 0 issued %0d lines, expected X once for gaps of 1 to 4 cycles, then X, Y, X",
+                             lane_log[0].size()));
+        foreach (lane_log[0][i]) $display("same_line window: lane 0 issued %h", lane_log[0][i]);
+      end
+    end
+    counters.expect_delta("same_line window", C_FILTER_DROPS, 4);
+    counters.expect_lookups("same_line window", model);
+    finish_phase("same_line window");
   endtask
 
   // ---------------------------------------------------------------------------
   task automatic test_queue_burst();
     logic [31:0] burst_keys[4];
     ipf_hit burst[4];
-    max_cycles = 9000;
+    logic [31:0] evict_keys[9];
+    max_cycles = 12000;
     bring_up();
     stim.train_banks(3, 2, 3, 6);
     stim.train_flush();
@@ -302,6 +456,23 @@
       counters.expect_lines(label, model);
       finish_phase(label);
     end
+
+    // Seven dense hits, one a cycle, fill every entry. A pair in the next cycle takes both lanes and
+    // replaces the two oldest entries.
+    for (int i = 0; i < 9; i++) begin
+      evict_keys[i] = stim.random_key(i % 4);
+      stim.train(evict_keys[i], stim.dense_spec());
+    end
+    stim.train_flush();
+    settle_and_read("queue_burst evictions training");
+    counters.mark_base();
+    for (int i = 0; i < 7; i++) stim.pred_keys(2'b01, evict_keys[i], '0);
+    stim.pred_keys(2'b11, evict_keys[7], evict_keys[8]);
+    settle_and_read("queue_burst evictions", 300);
+    counters.expect_delta("queue_burst evictions", C_EVICTIONS, 2);
+    counters.expect_delta("queue_burst evictions", C_LATE_DROPS, 0);
+    counters.expect_delta("queue_burst evictions", C_HITS, 9);
+    board.retire_all();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -534,6 +705,26 @@
         counters.expect_delta("ring_regs filter", C_PREFETCHES, pass == 1 ? lines_of_key / 2 : lines_of_key);
       end
     end
+
+    // Lines that pass with the filter off are still inserted, so after it is on again a repeat is
+    // dropped whole
+    top = stim.fresh_top();
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        ring_write(2, 8'h00, 32'h1);
+        ctrl_settle();
+        board.filter_on = 1;
+      end
+      counters.mark_base();
+      stim.plan_psig = '0;
+      repeat (6) stim.pred_push(2'b01, stim.sync_target(0), '0);
+      stim.pred_push(2'b01, ipf_math::target_for_fold(keys[0], top, 2'b0), '0);
+      stim.pred_idle(30);
+      settle_and_read($sformatf("ring_regs filter re-enabled pass %0d", pass));
+      lines_of_key = int'(model.lines) - int'(counters.base[C_LINES]);
+      counters.expect_delta("ring_regs filter re-enabled", C_FILTER_DROPS, pass == 1 ? lines_of_key : 0);
+      counters.expect_delta("ring_regs filter re-enabled", C_PREFETCHES, pass == 1 ? 0 : lines_of_key);
+    end
     ring_write(2, 8'h00, 32'h1);
     ctrl_settle();
     board.filter_on = 1;
@@ -588,7 +779,10 @@
     logic [31:0] key_second;
     line_t loop_line;
     bit clash;
-    max_cycles = 6000;
+    logic [31:0] alias_keys[$];
+    logic [31:0] merge_keys[4];
+    logic [11:0] merge_offsets[4];
+    max_cycles = 12000;
     bring_up();
 
     // Two branches a few regions apart, with keys on two banks. The first five footprints share
@@ -651,7 +845,84 @@
     settle_and_read("training_loop read B");
     if (!model.is_hit(key_second) || model.is_hit(key_first)) board.fail("training_loop: model does not hold B alone");
     finish_phase("training_loop read B");
+
+    // Keys whose indexes differ in one bit, on every bank, each keep their own three words
+    alias_keys.delete();
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [31:0] base;
+      do begin
+        base = stim.miss_key(bank);
+        clash = base[31:16] == '0;
+        for (int k = 0; k <= 8; k++) clash |= stim.slot_taken[10'(base ^ alias_bit(k))];
+      end while (clash);
+      for (int k = 0; k <= 8; k++) begin
+        stim.slot_taken[10'(base ^ alias_bit(k))] = 1;
+        alias_keys.push_back(base ^ alias_bit(k));
+      end
+    end
+    foreach (alias_keys[i]) stim.train(alias_keys[i], stim.random_spec(2, 1, 3));
+    stim.train_flush();
+    settle_and_read("training_loop aliases training");
+    counters.mark_base();
+    strict_on();
+    foreach (alias_keys[i]) begin
+      stim.pred_keys(2'b01, alias_keys[i], '0);
+      stim.pred_idle(8);
+    end
+    settle_and_read("training_loop aliases");
+    counters.expect_delta("training_loop aliases", C_HITS, alias_keys.size());
+    finish_phase("training_loop aliases");
+
+    // Merges that send every footprint slot into every entry slot it can reach, each slot with
+    // line 4: matched slots in three rotations, and new slots placed above zero, one and two
+    for (int i = 0; i < 4; i++) merge_keys[i] = stim.random_key(i);
+    for (int s = 1; s <= 3; s++) merge_offsets[s] = {9'($urandom_range(1, 511)), 3'(s)};
+    stim.train(merge_keys[0], merge_spec(merge_offsets, 1, 2, 3));
+    stim.train(merge_keys[1], merge_spec(merge_offsets, 0, 0, 0));
+    stim.train(merge_keys[2], merge_spec(merge_offsets, 1, 0, 0));
+    stim.train(merge_keys[3], merge_spec(merge_offsets, 1, 2, 0));
+    stim.train_flush();
+    stim.train(merge_keys[0], merge_spec(merge_offsets, 1, 2, 3));
+    stim.train(merge_keys[1], merge_spec(merge_offsets, 1, 2, 3));
+    stim.train(merge_keys[2], merge_spec(merge_offsets, 2, 3, 1));
+    stim.train(merge_keys[3], merge_spec(merge_offsets, 3, 1, 2));
+    stim.train_flush();
+    stim.train(merge_keys[0], merge_spec(merge_offsets, 3, 1, 2));
+    stim.train_flush();
+    stim.train(merge_keys[0], merge_spec(merge_offsets, 2, 3, 1));
+    stim.train_flush();
+    settle_and_read("training_loop merges training");
+    counters.expect_count("training_loop merges training", C_CLOSED, model.closed);
+    counters.mark_base();
+    strict_on();
+    for (int i = 0; i < 4; i++) begin
+      stim.pred_keys(2'b01, merge_keys[i], '0);
+      stim.pred_idle(30);
+    end
+    settle_and_read("training_loop merges");
+    counters.expect_delta("training_loop merges", C_HITS, 4);
+    finish_phase("training_loop merges");
   endtask
+
+  function automatic logic [31:0] alias_bit(int k);
+    return k == 0 ? 32'h0 : 32'h1 << (k + 1);
+  endfunction
+
+  // Slots 1 to 3 take the offsets named by first, second and third, and 0 leaves a slot unused.
+  // Masks are random, with line 4 in every used slot.
+  function automatic spec_t merge_spec(logic [11:0] offsets[4], int first, int second, int third);
+    spec_t spec;
+    int pick[4];
+    pick = '{0, first, second, third};
+    spec = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (s == 0 || pick[s] != 0) begin
+        spec.mask[s] = ($urandom & $urandom & $urandom) | 32'h10;
+        if (s != 0) spec.off[s] = offsets[pick[s]];
+      end
+    end
+    return spec;
+  endfunction
 
   // ---------------------------------------------------------------------------
   task automatic test_sweep_miss();
@@ -883,7 +1154,7 @@
     logic [31:0] key;
     logic [13:0] top;
     int cycles;
-    max_cycles = 9000;
+    max_cycles = 14000;
     bring_up();
 
     // Programmed values that both resets must undo
@@ -941,4 +1212,49 @@
     counters.expect_lookups("reset_both defaults", model);
     counters.expect_count("reset_both defaults", C_FILTER_DROPS, model.lines / 2);
     finish_phase("reset_both defaults");
+
+    // rst_n released first and ring_rst_n held past the sweep: lookups wait for the ring's copies.
+    // Then the ring released first and rst_n held: the first target taken is the one at e261.
+    for (int order = 0; order < 2; order++) begin
+      string label;
+      int ring_release;
+      int accepted;
+      int latest;
+      label = order == 0 ? "reset_both clk first" : "reset_both ring first";
+      for (int c = 0; c < 100; c++) stim.pred_keys(2'b11, key, stim.random_key(1));
+      wait_clk(60);
+      #(0.4);
+      fork
+        ring_reset_pulse(order == 0 ? 700.0 : 20.0);
+        clk_reset_pulse(order == 0 ? 20.0 : 400.0);
+      join_none
+      wait (!rst_n);
+      stim.pred_q.delete();
+      stim.retire_q.delete();
+      cycles = 1000;
+      stim.pred_pattern(32'h0, TOP_SYNC, cycles, 9 + order);
+      wait (ring_rst_n);
+      ring_release = cyc;
+
+      // First ring packet taken after the release
+      wait (ring_accept_from != 1 << 30);
+      ring_read(0, 8'h00, value);
+      ring_read(2, 8'h00, value);
+      after_clk_reset();
+      wait_mark(9 + order);
+      settle_and_read(label);
+      for (int i = 1; i < 16; i++) counters.expect_count(label, i, 0);
+      if (order == 1) check_first_accepted(label, marks[10], cycles, counters.now[C_LOOKUPS]);
+      else begin
+        // The copies land 2 to 6 ring cycles after the ring domain's e4
+        accepted = marks[9] + cycles - int'(counters.now[C_LOOKUPS]);
+        latest = ring_release + int'(12.0 * 8.0 / period_ns) + 3;
+        if (accepted <= ring_release || accepted > latest) begin
+          board.fail($sformatf("%s: first lookup from cycle %0d, expected after the ring release in cycle %0d and by cycle %0d",
+                               label, accepted, ring_release, latest));
+        end
+        model.lookups = counters.now[C_LOOKUPS];
+      end
+      stim.restart();
+    end
   endtask
