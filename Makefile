@@ -28,7 +28,7 @@ export THREADS
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
 .PHONY: all platform synth floorplan place ci-flow eqcheck early check-floorplan bench picture \
-	cts route finish signoff ci ci-bench tools-check clean FORCE
+	cts route eco finish handoff signoff ci ci-bench tools-check clean FORCE
 
 all: place
 
@@ -132,40 +132,88 @@ picture: $(STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/picture.tcl
 
 # Later stages
+# Detailed routing has a thread count of its own, pinned so that runs repeat.
+ROUTE_THREADS ?= 8
+
 $(eval $(call stamp,cts,flow/cts.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(LAYOUT)/3_place.odb,\
-	$(TOOL_VERSIONS),$(STAMPS)/place.done))
+	$(TOOL_VERSIONS) $(THREADS),$(STAMPS)/place.done))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(call layout_stage,flow/cts.tcl) > $(LAYOUT)/4_cts.log 2>&1 || { tail -30 $(LAYOUT)/4_cts.log; exit 1; }
+	grep -h '^cts:' $(LAYOUT)/4_cts.log || true
 	touch $@
 
 cts: $(STAMPS)/cts.done
 
 $(eval $(call stamp,route,flow/route.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(LAYOUT)/4_cts.odb,\
-	$(TOOL_VERSIONS),$(STAMPS)/cts.done))
+	$(TOOL_VERSIONS) $(ROUTE_THREADS),$(STAMPS)/cts.done))
 
+$(STAMPS)/route.done: private override THREADS = $(ROUTE_THREADS)
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(call layout_stage,flow/route.tcl) > $(LAYOUT)/5_route.log 2>&1 || { tail -30 $(LAYOUT)/5_route.log; exit 1; }
+	grep -h '^route:\|^Violations left' $(LAYOUT)/5_route.log || true
 	touch $@
 
 route: $(STAMPS)/route.done
 
+# The ECO round mends what the routed design still misses, and copies it unchanged
+# when nothing does.
+$(eval $(call stamp,eco,flow/eco.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(LAYOUT)/5_route.odb,\
+	$(TOOL_VERSIONS) $(ROUTE_THREADS),$(STAMPS)/route.done))
+
+$(STAMPS)/eco.done: private override THREADS = $(ROUTE_THREADS)
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	$(call layout_stage,flow/eco.tcl) > $(LAYOUT)/5_eco.log 2>&1 || { tail -30 $(LAYOUT)/5_eco.log; exit 1; }
+	grep -h '^eco:' $(LAYOUT)/5_eco.log || true
+	touch $@
+
+eco: $(STAMPS)/eco.done
+
 # The final database and DEF come from the finishing script, the GDS from KLayout's
-# merge of the DEF with the cells' GDS on the seven-layer technology. The macros
-# have no GDS in the kit and stay empty cells.
-$(eval $(call stamp,finish,flow/finish.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(PLATFORM_DIR)/asap7.lyt \
-	$(LAYOUT)/5_route.odb,$(TOOL_VERSIONS),$(STAMPS)/route.done))
+# merge of the DEF with the cells' GDS on the seven-layer technology, and the picture
+# from OpenROAD. The macros have no GDS in the kit and stay empty cells.
+$(eval $(call stamp,finish,flow/finish.tcl flow/picture.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) \
+	$(PLATFORM_DIR)/asap7.lyt $(LAYOUT)/5_eco.odb,$(TOOL_VERSIONS),$(STAMPS)/eco.done))
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 	$(call layout_stage,flow/finish.tcl) > $(LAYOUT)/6_finish.log 2>&1 || { tail -30 $(LAYOUT)/6_finish.log; exit 1; }
+	grep -h '^finish:' $(LAYOUT)/6_finish.log || true
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(LAYOUT)/final.def \
 		-rd in_files="$(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
 		-rd seal_file= -rd layer_map= -rd out_file=$(LAYOUT)/final.gds \
 		-rd tech_file=$(PLATFORM_DIR)/asap7.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(LAYOUT)/6_gds.log 2>&1 \
 		|| { tail -20 $(LAYOUT)/6_gds.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=$(LAYOUT)/final.png \
+		openroad -threads $(THREADS) -exit flow/picture.tcl > $(LAYOUT)/6_picture.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/6_picture.log; exit 1; }
 	touch $@
 
 finish: $(STAMPS)/finish.done
+
+# Hand-off views
+# GDS, abstract, Liberty and SPEF at SS and FF, netlist, constraints, pin list and the
+# seven-layer platform. The timing views take the functional constraints without their
+# driving cells, one corner to a session.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(STAMPS)/finish.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/model_sdc $(HANDOFF)/platform
+	cp $(LAYOUT)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(LAYOUT)/final.v $(HANDOFF)/$(TOP).v
+	cp constraints/*.sdc $(HANDOFF)/sdc/
+	for file in constraints/func.sdc constraints/$(TOP).sdc; do \
+		grep -v '^ *set_driving_cell' $$file > $(HANDOFF)/model_sdc/$$(basename $$file); \
+	done
+	cp $(PLATFORM_FILES) $(PLATFORM_DIR)/asap7.lyt $(HANDOFF)/platform/
+	HANDOFF_DIR=$(HANDOFF) $(call layout_stage,flow/handoff.tcl) > $(HANDOFF)/views.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/views.log; exit 1; }
+	for corner in SS FF; do \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(call layout_stage,flow/handoff.tcl) > $(HANDOFF)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	grep -h '^handoff:' $(HANDOFF)/views*.log
+	ls $(HANDOFF)
 
 signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done
 	signoff run $(CONFIG) -j $(THREADS)

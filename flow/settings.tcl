@@ -79,3 +79,39 @@ set tap_distance 25
 set placement_density 0.62
 set scan_chains 16
 set scan_ring_chains {14 15}
+
+# Corners from the clock tree on
+# Setup is repaired at SS and hold at FF, with both loaded in one session.
+set corners {SS FF}
+
+proc read_corner_libraries {} {
+    global tech_lef cell_lefs macro_lefs liberty_files corners
+    define_corners {*}$corners
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        foreach liberty $liberty_files {
+            read_liberty -corner $corner [string map [list _SS_ _${corner}_] $liberty]
+        }
+    }
+}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+# Register clock pins at 70 ps of slew at SS stay under sign-off's 60 ps at TT.
+set clock_sink_slew 70
+set macro_clock_lead 40
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set setup_margin 10
+# Each further picosecond of hold margin at FF costs about 300 hold cells.
+set hold_margin 10
+
+# Routing and finishing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set routing_layer_adjustments {}
+set extraction_rules $kit_dir/rcx_patterns.rules

@@ -1,0 +1,42 @@
+# Lemon-IPF finishing: final database, DEF and netlist, then timing on extracted wires
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_corner_libraries
+read_db $layout_dir/5_eco.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# Final views
+# They are written before extraction, which drops the router's patches.
+write_db $layout_dir/final.odb
+write_def $layout_dir/final.def
+set physical_only [concat $filler_cells $tap_master]
+write_verilog -remove_cells $physical_only $layout_dir/final.v
+
+# Checks
+check_placement -verbose
+
+# Timing on extracted wires
+# The ECO stage's SPEF belongs to this database. The constraints are read again on it, so
+# that the port budgets count from the register that sign-off would choose.
+file copy -force $layout_dir/5_eco.spef $layout_dir/final.spef
+read_spef $layout_dir/final.spef
+source $flow_sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+        incr cells
+    }
+}
+puts "finish: $cells cells, WNS [format %.1f [worst_slack -max -scene SS]] ps at SS,\
+    TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [worst_slack -min -scene FF]] ps at FF"
+report_design_area
+report_clock_skew
+report_checks -path_delay max -scene SS -fields {fanout cap slew}
+report_checks -path_delay min -scene FF -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
