@@ -59,6 +59,14 @@ if {$core_width < $footprint_row + 2 * $macro_halo} {
 # M4 pins on the M4 tracks (0.048 um pitch) and the placer need not move it.
 set core_height [expr {8 * $row_height * round($core_width / $ratio / (8 * $row_height))}]
 set core_width [expr {$site_width * round($core_width / $site_width)}]
+
+# From RTL freeze on the outline is fixed; the derivation above is still printed
+if {[info exists frozen_core]} {
+    puts "floorplan: derived core [format %.3f $core_width] x [format %.3f $core_height] um,\
+        frozen core [lindex $frozen_core 0] x [lindex $frozen_core 1] um"
+    lassign $frozen_core core_width core_height
+    set ratio [expr {$core_width / $core_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -54,6 +54,9 @@ set target_utilization 0.48
 set aspect_ratio 2.0
 set max_aspect_ratio 2.1
 set core_margin 2.16
+
+# Outline frozen at RTL freeze: the freeze netlist at 48% and 2:1 (die 269.892 x 136.080 um)
+set frozen_core {265.572 131.760}
 set footprint_channel 8.0
 set least_footprint_channel 4.0
 set regfile_channel 8.0
@@ -72,6 +75,9 @@ set mesh_m5_pitch 5.376
 set mesh_m6_width 0.288
 set mesh_m6_pitch 5.376
 set macro_m5_pitch 2.688
+# The register files draw their power from four M4 rails each; twice the M5 straps over
+# them halve the local drop that sign-off found at the queue and filter pair.
+set regfile_m5_pitch 1.344
 
 # Placement
 set tap_master TAPCELL_ASAP7_75t_R

@@ -27,3 +27,21 @@ that figure.
      - -
      - -
      - 7,471 (with scan flops)
+   * - 13 first full sign-off
+     - 2f34fa3
+     - sign-off
+     - +36.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,360
+   * - 14 register-file straps, outline frozen
+     - this commit
+     - finish, power and ir
+     - +30.7 (flow)
+     - 0
+     - +10.8 (flow)
+     - 0
+     - 0 (router)
+     - -
