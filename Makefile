@@ -222,7 +222,7 @@ signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done
 # The testbench, its mutants and the project lock run beside the flow. A step that
 # cannot run because the flow stopped counts as failed.
 ci-bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci:
 	@mkdir -p $(BUILD)/ci
