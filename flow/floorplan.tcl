@@ -116,9 +116,60 @@ foreach {west east} $footprints {
     set x [expr {$x + $footprint_width}]
 }
 
+# Pin columns on the M3 tracks
+# Every macro has its signal pins in a narrow M4 column on one edge, and the router ends
+# each access wire on an M3 track. Where no track crosses the column, the wire overshoots
+# the pin towards the macro's own supply stripes and breaks M4 spacing. The column of a
+# mirrored macro lies on its east edge, that of an unmirrored one on its west edge.
+set m3_grid [$block findTrackGrid [[$db getTech] findLayer M3]]
+lassign [$m3_grid getGridPatternX 0] m3_origin m3_count m3_step
+
+proc pin_column {master_name orientation} {
+    set master [[ord::get_db] findMaster $master_name]
+    set lo ""
+    set hi ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {$lo eq "" || [$box xMin] < $lo} {
+                    set lo [$box xMin]
+                }
+                if {$hi eq "" || [$box xMax] > $hi} {
+                    set hi [$box xMax]
+                }
+            }
+        }
+    }
+    if {$orientation eq "MY"} {
+        set width [$master getWidth]
+        return [list [expr {$width - $hi}] [expr {$width - $lo}]]
+    }
+    return [list $lo $hi]
+}
+
+# Offset in database units from the west edge of a macro's pin column at x (um) to the
+# first M3 track inside it, or -1 if none falls inside
+proc track_inside_column {master_name orientation x} {
+    global dbu m3_origin m3_step
+    lassign [pin_column $master_name $orientation] lo hi
+    set west [expr {round($x * $dbu) + $lo}]
+    set east [expr {round($x * $dbu) + $hi}]
+    set track [expr {$m3_origin + $m3_step * int(ceil(($west - $m3_origin) / double($m3_step)))}]
+    if {$track > $east} {
+        return -1
+    }
+    return [expr {$track - $west}]
+}
+
 # Filter and queue macros
 # Two mirrored pairs side by side at the centre, lifted off the south edge so that the
-# port registers and pin routes keep a clear band along it.
+# port registers and pin routes keep a clear band along it. Each pair moves by less than
+# half a track so that an M3 track crosses the west macro's pin column
+# $regfile_track_inset from its west edge; the east macro's column lies a whole number of
+# tracks and a few nanometres further on.
 set regfile_width 8.36
 set regfile_pair [expr {2 * $regfile_width + $regfile_channel}]
 set x [expr {$centre_x - $regfile_pair - $regfile_pair_gap / 2.0}]
@@ -128,16 +179,39 @@ foreach pattern {u_filter?u_filter_ram u_queue?u_queue_ram} master {fakeregfile_
     if {[llength $pair] != 2} {
         error "floorplan: expected two $master macros under $pattern, found {$pair}"
     }
+    lassign [pin_column $master MY] column_lo
+    set wanted [expr {round($x * $dbu) + $column_lo + round($regfile_track_inset * $dbu)}]
+    set miss [expr {($wanted - $m3_origin) % $m3_step}]
+    if {$miss > $m3_step / 2} {
+        set miss [expr {$miss - $m3_step}]
+    }
+    set x [expr {(round($x * $dbu) - $miss) / double($dbu)}]
     place_macro -macro_name [lindex $pair 0] -location [list $x $y] -orientation MY
     set x [expr {$x + $regfile_width + $regfile_channel}]
     place_macro -macro_name [lindex $pair 1] -location [list $x $y] -orientation R0
     set x [expr {$x + $regfile_width + $regfile_pair_gap}]
 }
 
+# Each register file must have an M3 track at least $least_track_inset inside its pin
+# column. The footprint macros route clean wherever the row puts them (runs record 11),
+# and their insets are only reported; -1 stands for no track inside.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus FIRM
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
     }
+    set orientation [expr {[$inst getOrient] eq "MY" ? "MY" : "R0"}]
+    set inset [track_inside_column [$master getName] $orientation [expr {[[$inst getBBox] xMin] / double($dbu)}]]
+    lassign [pin_column [$master getName] $orientation] lo hi
+    set least [expr {round($least_track_inset * $dbu)}]
+    if {[string match fakeregfile* [$master getName]] && ($inset < $least || $hi - $lo - $inset < $least)} {
+        error "floorplan: [$inst getName] has no M3 track at least $least_track_inset um inside its pin column (inset $inset of [expr {$hi - $lo}] nm)"
+    }
+    dict lappend insets [$master getName] $inset
+    $inst setPlacementStatus FIRM
+}
+dict for {name list} $insets {
+    puts "floorplan: M3 track insets in the pin columns of $name: [join $list {, }] nm"
 }
 
 # Keep-outs

@@ -62,6 +62,11 @@ set least_footprint_channel 4.0
 set regfile_channel 8.0
 set regfile_pair_gap 10.0
 set regfile_lift 20.0
+# An M3 track lies this far inside the west macro pin column of each register-file pair
+set regfile_track_inset 0.010
+# and at least this far inside each register file's pin column, from either side; the
+# filter pair failed with none inside, and with one 7 nm inside the unmirrored macro
+set least_track_inset 0.006
 set macro_halo 1.0
 set south_pin_layer M5
 set west_pin_layer M4
