@@ -7,7 +7,8 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults they could show, each with its failing case. R1 to R15 are those
 findings. D1 to D4 come from a second reading of the plan after the first
 fixes, and D5 and D6 from a reading of the exact decisions that the
-specification now holds. D7 is a fault found while the RTL was integrated.
+specification now holds. D7 is a fault found while the RTL was integrated,
+and D8 one that the first full sign-off found.
 Every fix is in the specification. The runs named ``+test=...`` are the
 testbench runs, and the ``check-...`` targets the own checks, of the
 verification plan. Sign-off checks are named by the command's check names.
@@ -176,8 +177,9 @@ verification plan. Sign-off checks are named by the command's check names.
      - minor
      - The youngest line in flight with the same index stands for the word,
        and the read word is used only when none has that index.
-     - The scoreboard's filter-window check in every run. No run places X,
-       Y, X on one index in consecutive cycles yet.
+     - ``+test=same_line``, whose last window case issues X and Y from one
+       hit and X again from the next hit one cycle later, all on one filter
+       index, and the scoreboard's filter-window check in every run.
    * - D7
      - After a clk-domain reset the counter crossing's source could restart a
        transfer and reload its hold register while the ring side still
@@ -188,3 +190,13 @@ verification plan. Sign-off checks are named by the command's check names.
        before its first transfer.
      - ``+test=reset_clk``, sign-off ``crossings`` check, which verifies the
        structure but not this timing
+   * - D8
+     - The macros' Liberty views charge every clock edge, whatever the
+       enables, so the twenty free-running macro clock pins drew 48 mW in the
+       power workload. The static drop at the queue register files, idle
+       while ``pf_ready`` is high, was 3.0% against 2.5%.
+     - serious
+     - A clock gate in front of every macro clock pin, enabled by that port's
+       own enable. The drop fell to 1.41% and the power from 82.2 to 49.9 mW.
+     - sign-off ``ir`` and ``power`` (runs record 15), the testbench's check
+       that a gated macro clock pin sees no edge while its enable is low

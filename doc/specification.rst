@@ -2,9 +2,12 @@
 Lemon-IPF specification
 =========================
 
-This is the trial-netlist specification of Lemon-IPF. It holds for the first
-synthesis and layout runs. RTL freeze is declared later, and the outline then
-joins the sign-off limits.
+This is the specification of Lemon-IPF at RTL freeze. The RTL was frozen at
+commit fa68235, with ``EXPANSION_ENTRIES`` at 7, and the outline was derived
+from that netlist: a core of 265.572 x 131.760 um in a die of
+269.892 x 136.080 um (36,727 um2). Every later RTL change names its reason in
+its commit. The one made so far puts a clock gate in front of each macro clock
+pin, because the static IR drop failed sign-off without it.
 
 The design
 ==========
@@ -627,6 +630,20 @@ clear a bit and is not used. The register files' write masks are tied to all
 ones in the wrappers. The design uses read data only in the cycle after its
 read.
 
+Each macro clock pin runs only in cycles with an access on its port. The
+wrappers put a clock gate in front of every clock pin, enabled by the port's
+own enable (``ce`` of a 256x64 macro, ``ren`` for ``rclk`` and ``wen`` for
+``wclk`` of a register file), and ``scan_en`` opens every gate. With
+``scan_en`` low, a macro clock pin therefore never sees a rising edge while
+its enable is low. The macros' Liberty views charge 1.345 pJ for each edge on
+a clock pin, whatever the enables, which is 2.4 mW a pin at 900 MHz. Without
+the gates the twenty clock pins drew 48 mW in the power workload, more than
+the locked macro powers and the logic together, and the static drop at the
+queue register files was 3.0% against the limit of 2.5%. A gated macro that
+is not accessed draws only its locked power, so the queue's register files,
+which stay idle while ``pf_ready`` is high, draw almost nothing in the
+workload.
+
 Initialization sweep
 --------------------
 
@@ -985,7 +1002,9 @@ because their only timing view is typical, with 50 ps setup and hold at every
 corner.
 
 The clock pins of the macros are hung on the ``clk`` tree about 40 ps ahead of
-the registers that drive them. At FF a macro input then needs about
+the registers that drive them. Each macro's clock gate stands at its clock pin
+and drives it through a buffer, and the gate's clock input is what is hung on
+the tree, so the gate and buffer delay count in the 40 ps. At FF a macro input then needs about
 55 - 40 + 8 = 23 ps of hold from its driving register, which most paths give
 without a hold cell, and the read path gains the same 40 ps. Up to one hold
 cell for each macro input pin is budgeted (about 1,200 pins, the tied write
@@ -996,8 +1015,8 @@ Their data paths must stay within one ``clk`` period, because the destination
 may sample the held data two of its own cycles after the request toggles.
 
 Clock gates are instantiated through ``ipf_clock_gate`` around the ASAP7 ICG
-cell, for register groups of 32 or more flops that load together, with the
-test enable on ``scan_en``.
+cell, for register groups of 32 or more flops that load together and in front
+of every macro clock pin, with the test enable on ``scan_en``.
 
 Every plain flop is replaced by a scan flop after the floorplan, and sixteen
 chains are stitched after global placement. Each clock domain's flops are
@@ -1107,8 +1126,9 @@ notes give their offsets.
    * - M1, M2
      - rails along the cell rows, 0.018 um wide
    * - M5
-     - straps 0.12 um wide at a pitch of 5.376 um, and over every macro at
-       2.688 um, crossing the macros' M4 supply pins
+     - straps 0.12 um wide at a pitch of 5.376 um, over every footprint macro
+       at 2.688 um and over every register file at 1.344 um, crossing the
+       macros' M4 supply pins
    * - M6
      - straps 0.288 um wide at a pitch of 5.376 um
    * - M7

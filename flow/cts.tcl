@@ -12,21 +12,58 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # Macro clock pins off the tree
 # A tree builder that sees the macros puts them on a branch of their own and clocks them
-# far from their registers. They are hung on the register tree once it stands.
+# far from their registers. They are hung on the register tree once it stands. Each macro
+# clock pin has a clock gate of its own, whose clock input is what is taken off and hung;
+# a pin without a gate is taken off itself. The arrival that counts is the macro pin's.
 set block [ord::get_db_block]
 set macro_clock_pins {}
+set macro_measure_pin {}
+set macro_gated {}
+set macro_gates 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set gate NULL
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq "NULL"} {
             dict lappend macro_clock_pins $inst $iterm
+            dict set macro_measure_pin $inst $iterm
             $iterm disconnect
+        } elseif {![dict exists $macro_clock_pins $gate]} {
+            # The gate, a small cell, drives the macro pin through a buffer beside it
+            set driver [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] \
+                "macro_clock_driver_[$gate getId]"]
+            set box [$iterm getBBox]
+            $driver setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $driver setPlacementStatus PLACED
+            set gated_net [odb::dbNet_create $block "macro_gated_clock_[$gate getId]"]
+            $gated_net setSigType CLOCK
+            set gate_output [$gate findITerm GCLK]
+            set macro_net [$gate_output getNet]
+            $gate_output disconnect
+            $gate_output connect $gated_net
+            [$driver findITerm A] connect $gated_net
+            [$driver findITerm Y] connect $macro_net
+            set gate_clock [$gate findITerm CLK]
+            dict lappend macro_clock_pins $gate $gate_clock
+            dict set macro_measure_pin $gate $iterm
+            dict set macro_gated $gate 1
+            $gate_clock disconnect
+            incr macro_gates
         }
     }
 }
-puts "cts: [llength [concat {*}[dict values $macro_clock_pins]]] macro clock pins taken off the tree"
+puts "cts: [llength [concat {*}[dict values $macro_clock_pins]]] macro clock pins taken off the tree,\
+    $macro_gates of them the clock inputs of the macros' clock gates, each gate with a buffer at its macro"
 
 # Trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -115,7 +152,8 @@ dict for {inst iterms} $macro_clock_pins {
     foreach tap $taps {
         lassign $tap tap_net arrival x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        lappend ranked [list [expr {abs($arrival + 30.0 + 0.2 * $distance - $target)}] $tap_net $distance]
+        set guess [expr {$arrival + 30.0 + 0.2 * $distance + ([dict exists $macro_gated $inst] ? $macro_gate_delay : 0.0)}]
+        lappend ranked [list [expr {abs($guess - $target)}] $tap_net $distance]
     }
     set candidates {}
     foreach entry [lsort -real -index 0 $ranked] {
@@ -139,7 +177,7 @@ for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     dict for {inst entry} $macro_buffers {
         lassign $entry buffer candidates best
-        set arrival [rise_arrival [iterm_name [lindex [dict get $macro_clock_pins $inst] 0]]]
+        set arrival [rise_arrival [iterm_name [dict get $macro_measure_pin $inst]]]
         set candidate [lindex $candidates $round]
         set cost [expr {abs($arrival - $target) + 0.1 * [lindex $candidate 2]}]
         if {$best eq "" || $cost < [lindex $best 0]} {
@@ -154,7 +192,7 @@ dict for {inst entry} $macro_buffers {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $net
-    puts "cts: [$inst getName] clocked at [format %.1f $arrival] ps,\
+    puts "cts: [iterm_name [dict get $macro_measure_pin $inst]] clocked at [format %.1f $arrival] ps,\
         [format %.1f [expr {$register_mean - $arrival}]] ps ahead of the registers,\
         from [$net getName], [format %.0f $distance] um away"
 }

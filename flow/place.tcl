@@ -27,6 +27,31 @@ buffer_ports -inputs -outputs
 
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $placement_density
+
+# Macro clock gates beside their macros
+# Each gate drives one macro clock pin, and the placer draws it towards the register of
+# its enable, which may serve three macros 40 um apart. At the pin its clock output stays
+# short and the tree sees the gate where the macro is; legalization finds it a site.
+set gates_moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            set box [$load getBBox]
+            $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $inst setPlacementStatus PLACED
+            incr gates_moved
+            break
+        }
+    }
+}
+puts "place: $gates_moved macro clock gates moved to their macros' clock pins"
 estimate_parasitics -placement
 puts "place: after global placement, WNS [format %.1f [sta::worst_slack -max]] ps,\
     TNS [format %.1f [sta::total_negative_slack -max]] ps"

@@ -117,6 +117,8 @@ set clock_max_skew 20
 # Register clock pins at 70 ps of slew at SS stay under sign-off's 60 ps at TT.
 set clock_sink_slew 70
 set macro_clock_lead 40
+# Delay of a macro clock gate and the buffer behind it, for the first guess of a tap (ps)
+set macro_gate_delay 60.0
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
 # Each further picosecond of hold margin at FF costs about 300 hold cells.

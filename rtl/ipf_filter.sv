@@ -8,6 +8,7 @@
 module ipf_filter (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [1:0]  exp_valid,
   input  logic [41:0] exp_line_0,
   input  logic [41:0] exp_line_1,
@@ -55,23 +56,25 @@ module ipf_filter (
   end
 
   ipf_sram_1r1w_128x64 u_filter_ram0 (
-    .clk   (clk),
-    .ren   (exp_valid[0]),
-    .raddr (read_index[0]),
-    .wen   (write_enable[0]),
-    .waddr (write_index[0]),
-    .wdata (write_word[0]),
-    .rdata (read_word[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ren         (exp_valid[0]),
+    .raddr       (read_index[0]),
+    .wen         (write_enable[0]),
+    .waddr       (write_index[0]),
+    .wdata       (write_word[0]),
+    .rdata       (read_word[0])
   );
 
   ipf_sram_1r1w_128x64 u_filter_ram1 (
-    .clk   (clk),
-    .ren   (exp_valid[1]),
-    .raddr (read_index[1]),
-    .wen   (write_enable[1]),
-    .waddr (write_index[1]),
-    .wdata (write_word[1]),
-    .rdata (read_word[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ren         (exp_valid[1]),
+    .raddr       (read_index[1]),
+    .wen         (write_enable[1]),
+    .waddr       (write_index[1]),
+    .wdata       (write_word[1]),
+    .rdata       (read_word[1])
   );
 
   // Read stage

@@ -3,6 +3,7 @@ module ipf_footprint_bank
   import ipf_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  ce,
   input  logic                  we,
   input  logic [INDEX_BITS-1:0] addr,
@@ -15,12 +16,13 @@ module ipf_footprint_bank
   // Word 0 holds tag, confidence and offsets, words 1 and 2 the masks
   for (genvar w = 0; w < 3; w++) begin : g_word
     ipf_sram_1rw_256x64 u_sram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (wdata[64*w +: 64]),
-      .rdata (macro_rdata[64*w +: 64])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ce),
+      .we          (we),
+      .addr        (addr),
+      .wdata       (wdata[64*w +: 64]),
+      .rdata       (macro_rdata[64*w +: 64])
     );
   end
 

@@ -180,39 +180,43 @@ module ipf_lookup
   end
 
   ipf_footprint_bank u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0]),
+    .we      (bank_we[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (bank_wdata),
+    .rdata   (bank_rdata[0])
   );
 
   ipf_footprint_bank u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1]),
+    .we      (bank_we[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (bank_wdata),
+    .rdata   (bank_rdata[1])
   );
 
   ipf_footprint_bank u_bank2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2]),
+    .we      (bank_we[2]),
+    .addr    (bank_addr[2]),
+    .wdata   (bank_wdata),
+    .rdata   (bank_rdata[2])
   );
 
   ipf_footprint_bank u_bank3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[3]),
+    .we      (bank_we[3]),
+    .addr    (bank_addr[3]),
+    .wdata   (bank_wdata),
+    .rdata   (bank_rdata[3])
   );
 
   // Training read pipeline

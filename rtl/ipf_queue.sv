@@ -7,6 +7,7 @@
 module ipf_queue (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [1:0]  flt_valid,
   input  logic [41:0] flt_line_0,
   input  logic [41:0] flt_line_1,
@@ -58,23 +59,25 @@ module ipf_queue (
   end
 
   ipf_sram_1r1w_64x64 u_queue_ram0 (
-    .clk   (clk),
-    .ren   (fifo_read[0]),
-    .raddr (read_pointer[0]),
-    .wen   (fifo_write[0]),
-    .waddr (write_pointer[0]),
-    .wdata ({22'd0, flt_line[0]}),
-    .rdata (read_word[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ren         (fifo_read[0]),
+    .raddr       (read_pointer[0]),
+    .wen         (fifo_write[0]),
+    .waddr       (write_pointer[0]),
+    .wdata       ({22'd0, flt_line[0]}),
+    .rdata       (read_word[0])
   );
 
   ipf_sram_1r1w_64x64 u_queue_ram1 (
-    .clk   (clk),
-    .ren   (fifo_read[1]),
-    .raddr (read_pointer[1]),
-    .wen   (fifo_write[1]),
-    .waddr (write_pointer[1]),
-    .wdata ({22'd0, flt_line[1]}),
-    .rdata (read_word[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ren         (fifo_read[1]),
+    .raddr       (read_pointer[1]),
+    .wen         (fifo_write[1]),
+    .waddr       (write_pointer[1]),
+    .wdata       ({22'd0, flt_line[1]}),
+    .rdata       (read_word[1])
   );
 
   // Counts and pointers

@@ -206,6 +206,7 @@ module lemon_ipf
   ipf_filter u_filter (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .exp_valid        (exp_valid),
     .exp_line_0       (exp_line_0),
     .exp_line_1       (exp_line_1),
@@ -223,6 +224,7 @@ module lemon_ipf
   ipf_queue u_queue (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .flt_valid       (flt_valid),
     .flt_line_0      (flt_line_0),
     .flt_line_1      (flt_line_1),
