@@ -215,8 +215,12 @@ handoff: $(STAMPS)/finish.done
 	grep -h '^handoff:' $(HANDOFF)/views*.log
 	ls $(HANDOFF)
 
+# The whole sign-off, then the own checks; both run whatever the other's verdict
 signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done
-	signoff run $(CONFIG) -j $(THREADS)
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # CI
 # The testbench, its mutants and the project lock run beside the flow. A step that
@@ -269,7 +273,7 @@ SCAN_LAYOUT ?= $(LAYOUT)/3_place.odb
 MACRO_MODELS := model/fakeram_256x64.v model/fakeregfile_128x64.v model/fakeregfile_64x64.v
 CHECK_TIMEOUT := timeout --kill-after=30 1200
 
-.PHONY: check-slvt check-grid check-gds check-reset-x check-scan check-selftest own-checks
+.PHONY: check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-selftest own-checks
 
 check-slvt:
 	$(call layout_check,checks/slvt_share.tcl,$(SLVT_LAYOUT))
@@ -284,6 +288,27 @@ reset_x_run = $(CHECK_TIMEOUT) $(call simulate,reset_x_tb,$(MACRO_MODELS) checks
 
 check-reset-x:
 	$(call reset_x_run,$(RTL))
+
+# Macro clock gates
+# The testbench's workload run with a checker bound to every macro clock pin. It reaches
+# inside the design, which the testbench itself must not, so it runs here and not in the
+# sign-off bench. The simulator exits 0 on a failed run, so the verdict comes from its log.
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+macro_clock_run = ( { $(CHECK_TIMEOUT) $(call simulate,lemon_ipf_tb,-I tb checks/icg_model.v $(1) \
+		$(filter-out tb/lemon_ipf_tb.sv,$(BENCH_FILES)) checks/macro_clock_check.sv tb/lemon_ipf_tb.sv,\
+		+test=workload +period_ns=1.111 +macro_clock_check) > $(2) 2>&1 || true; }; \
+	grep -h '^gated macro clock edges\|^BENCH\|rose' $(2) | cut -c1-200 || true; \
+	if grep -q '^BENCH PASS' $(2) && grep -q '^gated macro clock edges' $(2); then \
+		echo "FIGURE macro_clock_violations 0"; echo "macro-clocks: PASS"; \
+	else \
+		echo "FIGURE macro_clock_violations $$(grep -c 'rose with its enable low' $(2) || true)"; \
+		echo "macro-clocks: FAIL"; exit 1; \
+	fi )
+
+check-macro-clocks:
+	@mkdir -p $(CHECKS)
+	@$(call macro_clock_run,$(RTL),$(CHECKS)/macro_clocks_sim.log)
 
 # The kit's cell models in all three threshold voltages, made at run time
 $(CHECKS)/cells.v: checks/cell_models.py
@@ -312,11 +337,12 @@ check-selftest: $(CHECKS)/cells.v
 	@$(call expect_fault,$(PYTHON) checks/gds_layers.py tests/cases/upper_layers_bad.gds,gds)
 	@$(call expect_fault,$(call reset_x_run,$(RTL:rtl/ipf_reset_sync.sv=tests/cases/reset_x_bad_sync.sv)),reset-x)
 	@$(call expect_fault,$(call scan_run,tests/cases/scan_bad.v),scan)
+	@$(call expect_fault,$(call macro_clock_run,$(RTL:rtl/ipf_sram_1r1w_64x64.sv=tests/cases/macro_clock_bad_regfile.sv),$(CHECKS)/selftest_macro_clocks_sim.log),macro-clocks)
 
 own-checks:
 	@mkdir -p $(CHECKS)
 	@passed=0; failed=0; \
-	for check in check-slvt check-grid check-gds check-reset-x check-scan check-selftest; do \
+	for check in check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-selftest; do \
 		if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
 			passed=$$((passed + 1)); result=passed; \
 		else \

@@ -176,7 +176,8 @@ Own checks
 
 Short scripts of our own cover what the sign-off command does not measure.
 Each prints a ``FIGURE`` line and a verdict, and fails on a violation or when
-it cannot run. ``make own-checks`` runs the first six.
+it cannot run. ``make own-checks`` runs the first seven, and ``make signoff``
+runs them after the sign-off command.
 
 .. list-table:: Own checks
    :header-rows: 1
@@ -198,6 +199,12 @@ it cannot run. ``make own-checks`` runs the first six.
      - four-state simulation of the RTL from an unknown start and through
        each reset alone: no control output (``pf_valid``,
        ``ring_out_valid``) unknown after reset
+     - RTL
+   * - ``check-macro-clocks``
+     - the workload run of the testbench with a checker bound to every macro
+       clock pin: with ``scan_en`` low, no pin rises while its port's enable
+       is low. The checker reaches inside the design, which the sign-off bench
+       must not, so it runs here.
      - RTL
    * - ``check-scan``
      - shift simulation of the stitched netlist, one clock domain at a time:

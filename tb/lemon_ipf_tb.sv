@@ -501,6 +501,7 @@ module lemon_ipf_tb;
       default:          board.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(20);
+    if ($test$plusargs("macro_clock_check")) ipf_gate_tally::report(board);
     if (board.latency_count > 0) $display("FIGURE latency_cycles %0d", board.max_latency);
     $display("%s: %0d cycles, %0d lines issued, %0d errors", test_name, cyc, board.issued, board.errors);
     if (board.errors > 0) $display("BENCH FAIL %s: %0d errors, first: %s", test_name, board.errors, board.failures[0]);

@@ -467,4 +467,48 @@ package lemon_ipf_tb_pkg;
     endfunction
   endclass
 
+  // Macro clock pins watched by the gate checkers, their idle edges and the edges that rose anyway
+  class ipf_gate_tally;
+    static string  kinds[5] = '{"fakeram_256x64 clk", "fakeregfile_128x64 rclk", "fakeregfile_128x64 wclk",
+                                "fakeregfile_64x64 rclk", "fakeregfile_64x64 wclk"};
+    static int     pins[string];
+    static longint idle[string];
+    static longint violations[string];
+
+    static function void attach(string kind);
+      pins[kind] = pins.exists(kind) ? pins[kind] + 1 : 1;
+      if (!idle.exists(kind)) idle[kind] = 0;
+      if (!violations.exists(kind)) violations[kind] = 0;
+    endfunction
+
+    static function void idle_edge(string kind);
+      idle[kind]++;
+    endfunction
+
+    static function void violation(string kind);
+      violations[kind]++;
+    endfunction
+
+    // Twelve footprint macros and two of each register file. A pin kind that no checker reached
+    // would pass unseen, so a missing pin fails.
+    static function void report(ipf_scoreboard board);
+      string text;
+      int    watched;
+      int    expected;
+      text = "";
+      foreach (kinds[k]) begin
+        watched = pins.exists(kinds[k]) ? pins[kinds[k]] : 0;
+        expected = k == 0 ? 12 : 2;
+        if (watched != expected) begin
+          board.fail($sformatf("gate check watches %0d %s pins, the design has %0d", watched, kinds[k], expected));
+        end
+        else begin
+          if (violations[kinds[k]] > 0) board.fail($sformatf("%s rose %0d times with its enable low", kinds[k], violations[kinds[k]]));
+          text = {text, k == 0 ? "" : ", ", $sformatf("%s %0d", kinds[k], idle[kinds[k]] - violations[kinds[k]])};
+        end
+      end
+      if (text != "") $display("gated macro clock edges: %s", text);
+    endfunction
+  endclass
+
 endpackage
