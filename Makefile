@@ -27,7 +27,7 @@ export THREADS
 # build may be a link into the cache, whose folder may not exist on a new machine
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
-.PHONY: all platform synth floorplan place ci-flow eqcheck early check-floorplan bench picture \
+.PHONY: all platform synth floorplan place ci-flow eqcheck early check-floorplan bench picture images \
 	cts route eco finish handoff signoff ci ci-bench tools-check clean FORCE
 
 all: place
@@ -131,6 +131,12 @@ bench:
 picture: $(STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/picture.tcl
 
+# The committed pictures in doc/images, from the placed and the finished layout, cut to
+# 64 colours so that they stay small
+images: picture $(STAMPS)/finish.done
+	convert $(LAYOUT)/lemon_ipf.png -resize 640x -colors 64 PNG8:doc/images/lemon_ipf_placed.png
+	convert $(LAYOUT)/final.png -colors 64 PNG8:doc/images/lemon_ipf_routed.png
+
 # Later stages
 # Detailed routing has a thread count of its own, pinned so that runs repeat.
 ROUTE_THREADS ?= 8
@@ -183,7 +189,7 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 		-rd seal_file= -rd layer_map= -rd out_file=$(LAYOUT)/final.gds \
 		-rd tech_file=$(PLATFORM_DIR)/asap7.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(LAYOUT)/6_gds.log 2>&1 \
 		|| { tail -20 $(LAYOUT)/6_gds.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=$(LAYOUT)/final.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=$(LAYOUT)/final.png PICTURE_ROUTED=1 \
 		openroad -threads $(THREADS) -exit flow/picture.tcl > $(LAYOUT)/6_picture.log 2>&1 \
 		|| { tail -20 $(LAYOUT)/6_picture.log; exit 1; }
 	touch $@

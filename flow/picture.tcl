@@ -12,15 +12,27 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $layout
 
-# Cells, macros and the M7 straps; the rest of the grid and the signal wires would hide the cells
-set hidden {
-    Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6
-    Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V5 Layers/V6
-    Nets/Signal Nets/Clock
+# Placed: cells, macros and the M7 straps; the rest of the grid and the signal wires would
+# hide the cells. Routed: signal and clock wires on M4 to M7 over the macros; fill cells and
+# the grid would hide them.
+if {[info exists ::env(PICTURE_ROUTED)]} {
+    set hidden {
+        Layers/M1 Layers/M2 Layers/M3
+        Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V5 Layers/V6
+        {Instances/Physical/Fill cell} Nets/Power Nets/Ground
+    }
+} else {
+    set hidden {
+        Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6
+        Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V5 Layers/V6
+        Nets/Signal Nets/Clock
+    }
 }
 set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $picture
+# The routed picture is drawn coarser, because its wires make a large file
+set resolution [expr {[info exists ::env(PICTURE_ROUTED)] ? 0.5 : 0.25}]
+save_image -resolution $resolution {*}$options $picture
 puts "picture: $picture"

@@ -37,7 +37,7 @@ that figure.
      - 0
      - 8,360
    * - 14 register-file straps, outline frozen
-     - this commit
+     - dd1260f
      - finish, power and ir
      - +30.7 (flow)
      - 0
@@ -45,3 +45,21 @@ that figure.
      - 0
      - 0 (router)
      - -
+   * - 15 macro clock gates, IR drop 1.41%
+     - b1b5e48
+     - finish, power and ir
+     - +77.9 (flow)
+     - 0
+     - +8.7 (flow)
+     - 0
+     - 0 (router)
+     - -
+   * - 16 full sign-off, SIGNOFF PASS
+     - 1a5ca2a, empty pending list
+     - sign-off
+     - +101.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 8,345
