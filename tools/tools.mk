@@ -17,6 +17,9 @@ synthesize = SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_RTL="$(RTL)" \
 	SYNTH_VT="$(SYNTH_VT)" PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	$(SYNTH) tools/synth.tcl
 
+# The layout program's own options, which the flow's settings read
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # A layout stage script $(1), from the repository root
 layout_stage = $(PNR) -threads $(THREADS) -exit $(1)
 
