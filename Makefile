@@ -72,7 +72,7 @@ synth: $(STAMPS)/synth.done
 
 # Layout stages
 # Each reads the database of the stage before and writes its own under build/layout.
-SHARED_LAYOUT := flow/settings.tcl $(wildcard flow/scan.tcl flow/pdn.tcl)
+SHARED_LAYOUT := flow/settings.tcl $(LAYOUT_HOOKS) $(wildcard flow/scan.tcl flow/pdn.tcl)
 
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(BUILD)/synth/$(TOP).v,\
 	$(TOOL_VERSIONS),$(STAMPS)/synth.done))

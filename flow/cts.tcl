@@ -67,7 +67,7 @@ puts "cts: [llength [concat {*}[dict values $macro_clock_pins]]] macro clock pin
 
 # Trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+    {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -203,8 +203,8 @@ dict for {inst entry} $macro_buffers {
 source $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "cts: after the tree, WNS [format %.1f [worst_slack -max -scene SS]] ps at SS,\
-    hold [format %.1f [worst_slack -min -scene FF]] ps at FF"
+puts "cts: after the tree, WNS [format %.1f [scene_slack max SS]] ps at SS,\
+    hold [format %.1f [scene_slack min FF]] ps at FF"
 report_clock_skew
 
 # Repair
@@ -249,9 +249,9 @@ write_def $layout_dir/4_cts.def
 # Reports
 puts "cts: [expr {[dict size $after_setup] - [dict size $before]}] cells from setup repair, $hold_cells hold cells,\
     $macro_hold_cells of them on macro inputs"
-puts "cts: WNS [format %.1f [worst_slack -max -scene SS]] ps at SS,\
+puts "cts: WNS [format %.1f [scene_slack max SS]] ps at SS,\
     TNS [format %.1f [sta::total_negative_slack -max]] ps,\
-    hold [format %.1f [worst_slack -min -scene FF]] ps at FF, [format %.1f [worst_slack -min -scene SS]] ps at SS"
+    hold [format %.1f [scene_slack min FF]] ps at FF, [format %.1f [scene_slack min SS]] ps at SS"
 report_clock_latency
 report_clock_skew
 report_checks -path_delay max -scene SS -fields {fanout cap slew}

@@ -23,7 +23,7 @@ set_propagated_clock [all_clocks]
 proc violations {} {
     with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
     set electrical [regexp -all -line {\(VIOLATED\)} $limits]
-    return [list [worst_slack -max -scene SS] [worst_slack -min -scene FF] $electrical]
+    return [list [scene_slack max SS] [scene_slack min FF] $electrical]
 }
 
 lassign [violations] setup hold electrical
@@ -46,14 +46,14 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $layout_dir/5_eco_drc.rpt -verbose 1 -spread_off_track
+detailed_route -output_drc $layout_dir/5_eco_drc.rpt -verbose 1 {*}$detailed_route_options
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 write_db $layout_dir/5_eco.odb
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options
 write_spef $layout_dir/5_eco.spef
 source $flow_sdc
 set_propagated_clock [all_clocks]

@@ -33,8 +33,8 @@ foreach inst [$block getInsts] {
         incr cells
     }
 }
-puts "finish: $cells cells, WNS [format %.1f [worst_slack -max -scene SS]] ps at SS,\
-    TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [worst_slack -min -scene FF]] ps at FF"
+puts "finish: $cells cells, WNS [format %.1f [scene_slack max SS]] ps at SS,\
+    TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [scene_slack min FF]] ps at FF"
 report_design_area
 report_clock_skew
 report_checks -path_delay max -scene SS -fields {fanout cap slew}

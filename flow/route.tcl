@@ -24,8 +24,8 @@ estimate_parasitics -global_routing
 # mean arrival is chosen on them, as sign-off chooses it.
 source $flow_sdc
 set_propagated_clock [all_clocks]
-puts "route: after global route, WNS [format %.1f [worst_slack -max -scene SS]] ps at SS,\
-    TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [worst_slack -min -scene FF]] ps at FF"
+puts "route: after global route, WNS [format %.1f [scene_slack max SS]] ps at SS,\
+    TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [scene_slack min FF]] ps at FF"
 write_db $layout_dir/5_1_grt.odb
 
 # Repair on the global routes
@@ -36,8 +36,8 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
-puts "route: after repair on the global routes, WNS [format %.1f [worst_slack -max -scene SS]] ps at SS,\
-    TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [worst_slack -min -scene FF]] ps at FF"
+puts "route: after repair on the global routes, WNS [format %.1f [scene_slack max SS]] ps at SS,\
+    TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [scene_slack min FF]] ps at FF"
 write_db $layout_dir/5_1_grt_repair.odb
 
 # Antennas
@@ -49,7 +49,7 @@ if {[check_antennas] > 0} {
 }
 
 # Detailed route
-detailed_route -output_drc $layout_dir/5_2_route_drc.rpt -verbose 1 -spread_off_track
+detailed_route -output_drc $layout_dir/5_2_route_drc.rpt -verbose 1 {*}$detailed_route_options
 write_db $layout_dir/5_2_route.odb
 
 # Fill
@@ -61,12 +61,12 @@ write_db $layout_dir/5_route.odb
 # Extracted wires
 # The database is written first, because extraction drops the router's patches. The ECO
 # round reads this SPEF instead of extracting again.
-extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options
 write_spef $layout_dir/5_route.spef
 source $flow_sdc
 set_propagated_clock [all_clocks]
-puts "route: routed, WNS [format %.1f [worst_slack -max -scene SS]] ps at SS,\
-    TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [worst_slack -min -scene FF]] ps at FF"
+puts "route: routed, WNS [format %.1f [scene_slack max SS]] ps at SS,\
+    TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [scene_slack min FF]] ps at FF"
 report_design_area
 report_checks -path_delay max -scene SS -fields {fanout cap slew}
 report_checks -path_delay min -scene FF -fields {fanout cap slew}

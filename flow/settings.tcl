@@ -128,3 +128,17 @@ set hold_margin 10
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set routing_layer_adjustments {}
 set extraction_rules $kit_dir/rcx_patterns.rules
+
+# The layout program's own options
+# The flow takes every option beyond OpenROAD's from the tools folder. Without it, as in
+# OpenROAD itself, they are left out.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+} else {
+    set clock_tree_options {}
+    set detailed_route_options {}
+    set extraction_options {}
+    proc scene_slack {path scene} {
+        return [worst_slack -$path]
+    }
+}
