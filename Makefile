@@ -27,7 +27,7 @@ export THREADS
 # build may be a link into the cache, whose folder may not exist on a new machine
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
-.PHONY: all platform synth floorplan place ci-flow eqcheck early check-floorplan bench picture images \
+.PHONY: all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
 	cts route eco finish handoff signoff ci ci-bench tools-check clean FORCE
 
 all: place
@@ -114,8 +114,8 @@ show_checks = python3 -c 'import json, sys; [print("flow check:", c["name"], c["
 ci-flow: $(STAMPS)/flow-checks.done
 
 # Equivalence of the last netlist of the CI flow with the RTL
-eqcheck: $(STAMPS)/place.done
-	$(call equivalence,$(LAYOUT)/3_place.odb,$(BUILD)/eqcheck)
+equivalence: $(STAMPS)/place.done
+	$(call equivalence,$(LAYOUT)/3_place.odb,$(BUILD)/equivalence)
 
 # Constraints and taps on the placed design, the floorplan and scan check, the testbench
 early: $(STAMPS)/place.done
@@ -244,7 +244,7 @@ ci:
 	else \
 		failed=$$((failed + 1)); echo "ci: ci-flow FAILED"; flow=0; \
 	fi; \
-	for step in eqcheck early check-floorplan; do \
+	for step in equivalence early check-floorplan; do \
 		if [ $$flow = 0 ]; then \
 			failed=$$((failed + 1)); echo "ci: $$step FAILED (no placed design)"; \
 		elif $(MAKE) --no-print-directory $$step; then \
