@@ -229,8 +229,10 @@ signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done
 	exit $$status
 
 # CI
-# The testbench, its mutants and the project lock run beside the flow. A step that
-# cannot run because the flow stopped counts as failed.
+# The testbench, its mutants and the project lock run beside the flow. The placed design
+# then goes through equivalence, the early sign-off, the floorplan check and the own
+# checks that need no routing. A step that cannot run because the flow stopped counts
+# as failed.
 ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
@@ -244,7 +246,7 @@ ci:
 	else \
 		failed=$$((failed + 1)); echo "ci: ci-flow FAILED"; flow=0; \
 	fi; \
-	for step in equivalence early check-floorplan; do \
+	for step in equivalence early check-floorplan check-slvt check-scan check-reset-x check-macro-clocks check-selftest; do \
 		if [ $$flow = 0 ]; then \
 			failed=$$((failed + 1)); echo "ci: $$step FAILED (no placed design)"; \
 		elif $(MAKE) --no-print-directory $$step; then \
