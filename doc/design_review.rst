@@ -78,14 +78,16 @@ verification plan. Sign-off checks are named by the command's check names.
        from the edge alone drops 18 mV.
      - minor
      - Two M7 straps a net at each feed column, lattice centred on the core.
-     - sign-off ``ir`` check
+     - sign-off ``ir`` check: 1.41% (runs records 14 to 16, after D8)
    * - R9
      - Macro hold at FF (50 ps, 55 ps derated) leaves about 25 ps on up to
        1,460 input pins.
      - minor
      - Macro clocks about 40 ps early, write masks tied off, one hold cell a
        pin budgeted.
-     - sign-off ``slack`` check, hold at FF after the clock tree
+     - sign-off ``slack`` check, hold at FF after the clock tree: +8.2 ps
+       with 2,384 hold cells, 55 of them on macro inputs (runs records 10,
+       15 and 16)
    * - R10
      - Through a plain synchronizer, outputs stayed on for two or three cycles
        after the pin fell, and for ever with the clock stopped.
@@ -112,8 +114,9 @@ verification plan. Sign-off checks are named by the command's check names.
      - minor
      - The flow's SDC leaves ``scan_en`` free, and no chain ends on a
        synchronizer's first stage.
-     - sign-off ``slack`` check in ``shift``, ``crossings`` check,
-       ``check-scan``, ``check-floorplan`` (chain ends)
+     - sign-off ``slack`` check in ``shift`` (hold +8.2 ps) and
+       ``crossings`` check (runs records 12 and 16), ``check-scan``,
+       ``check-floorplan`` (chain ends)
    * - R14
      - A forced grant of two cycles cannot hold a read-merge-write whose write
        comes three cycles after its read, so write-backs starve and drop in a

@@ -33,8 +33,8 @@ registers instead of 40 ps before. Two causes showed in the clock paths:
   for gate and buffer when it ranks the taps.
 
 Macro clock arrivals then came out at 243 to 283 ps at SS against a register
-mean of 292 ps, and the hold cells fell back to 2,384 (2,329 before the
-gates).
+mean of 292 ps, and the hold cells fell back to 2,384, 55 of them on macro
+inputs (2,329 and 145 before the gates).
 
 Results
 -------
