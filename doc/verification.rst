@@ -82,7 +82,10 @@ Each run is chosen by a plusarg and ends with ``BENCH PASS`` or
        the repeats, lines as the model.
    * - ``+test=queue_burst``
      - Single hits, four hits in two cycles, then ``pf_ready`` toggling at
-       random, then a stall with hits arriving and ready high again.
+       random, then a stall with hits arriving and ready high again. Tail
+       rounds then pass hits through every expansion entry that end with
+       exactly two lines on a lane, placed so that each node of the entry's
+       two-or-more tree is the first to see the pair, on both lanes.
      - Latency, no lane idle while a line is due, the burst issued new hits
        first and then entries oldest first, nothing lost or doubled, FIFO
        used, no held cycle.
@@ -254,7 +257,8 @@ layout.
 Status
 ======
 
-What has been run on the trial netlist, with 7 expansion entries, is this.
+The whole sign-off passed on the routed design with the macro clock gates
+(runs record 16), and the own checks passed on the same layout.
 
 .. list-table:: Results
    :header-rows: 1
@@ -265,20 +269,31 @@ What has been run on the trial netlist, with 7 expansion entries, is this.
      - Figures
    * - sign-off design, bench, coverage and mutants checks on the RTL
      - pass
-     - 12 runs, 0.54 s of simulation, lines 99.8%, branches 99.6%, mutants
-       26 of 30 and 16 of 20 caught
+     - 12 runs, lines 99.79%, branches 99.61%, mutants 29 of 30 and 20 of
+       20 caught
+   * - sign-off gatesim
+     - pass
+     - the 12 runs on the synthesized and the final netlist, each from four
+       start states
    * - ``check-reset-x``
      - pass
      - no unknown control output
+   * - ``check-macro-clocks``
+     - pass
+     - no macro clock edge with its enable low; 15,288 footprint-macro edges
+       held back in the workload run
    * - ``check-scan``
      - pass
      - 10,718 flops on 16 chains
-   * - ``check-slvt`` on the placed design
+   * - ``check-slvt`` on the routed design
      - pass
      - 0.00% SLVT
-   * - ``check-grid`` on the placed design
+   * - ``check-grid`` on the routed design
      - pass
      - M6 12.05%, M7 7.81%
+   * - ``check-gds``
+     - pass
+     - no shape above M7
    * - ``check-floorplan``
      - pass
      - 13 checks
@@ -286,8 +301,22 @@ What has been run on the trial netlist, with 7 expansion entries, is this.
      - pass
      - every check fails on its faulty input
 
-The layout has been built through global placement, and its figures are in
-``runs/``. Nothing from the clock tree on has been judged yet: the sign-off
-logic, timing, layout and decks groups, gatesim, the grid share and SLVT share
-on the routed design, and the GDS check. Every figure that passes through a
-macro rests on the typical-only macro views and is an estimate.
+Known gaps:
+
+* Lines 354 and 355 of the expansion unit and the ``else`` branch at line 351
+  are never reached. They drop a new hit that could not be placed and holds
+  no line of either parity, which no run provokes, because every footprint
+  that the runs train holds at least one line.
+* The mutant ``rtl/ipf_expansion.sv:80`` stuck at 0 survived the last full
+  run. It loses the case of exactly two remaining lines that lie in different
+  halves of a node of an entry's two-or-more tree. The tail rounds of
+  ``+test=queue_burst`` now fail on it in a copy of the design with the
+  mutation by hand, at every node but one, for each entry and lane. The node
+  for positions 0 and 1 can never see two lines inside an entry, because
+  position 0 always leaves before a hit reaches its entry, so a mutant there
+  alone is equivalent.
+* The bench cannot see the macro clock gating at the ports, because an idle
+  macro ignores its clock, so ``check-macro-clocks`` looks inside the design.
+  Sign-off sets aside mutants whose only effect is on a macro's idle pins.
+* Every figure that passes through a macro rests on the typical-only macro
+  views and is an estimate.

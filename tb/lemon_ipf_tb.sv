@@ -5,6 +5,7 @@ module lemon_ipf_tb;
   import lemon_ipf_tb_pkg::*;
 
   localparam int QUEUE_CAPACITY = 67;
+  localparam int EXPANSION_ENTRIES = 7;
 
   // Ports
   logic        clk = 1'b0;

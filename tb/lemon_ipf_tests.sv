@@ -336,7 +336,9 @@
     logic [31:0] burst_keys[4];
     ipf_hit burst[4];
     logic [31:0] evict_keys[9];
-    max_cycles = 12000;
+    logic [31:0] tail_keys[$];
+    logic [31:0] single_keys[8];
+    max_cycles = 20000;
     bring_up();
     stim.train_banks(3, 2, 3, 6);
     stim.train_flush();
@@ -457,6 +459,59 @@
       finish_phase(label);
     end
 
+    // Tail hits: both lanes end in two adjacent lines that split at one node of the tree that
+    // counts an entry's remaining lines. Position 0 always leaves before the entry takes the hit,
+    // so the node of positions 0 and 1 is left out.
+    for (int level = 1; level <= 6; level++) begin
+      for (int node = 0; node < (64 >> level); node++) begin
+        int low;
+        logic [31:0] key;
+        low = (node << level) + (1 << (level - 1)) - 1;
+        if (low > 0) begin
+          key = stim.random_key(tail_keys.size() % 4);
+          tail_keys.push_back(key);
+          stim.train(key, tail_spec(low));
+        end
+      end
+    end
+
+    // One-line hits, even lines on banks 0 to 3, then odd
+    for (int i = 0; i < 8; i++) begin
+      spec_t spec;
+      spec = '0;
+      spec.mask[0][i / 4] = 1'b1;
+      single_keys[i] = stim.random_key(i % 4);
+      stim.train(single_keys[i], spec);
+    end
+    stim.train_flush();
+    settle_and_read("queue_burst tails training");
+    counters.expect_training("queue_burst tails training", model);
+
+    // Each round fills the seven entries in order, a tail hit on one lane beside a one-line hit on
+    // the other, so no entry gets a lane until the round ends. Every tail hit visits every entry
+    // with lane 0 first and again with lane 1 first, because the pair at positions 1 and 2 can
+    // only be held on the lane that did not give the first line.
+    strict_on();
+    gap_check = 1;
+    board.latency_on = 1;
+    for (int first = 0; first < 2; first++) begin
+      for (int round = 0; round < tail_keys.size(); round++) begin
+        for (int entry = 0; entry < EXPANSION_ENTRIES; entry++) begin
+          logic [31:0] key;
+          key = tail_keys[(round + entry) % tail_keys.size()];
+          stim.pred_keys(2'b11, key, single_keys[4 * (1 - first) + (int'(key[1:0]) + 1) % 4]);
+        end
+        // Seven entries of at most six lines a lane drain before the next round
+        stim.pred_idle(50);
+      end
+    end
+    settle_and_read("queue_burst tails");
+    gap_check = 0;
+    board.latency_on = 0;
+    counters.expect_lookups("queue_burst tails", model);
+    counters.expect_lines("queue_burst tails", model);
+    finish_phase("queue_burst tails");
+
     // Seven dense hits, one a cycle, fill every entry. A pair in the next cycle takes both lanes and
     // replaces the two oldest entries.
     for (int i = 0; i < 9; i++) begin
@@ -474,6 +529,20 @@
     counters.expect_delta("queue_burst evictions", C_HITS, 9);
     board.retire_all();
   endtask
+
+  // Tail hit: on both lanes, positions 0 and 1, the first position of each slot below `low`, then
+  // low and low + 1 (16 lane positions a slot)
+  function automatic spec_t tail_spec(int low);
+    spec_t spec;
+    spec = '0;
+    for (int s = 1; s <= (low + 1) / 16; s++) spec.off[s] = {9'($urandom_range(1, 511)), 3'(s)};
+    for (int position = 0; position <= low + 1; position++) begin
+      if (position < 2 || position % 16 == 0 || position >= low) begin
+        spec.mask[position / 16][2 * (position % 16) +: 2] = 2'b11;
+      end
+    end
+    return spec;
+  endfunction
 
   // ---------------------------------------------------------------------------
   task automatic test_backpressure();
