@@ -258,7 +258,7 @@ Status
 ======
 
 The whole sign-off passed on the routed design with the macro clock gates
-(runs record 16), and the own checks passed on the same layout.
+(runs records 16 and 17), and the own checks passed on the same layout.
 
 .. list-table:: Results
    :header-rows: 1
@@ -269,8 +269,8 @@ The whole sign-off passed on the routed design with the macro clock gates
      - Figures
    * - sign-off design, bench, coverage and mutants checks on the RTL
      - pass
-     - 12 runs, lines 99.79%, branches 99.61%, mutants 29 of 30 and 20 of
-       20 caught
+     - 12 runs, lines 99.79%, branches 99.61%, mutants 30 of 30 and 20 of
+       20 caught (record 17)
    * - sign-off gatesim
      - pass
      - the 12 runs on the synthesized and the final netlist, each from four
@@ -307,8 +307,8 @@ Known gaps:
   are never reached. They drop a new hit that could not be placed and holds
   no line of either parity, which no run provokes, because every footprint
   that the runs train holds at least one line.
-* The mutant ``rtl/ipf_expansion.sv:80`` stuck at 0 survived the last full
-  run. It loses the case of exactly two remaining lines that lie in different
+* The mutant ``rtl/ipf_expansion.sv:80`` stuck at 0 survived record 16 and
+  was caught in record 17. It loses the case of exactly two remaining lines that lie in different
   halves of a node of an entry's two-or-more tree. The tail rounds of
   ``+test=queue_burst`` now fail on it in a copy of the design with the
   mutation by hand, at every node but one, for each entry and lane. The node

@@ -63,3 +63,12 @@ that figure.
      - 0
      - 0
      - 8,345
+   * - 17 sign-off of the closing commit, SIGNOFF PASS
+     - 85b48a0
+     - sign-off and own checks
+     - +101.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 8,345
