@@ -59,7 +59,11 @@ the die edges. The block has nine feed columns and five feed rows, which give
 Static IR drop inside the block is held within 2.5% of the typical supply
 (17.5 mV on each rail) from the feed points down to the cells. The chip's own
 drop down to the feed points comes on top of this and belongs to the chip's
-budget. The block's analysis uses these powers.
+budget. The block's analysis adds these powers to what the macros' Liberty
+views charge for their clock edges. Each macro clock pin is gated by its
+port's enable, so an idle macro draws only its locked power. In the power
+workload at TT the block drew 49.9 mW, 39.3 mW of it in the macros, and the
+drop was 1.41% (runs record 17).
 
 .. list-table:: Powers used for IR drop
    :header-rows: 1
@@ -215,9 +219,8 @@ Known limits
   views, so every macro figure is an estimate.
 * The IR figures rest on the macro powers above and on logic power from the
   testbench's workload, not on a chip-level activity.
-* The outline is that of the trial netlist and may change at RTL freeze by the
-  rule in the specification, section Floorplan. The feed offsets then follow
-  the rule above.
+* The outline is frozen with the RTL (die 269.892 x 136.080 um), and the feed
+  offsets above hold for it.
 * The ring and the predict and retire streams have no back-pressure. Lookups
   and hits that the block cannot serve are dropped and counted, and never
   delay the fetch unit.
