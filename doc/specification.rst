@@ -1170,7 +1170,11 @@ drop down to them comes on top.
      - 17.5 mV
 
 The macros draw 12 x 1.5 + 4 x 0.8 = 21.2 mW and the logic an estimated 15 to
-25 mW, which at 0.7 V is 52 to 66 mA, about 60 mA in all.
+25 mW, which at 0.7 V is 52 to 66 mA, about 60 mA in all. Sign-off adds the
+Liberty views' clock-edge energy of the macros on top, which the macro clock
+gates keep to the cycles with an access. In the power workload the block drew
+49.9 mW, 39.3 mW of it in the macros, and the drop was 1.41%, worst at the
+filter register files.
 
 Seven-layer stack
 =================
