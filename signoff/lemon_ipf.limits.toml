@@ -90,3 +90,8 @@ min = 198
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# Outline frozen at RTL freeze: 48% utilization, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 36727
