@@ -28,7 +28,7 @@ export THREADS
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
 .PHONY: all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
-	cts route eco finish handoff signoff ci ci-bench tools-check clean FORCE
+	cts route eco finish hold-report worst-paths handoff signoff ci ci-bench tools-check clean FORCE
 
 all: place
 
@@ -196,6 +196,19 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 
 finish: $(STAMPS)/finish.done
 
+# Hold cells of the finished layout by the paths they fix
+hold-report: $(STAMPS)/finish.done
+	$(call layout_stage,flow/report_hold_cells.tcl) > $(LAYOUT)/hold_cells.log 2>&1 || { tail -20 $(LAYOUT)/hold_cells.log; exit 1; }
+	grep -h '^hold: ' $(LAYOUT)/hold_cells.log
+
+# Five worst setup paths at SS and hold paths at FF of the finished layout
+worst-paths: $(STAMPS)/finish.done
+	for corner in SS FF; do \
+		PATHS_CORNER=$$corner $(call layout_stage,flow/report_worst_paths.tcl) > $(LAYOUT)/worst_paths_$$corner.log 2>&1 \
+			|| { tail -20 $(LAYOUT)/worst_paths_$$corner.log; exit 1; }; \
+	done
+	grep -h '^paths: ' $(LAYOUT)/worst_paths_SS.log $(LAYOUT)/worst_paths_FF.log
+
 # Hand-off views
 # GDS, abstract, Liberty and SPEF at SS and FF, netlist, constraints, pin list and the
 # seven-layer platform. The timing views take the functional constraints without their
@@ -277,7 +290,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 SLVT_LAYOUT ?= $(firstword $(wildcard $(LAYOUT)/final.odb) $(LAYOUT)/3_place.odb)
 GRID_LAYOUT ?= $(LAYOUT)/final.odb
 GDS_FILE ?= $(LAYOUT)/final.gds
-SCAN_LAYOUT ?= $(LAYOUT)/3_place.odb
+SCAN_LAYOUT ?= $(firstword $(wildcard $(LAYOUT)/final.odb) $(LAYOUT)/3_place.odb)
 MACRO_MODELS := model/fakeram_256x64.v model/fakeregfile_128x64.v model/fakeregfile_64x64.v
 CHECK_TIMEOUT := timeout --kill-after=30 1200
 

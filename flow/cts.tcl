@@ -1,6 +1,7 @@
 # Lemon-IPF clock trees, early macro clocks, setup and hold repair at SS and FF
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_corner_libraries
 read_db $layout_dir/3_place.odb
@@ -196,6 +197,9 @@ dict for {inst entry} $macro_buffers {
         [format %.1f [expr {$register_mean - $arrival}]] ps ahead of the registers,\
         from [$net getName], [format %.0f $distance] um away"
 }
+
+# Chains by clock leaf
+restitch_scan_chains_by_leaf $scan_chains $scan_ring_chains
 
 # Port budgets from the tree
 # The flow constraints are read again, so that the port delays count from the registers'

@@ -33,6 +33,29 @@ foreach inst [$block getInsts] {
         incr cells
     }
 }
+
+# Placed cells without taps, fill and macros, by what made them
+set kinds [dict create logic 0 "clock tree" 0 "hold cells" 0 "repair buffers" 0 "port buffers" 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] in [concat $filler_cells $tap_master]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[regexp {^(clkbuf|clkload|macro_clock)} $name]} {
+        dict incr kinds "clock tree"
+    } elseif {[string match hold* $name]} {
+        dict incr kinds "hold cells"
+    } elseif {[regexp {^(rebuffer|remap|split|wire|max_cap|max_length)[0-9]} $name]} {
+        dict incr kinds "repair buffers"
+    } elseif {[regexp {^(input|output)[0-9]} $name]} {
+        dict incr kinds "port buffers"
+    } else {
+        dict incr kinds logic
+    }
+}
+puts "finish: [tcl::mathop::+ {*}[dict values $kinds]] placed cells without taps, fill and macros:\
+    [join [lmap {kind count} $kinds { string cat $count " " $kind }] {, }]"
 puts "finish: $cells cells, WNS [format %.1f [scene_slack max SS]] ps at SS,\
     TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [scene_slack min FF]] ps at FF"
 report_design_area

@@ -254,3 +254,159 @@ proc stitch_scan_chains {count ring_chains} {
     }
     return $report
 }
+
+# Restitch by clock leaf
+# After the tree is built, neighbours on a chain that hang on different leaf nets see
+# their clocks apart by the skew and the derate of the branches they do not share, and
+# with no logic between them each such stitch needs hold cells. The chains are cut anew
+# with the flops grouped by the net that clocks them, groups in Hilbert order of their
+# driver and flops in Hilbert order within a group, so that most stitches stay on one
+# leaf. The ports keep their buffers and the chains their domains and lengths.
+proc chain_ends {chain} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {[is_scan_flop [[$inst getMaster] getName]] || [llength [input_iterms $inst]] != 1} {
+            break
+        }
+        set net [output_net $inst]
+    }
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set tail $bterm
+    set driver [driver_of [$bterm getNet]]
+    if {$driver ne "NULL" && ![is_scan_flop [[$driver getMaster] getName]] && [llength [input_iterms $driver]] == 1} {
+        set tail [lindex [input_iterms $driver] 0]
+    }
+    return [list $net $tail]
+}
+
+proc restitch_scan_chains_by_leaf {count ring_chains} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set width [expr {double([$core dx])}]
+    set height [expr {double([$core dy])}]
+    set grid_index {{x y} {
+        upvar core core width width height height
+        hilbert_index [expr {min(1023, max(0, int(1023 * ($x - [$core xMin]) / $width)))}] \
+            [expr {min(1023, max(0, int(1023 * ($y - [$core yMin]) / $height)))}]
+    }}
+
+    set ends [dict create]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        dict set ends $chain [chain_ends $chain]
+    }
+
+    set domains [dict create]
+    set members [dict create clk {} ring_clk {}]
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop [[$inst getMaster] getName]]} {
+            continue
+        }
+        set port [clock_port_of $inst]
+        dict set domains [$inst getName] $port
+        set leaf [[$inst findITerm CLK] getNet]
+        set driver [driver_of $leaf]
+        if {$driver eq "NULL"} {
+            error "scan: [$inst getName] has no clock driver"
+        }
+        lassign [$driver getLocation] x y
+        set group [apply $grid_index $x $y]
+        lassign [$inst getLocation] x y
+        set key [expr {$group * 1048576 + [apply $grid_index $x $y]}]
+        dict lappend members $port [list $key $inst]
+        dict set leaves [$leaf getName] 1
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+    }
+
+    set core_chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        if {$chain ni $ring_chains} {
+            lappend core_chains $chain
+        }
+    }
+    set report {}
+    foreach {port chains} [list clk $core_chains ring_clk $ring_chains] {
+        set ordered [lmap pair [lsort -integer -index 0 [dict get $members $port]] { lindex $pair 1 }]
+        set total [llength $ordered]
+        set share [llength $chains]
+        for {set position 0} {$position < $share} {incr position} {
+            set chain [lindex $chains $position]
+            set flops [lrange $ordered [expr {$position * $total / $share}] [expr {($position + 1) * $total / $share - 1}]]
+            if {[is_first_stage [lindex $flops end] $domains]} {
+                set others [lmap flop $flops { expr {[is_first_stage $flop $domains] ? [continue] : $flop} }]
+                set last [lindex $others end]
+                set flops [concat [lsearch -all -inline -not -exact $flops $last] [list $last]]
+            }
+
+            lassign [dict get $ends $chain] net tail
+            set cross 0
+            set previous ""
+            foreach flop $flops {
+                [$flop findITerm SI] connect $net
+                set net [[$flop findITerm QN] getNet]
+                if {$net eq "NULL"} {
+                    set net [odb::dbNet_create $block "scan_q_[$flop getId]"]
+                    [$flop findITerm QN] connect $net
+                }
+                set leaf [[$flop findITerm CLK] getNet]
+                if {$previous ne "" && $leaf ne $previous} {
+                    incr cross
+                }
+                set previous $leaf
+            }
+            $tail disconnect
+            $tail connect $net
+            lappend report [list $chain $port [llength $flops] $cross]
+        }
+    }
+
+    # Stitch nets and repair buffers that lost their only load
+    set removed 0
+    foreach net [$block getNets] {
+        if {[string match scan_q_* [$net getName]] && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    set unloaded {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend unloaded [$inst getName]
+        }
+    }
+    set buffers 0
+    foreach name $unloaded {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [output_net $inst]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {![llength $loads]} {
+            remove_dead_drivers $net
+            incr buffers
+        }
+    }
+
+    set crossings 0
+    foreach line $report {
+        lassign $line chain port length cross
+        incr crossings $cross
+        puts "scan: chain $chain on $port, $length flops, $cross stitches between leaf nets"
+    }
+    puts "scan: chains cut anew over [dict size $leaves] leaf nets, $crossings stitches between leaf nets,\
+        $removed unused stitch nets and $buffers unloaded buffer chains removed"
+    return $report
+}
