@@ -127,15 +127,21 @@ check-floorplan: $(STAMPS)/place.done
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# Layout picture of the placed design, drawn by OpenROAD from the DEF
+# Floorplan view of the placed design, drawn by OpenROAD from its DEF
 picture: $(STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/picture.tcl
 
-# The committed pictures in doc/images, from the placed and the finished layout, cut to
-# 64 colours so that they stay small
-images: picture $(STAMPS)/finish.done
-	convert $(LAYOUT)/lemon_ipf.png -resize 640x -colors 64 PNG8:doc/images/lemon_ipf_placed.png
-	convert $(LAYOUT)/final.png -colors 64 PNG8:doc/images/lemon_ipf_routed.png
+# The committed pictures in doc/images, both from the finished layout: the floorplan view
+# that the README shows and the routed view. They are cut to 64 colours so that they stay
+# small.
+images: $(STAMPS)/finish.done
+	for view in floorplan routed; do \
+		QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=$(LAYOUT)/final_$$view.png PICTURE_VIEW=$$view \
+			openroad -threads $(THREADS) -exit flow/picture.tcl > $(LAYOUT)/6_picture_$$view.log 2>&1 \
+			|| { tail -20 $(LAYOUT)/6_picture_$$view.log; exit 1; }; \
+	done
+	convert $(LAYOUT)/final_floorplan.png -colors 64 PNG8:doc/images/lemon_ipf_floorplan.png
+	convert $(LAYOUT)/final_routed.png -colors 64 PNG8:doc/images/lemon_ipf_routed.png
 
 # Later stages
 # Detailed routing has a thread count of its own, pinned so that runs repeat.
@@ -176,9 +182,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 eco: $(STAMPS)/eco.done
 
 # The final database and DEF come from the finishing script, the GDS from KLayout's
-# merge of the DEF with the cells' GDS on the seven-layer technology, and the picture
-# from OpenROAD. The macros have no GDS in the kit and stay empty cells.
-$(eval $(call stamp,finish,flow/finish.tcl flow/picture.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) \
+# merge of the DEF with the cells' GDS on the seven-layer technology. The macros have no
+# GDS in the kit and stay empty cells. The pictures are drawn by make images, so that a
+# change to them does not finish the layout again.
+$(eval $(call stamp,finish,flow/finish.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) \
 	$(PLATFORM_DIR)/asap7.lyt $(LAYOUT)/5_eco.odb,$(TOOL_VERSIONS),$(STAMPS)/eco.done))
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
@@ -189,9 +196,6 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 		-rd seal_file= -rd layer_map= -rd out_file=$(LAYOUT)/final.gds \
 		-rd tech_file=$(PLATFORM_DIR)/asap7.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(LAYOUT)/6_gds.log 2>&1 \
 		|| { tail -20 $(LAYOUT)/6_gds.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=$(LAYOUT)/final.png PICTURE_ROUTED=1 \
-		openroad -threads $(THREADS) -exit flow/picture.tcl > $(LAYOUT)/6_picture.log 2>&1 \
-		|| { tail -20 $(LAYOUT)/6_picture.log; exit 1; }
 	touch $@
 
 finish: $(STAMPS)/finish.done
