@@ -378,3 +378,19 @@ own-checks:
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/summary; \
 	[ $$failed = 0 ]
+
+# Known risks
+# Track use of M6 and M7 around the macro row, the retire line fan-out and the lower
+# layers along the south edge, on the routed design and its SPEF. Each figure is a line
+# of build/layout/risks.txt that starts with "risks:".
+RISKS_LAYOUT ?= $(LAYOUT)/final.odb
+
+.PHONY: risks
+
+risks:
+	@mkdir -p $(LAYOUT)
+	$(call layout_check,flow/measure_risks.tcl,$(RISKS_LAYOUT)) > $(LAYOUT)/risks.log 2>&1 \
+		|| { grep -h '^measure:' $(LAYOUT)/risks.log || tail -20 $(LAYOUT)/risks.log; exit 1; }
+	{ echo "Written by make risks (flow/measure_risks.tcl) from $(RISKS_LAYOUT)"; \
+		grep -h '^risks:\|^fanout:' $(LAYOUT)/risks.log; } > $(LAYOUT)/risks.txt
+	grep -h '^risks:' $(LAYOUT)/risks.txt

@@ -1176,6 +1176,213 @@ gates keep to the cycles with an access. In the power workload the block drew
 49.9 mW, 39.3 mW of it in the macros, and the drop was 1.41%, worst at the
 filter register files.
 
+Known risks
+===========
+
+The requirements name three risks of this floorplan. The footprint buses cross
+the macro row on the M6 and M7 tracks that the grid needs, every retired line
+address fans out to every open footprint, and the single pin edge crowds the
+lower layers at the south boundary. The figures in this section were measured
+by ``flow/measure_risks.tcl`` (``make risks``) on the routed design of runs
+record 19, with its SPEF. The script writes every figure as a line starting
+with ``risks:`` to ``build/layout/risks.txt``, and it stops with an error when
+it finds no footprint macro, no grid strap on M6 or M7, no ``retire_line``
+port or no router markers.
+
+Track use
+---------
+
+Every layer and region is counted the same way. A track is a line of the
+layer's routing grid in its preferred direction. M6 runs horizontally and M7
+vertically, both at 0.064 um, the pitch of the technology LEF. M3 to M5 are at
+0.036 and 0.048 um, and M2 has seven tracks to each 0.27 um cell row. A shape
+uses a track over its own length wherever a wire of the layer's least width on
+that track would come closer to it than the layer's spacing. This is the rule
+of the grid check, and it means that an ordinary signal wire on the grid uses
+its own track and no other. The power grid is the special wiring of VDD and
+VSS with its vias, and the signal wiring is the routed wiring of every other
+net, clock nets included. Uses are merged on each track, and a share is the
+used track length divided by the track length inside the region. Over the
+whole core the grid takes 12.05% of M6 and 7.81% of M7, which are the figures
+of the grid check.
+
+Buses over the macro row
+------------------------
+
+The footprint macros send their read data out through the six pin channels of
+the row to the read-data registers below it, and the hits then go on to the
+centre. We measure four regions:
+
+* over the footprint macros, the twelve macro bodies (8,427 um2),
+* in the row's channels, the six 8 um channels that the mirrored pairs face
+  (2,016 um2),
+* below the row, a band 20 um deep under the whole row, which holds the
+  read-data registers and the channel mouths (4,973 um2),
+* over the cell area, the core without the row, that band and the register
+  files (18,546 um2), for comparison.
+
+.. list-table:: Track use of M6 and M7
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Region
+     - M6 grid
+     - M6 signal
+     - M6 free
+     - M7 grid
+     - M7 signal
+     - M7 free
+   * - over the footprint macros
+     - 12.18%
+     - 32.22%
+     - 55.61%
+     - 8.04%
+     - 1.37%
+     - 90.59%
+   * - in the row's channels
+     - 12.18%
+     - 25.28%
+     - 62.54%
+     - 9.60%
+     - 7.37%
+     - 83.03%
+   * - below the row
+     - 12.82%
+     - 24.02%
+     - 63.16%
+     - 8.34%
+     - 3.59%
+     - 88.07%
+   * - over the cell area
+     - 11.80%
+     - 7.04%
+     - 81.15%
+     - 7.50%
+     - 2.98%
+     - 89.52%
+
+The buses do run on M6. Over the macros the signal wires use 32.2% of its
+tracks, four to five times their share over the cells, while M7 carries
+signals mainly in the channels. The grid takes nearly the same share
+everywhere, about 12% of M6 and 7.5 to 9.6% of M7, against the limit of 30%.
+More than half of M6 over the macro row and more than 80% of M7 are still
+free, so at this size the grid and the buses do not compete for tracks.
+
+Retire line fan-out
+-------------------
+
+Each bit of ``retire_line`` passes an input buffer and hold cells to its pin
+register (``pin_line`` in ``ipf_training``). The register drives the region
+compare of the eight open footprints and of the two targets that may open
+footprints in the same cycle. Bits 4 to 0 go only to the mark-bit register.
+Bits 16 to 5 feed the twelve-bit subtractors, and bits 41 to 17 the compares
+of the upper region bits with their copies plus and minus one. A load is a
+cell input reached through buffers and inverters, with the scan input of the
+next flop on the chain left out. A register is an endpoint reached in the same
+cycle. Timing is in the functional mode at SS for setup and FF for hold, on
+the extracted wires, with one SPEF for both corners as in the ECO round.
+
+.. list-table:: Fan-out of one retire line bit after its pin register
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Bits 4 to 0
+     - Bits 16 to 5
+     - Bits 41 to 17
+   * - loads a bit
+     - 1
+     - 10 to 20
+     - 17 to 34
+   * - registers reached a bit
+     - 1
+     - 16 to 104
+     - 24
+   * - buffers and inverters (most a bit)
+     - 6 (2)
+     - 15 (3)
+     - 50 (4)
+   * - levels of buffers and inverters, at most
+     - 2
+     - 2
+     - 4
+   * - largest fan-out of one net
+     - 2
+     - 13
+     - 24
+   * - wire (most a bit)
+     - 71 um (46.2 um)
+     - 477 um (53.3 um)
+     - 750 um (45.1 um)
+   * - worst setup slack at SS
+     - +894.3 ps
+     - +112.0 ps
+     - +56.9 ps
+   * - worst hold slack at FF
+     - +29.3 ps
+     - +57.5 ps
+     - +89.2 ps
+
+In all, the 42 bits reach 903 loads and 1,325 registers through 71 buffers and
+inverters. The compare logic spreads the fan-out itself, so the trees stay
+shallow. Each upper bit reaches 24 registers, which are the same, above and
+below flags of the eight footprints, and no net drives more than 24 pins.
+
+The fan-out is shallow but no longer far from critical. Its worst path has
+56.9 ps of setup slack at SS (``retire_line[17]``), and bits 17 to 20 all have
+less than 70 ps. In the flow's own list of the five worst setup paths of the
+same layout (``make worst-paths``), this path from the pin register of
+``retire_line[17]`` to ``mark_distance[13]`` is the third, 4.6 ps behind the
+worst of the block (52.3 ps). Between the ports and the pin registers stand 344
+cells, one input buffer a bit and 302 hold cells, at most 9 cells a bit. That
+path has 184.8 ps of setup slack at SS and 47.9 ps of hold slack at FF.
+
+South edge
+----------
+
+The 327 south pins are on M5, spread from x = 12.78 to 257.10 um, which is one
+pin every 0.75 um, or about one M5 track in 15. The bands are 10 and 20 um
+deep from the die's south boundary across the whole die, so they include the
+2.16 um margin outside the core. They are compared with the rest of the core
+above 20 um, without the macros (20,797 um2). The table gives the signal
+wiring.
+
+.. list-table:: Signal track use of M2 to M5 along the south edge
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - 10 um band
+     - 20 um band
+     - Rest of the core
+   * - M2
+     - 3.62%
+     - 5.77%
+     - 11.92%
+   * - M3
+     - 5.45%
+     - 8.61%
+     - 17.46%
+   * - M4
+     - 5.29%
+     - 8.77%
+     - 20.06%
+   * - M5
+     - 2.49%
+     - 3.19%
+     - 9.65%
+
+The grid takes 11.4% of M2 in the 10 um band (13.5% in the rest, the cell
+rails), 4.1% of M5 (5.1%) and less than 1% of M3 and M4. The band along the
+pins is the least used part of the lower layers. Its signal share is a third
+or less of the share in the rest of the core in the 10 um band, and half or
+less in the 20 um band. Between the first and the last pin the shares rise by
+less than one point (the highest are M3 at 6.01% in the 10 um band and M4 at
+9.58% in the 20 um band). The detailed router left no violation in the design,
+so there is none in either band. The global router finished without overflow
+and left no congestion report, so no congestion figure near the edge was
+measured, and the script reports it as not measured.
+
 Seven-layer stack
 =================
 
