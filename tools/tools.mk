@@ -32,7 +32,7 @@ equivalence = TOP=$(TOP) RTL="$(RTL)" EXPANSION_ENTRIES=$(EXPANSION_ENTRIES) THR
 
 # CI asks for every tool that the build calls before it starts
 tools-check:
-	@for command in $(SYNTH) $(PNR) $(SIM) $(EQUIV) signoff tclsh klayout openroad; do \
+	@for command in $(SYNTH) $(PNR) $(SIM) $(EQUIV) signoff tclsh klayout openroad sta; do \
 		command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
 	done
 
