@@ -28,7 +28,7 @@ export THREADS
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
 .PHONY: all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
-	cts route eco finish hold-report worst-paths handoff signoff ci ci-bench tools-check clean FORCE
+	cts route eco finish hold-report worst-paths handoff handoff-readback handoff-selftest release signoff ci ci-bench tools-check clean FORCE
 
 all: place
 
@@ -214,29 +214,111 @@ worst-paths: $(STAMPS)/finish.done
 	grep -h '^paths: ' $(LAYOUT)/worst_paths_SS.log $(LAYOUT)/worst_paths_FF.log
 
 # Hand-off views
-# GDS, abstract, Liberty and SPEF at SS and FF, netlist, constraints, pin list and the
-# seven-layer platform. The timing views take the functional constraints without their
-# driving cells, one corner to a session.
-HANDOFF := $(BUILD)/handoff
+# GDS, routed DEF, abstract, netlist, pin list and the seven-layer platform, and for each
+# corner the Liberty model, the SPEF and the constraints of both modes. The parasitics
+# come from OpenROAD's extractor, as the sign-off's do. Each corner's model and each
+# mode's constraints are written in a session of their own. The models take the flow
+# constraints without their driving cells.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff_logs
+HANDOFF_CORNERS := SS FF
+HANDOFF_MODES := func shift
+MODEL_SDC := $(HANDOFF_LOGS)/model.sdc
 
 handoff: $(STAMPS)/finish.done
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/model_sdc $(HANDOFF)/platform
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/platform $(HANDOFF_LOGS)
 	cp $(LAYOUT)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(LAYOUT)/final.def $(HANDOFF)/$(TOP).def
 	cp $(LAYOUT)/final.v $(HANDOFF)/$(TOP).v
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	for file in constraints/func.sdc constraints/$(TOP).sdc; do \
-		grep -v '^ *set_driving_cell' $$file > $(HANDOFF)/model_sdc/$$(basename $$file); \
-	done
+	cp flow/stack.tcl $(HANDOFF)/stack.tcl
 	cp $(PLATFORM_FILES) $(PLATFORM_DIR)/asap7.lyt $(HANDOFF)/platform/
-	HANDOFF_DIR=$(HANDOFF) $(call layout_stage,flow/handoff.tcl) > $(HANDOFF)/views.log 2>&1 \
-		|| { tail -20 $(HANDOFF)/views.log; exit 1; }
-	for corner in SS FF; do \
-		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(call layout_stage,flow/handoff.tcl) > $(HANDOFF)/views_$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	grep -v '^ *set_driving_cell' $(SDC) > $(MODEL_SDC)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=parasitics openroad -threads $(THREADS) -exit flow/handoff.tcl \
+		> $(HANDOFF_LOGS)/parasitics.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/parasitics.log; exit 1; }
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=abstract $(call layout_stage,flow/handoff.tcl) > $(HANDOFF_LOGS)/abstract.log 2>&1 \
+		|| { tail -20 $(HANDOFF_LOGS)/abstract.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_MODEL_SDC=$(MODEL_SDC) \
+			$(call layout_stage,flow/handoff.tcl) > $(HANDOFF_LOGS)/model_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_LOGS)/model_$$corner.log; exit 1; }; \
+		for mode in $(HANDOFF_MODES); do \
+			HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=constraints HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+				$(call layout_stage,flow/handoff.tcl) > $(HANDOFF_LOGS)/$${mode}_$$corner.log 2>&1 \
+				|| { tail -20 $(HANDOFF_LOGS)/$${mode}_$$corner.log; exit 1; }; \
+		done; \
 	done
-	grep -h '^handoff:' $(HANDOFF)/views*.log
-	ls $(HANDOFF)
+	grep -h '^handoff:' $(HANDOFF_LOGS)/*.log
+	ls $(HANDOFF) $(HANDOFF)/sdc
+
+# Read-back of the hand-off views
+# Every view is read again with only the hand-off folder and the installed kit. The open
+# timer reads the netlist, SPEF and constraints of each mode, and the model in a
+# one-instance top, one session each and the two corners side by side. The abstract,
+# DEF, GDS and pin list are read by script. Port slacks are set against those of the
+# project's functional constraints on the same netlist (the reference part, which alone
+# reads a project file) and against the last full sign-off. The report is readback.txt
+# in the hand-off folder, and any FAIL line fails the target.
+SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)/timing
+READBACK := $(HANDOFF)/readback
+
+handoff-readback:
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+		for part in $(HANDOFF_MODES) model reference; do \
+			HANDOFF_DIR=$(HANDOFF) READBACK_DIR=$(READBACK) READBACK_CORNER=$$corner READBACK_PART=$$part \
+				READBACK_REFERENCE_SDC=constraints/func.sdc \
+				$(CHECK_TIMEOUT) sta -no_splash -exit flow/handoff_readback.tcl > $(READBACK)/$${part}_$$corner.log 2>&1 \
+				|| echo "readback: $$part $$corner: FAIL, the timer stopped (see $${part}_$$corner.log)"; \
+			grep -h '^readback:' $(READBACK)/$${part}_$$corner.log || true; \
+		done > $(READBACK)/timing_$$corner.txt & \
+	done; \
+	wait; \
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/timing_$(corner).txt) > $(READBACK)/timing.txt; \
+	$(PYTHON) checks/handoff_views.py $(HANDOFF) $(SIGNOFF_TIMING) > $(READBACK)/views.txt 2>&1 || status=1; \
+	$(PYTHON) checks/gds_layers.py $(HANDOFF)/$(TOP).gds > $(READBACK)/gds_layers.txt 2>&1 || status=1; \
+	cat $(READBACK)/timing.txt $(READBACK)/views.txt $(READBACK)/gds_layers.txt > $(HANDOFF)/readback.txt; \
+	cat $(HANDOFF)/readback.txt; \
+	if grep -q 'FAIL' $(HANDOFF)/readback.txt || [ $$status != 0 ]; then \
+		echo "readback: FAIL"; exit 1; \
+	fi; \
+	echo "readback: PASS"
+
+# Each part of the read-back must fail on a hand-off folder with one faulty view, written
+# by tests/cases/handoff_cases.py from a good folder that has been read back
+HANDOFF_CASES := $(BUILD)/handoff_cases
+
+expect_readback_fault = if $(1) > $(HANDOFF_CASES)/$(2).log 2>&1; then \
+		echo "handoff selftest: $(2) passed its faulty view"; exit 1; \
+	elif grep -q '$(3)' $(HANDOFF_CASES)/$(2).log; then \
+		grep -h '$(3)' $(HANDOFF_CASES)/$(2).log | cut -c1-200; echo "handoff selftest: $(2) fails on its faulty view"; \
+	else \
+		tail -5 $(HANDOFF_CASES)/$(2).log; echo "handoff selftest: $(2) did not run on its faulty view"; exit 1; \
+	fi
+
+readback_part = HANDOFF_DIR=$(HANDOFF_CASES)/$(1) READBACK_DIR=$(HANDOFF_CASES)/$(1)/readback READBACK_CORNER=SS \
+	READBACK_PART=$(2) $(CHECK_TIMEOUT) sta -no_splash -exit flow/handoff_readback.tcl
+readback_views = $(PYTHON) checks/handoff_views.py $(HANDOFF_CASES)/$(1) $(SIGNOFF_TIMING)
+
+handoff-selftest:
+	rm -rf $(HANDOFF_CASES)
+	$(PYTHON) tests/cases/handoff_cases.py $(HANDOFF) $(HANDOFF_CASES)
+	@$(call expect_readback_fault,{ $(call readback_part,liberty,model) && $(call readback_views,liberty); },liberty,liberty SS: FAIL.*pf_valid\[1\])
+	@$(call expect_readback_fault,$(call readback_views,abstract),abstract,abstract: FAIL.*pf_ready\[0\] on M6)
+	@$(call expect_readback_fault,$(call readback_views,pins),pins,pin list: FAIL. south edge)
+	@$(call expect_readback_fault,$(call readback_views,gds),gds,gds: FAIL)
+	@$(call expect_readback_fault,$(PYTHON) checks/gds_layers.py $(HANDOFF_CASES)/gds/$(TOP).gds,gds-layers,gds: FAIL)
+	@$(call expect_readback_fault,$(call readback_part,sdc,func),sdc,func SS: FAIL.*$(TOP)_func_SS.sdc)
+	@$(call expect_readback_fault,$(call readback_part,spef,func),spef,func SS: FAIL.*pf_valid\[0\])
+
+# Release: the whole sign-off with the release bars and the own checks, then the
+# hand-off views and their read-back against that sign-off
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-readback
 
 # The whole sign-off, then the own checks; both run whatever the other's verdict
 signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done

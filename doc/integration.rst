@@ -11,10 +11,10 @@ document and the design in the specification.
 Placing the block
 =================
 
-In this trial version the core is 265.572 x 131.760 um and the die, with a
-margin of 2.16 um on every side, 269.892 x 136.080 um. The outline follows the
-netlist by the rule in the specification, section Floorplan, and is fixed at
-RTL freeze. The LEF abstract gives it exactly.
+The core is 265.572 x 131.760 um and the die, with a margin of 2.16 um on
+every side, 269.892 x 136.080 um (36,727 um2). The outline follows the netlist
+at RTL freeze by the rule in the specification, section Floorplan, and was
+frozen with it. The LEF abstract gives it exactly.
 
 .. list-table:: Edges
    :header-rows: 1
@@ -51,7 +51,7 @@ The feed lattice is centred on the core. The chip must therefore place the
 block so that the centre of its core falls on a point of its 30 um feed
 lattice. With a core of width W and height H, the first feed column lies
 ``(W/2) mod 30`` um east of the west core edge and the first feed row
-``(H/2) mod 30`` um north of the south core edge. For the trial outline this
+``(H/2) mod 30`` um north of the south core edge. Here that
 is 12.786 um and 5.88 um from the core edges, or 14.946 um and 8.040 um from
 the die edges. The block has nine feed columns and five feed rows, which give
 90 feed points on each net.
@@ -124,9 +124,7 @@ edge on.
 Port timing
 ===========
 
-The budgets are the external delays at the pins. They count from the mean
-arrival of the block's clock at its registers, so the chip must deliver the
-clock with the insertion delay of the Liberty views.
+The budgets are the external delays at the pins.
 
 .. list-table:: Budgets
    :header-rows: 1
@@ -167,6 +165,176 @@ at the pins. ``pf_ready`` acts on the queue heads directly, and ``ring_in_*``
 is decoded by the first ring station before its output register. No path runs
 from an input to an output without a register.
 
+Clock arrival
+-------------
+
+A budget does not count from the clock pin. It counts from the mean arrival of
+the clock at the block's own registers, so the chip must clock the registers at
+the other end of each port (the fetch unit's for ``clk``, the ring neighbours'
+for ``ring_clk``) that much later than it clocks the block's pin.
+
+The constraints tie each budget to one reference register, the one whose
+arrival is nearest the mean, with ``-reference_pin``. OpenSTA counts a
+maximum delay from that register's late arrival and a minimum delay from its
+early arrival, which is what the sign-off judged.
+
+.. list-table:: Clock arrival behind the block's pin, in ps (hand-off read-back on the layout of runs record 17)
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Mean at the registers
+     - Reference, early
+     - Reference, late
+   * - ``clk``
+     - SS
+     - 295.4
+     - 271.2
+     - 319.7
+   * - ``clk``
+     - FF
+     - 181.8
+     - 168.5
+     - 195.0
+   * - ``ring_clk``
+     - SS
+     - 147.8
+     - 137.2
+     - 158.3
+   * - ``ring_clk``
+     - FF
+     - 84.2
+     - 76.8
+     - 91.6
+
+A chip that clocks a partner register d earlier than the mean gives the
+block's inputs d more setup margin and d less hold margin, and its outputs d
+less setup margin and d more hold margin. At FF the predict inputs have about
+20 ps of hold margin, so the fetch unit's registers must not be clocked more
+than that ahead of the mean. The figures move with every new layout, and the
+read-back report of the hand-off gives them afresh.
+
+Timing models
+-------------
+
+``lemon_ipf_SS.lib`` and ``lemon_ipf_FF.lib`` time every port against the
+``clk`` or ``ring_clk`` pin, and they include the clock insertion inside the
+block. A setup or hold time already contains the latency to the capturing
+register, and a clock-to-output delay the latency to the launching one. The
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pins
+give the insertion to the chip's tree builder, which must not add it again.
+
+The models carry the 5% derates of the constraints and were written without
+the input drivers, one corner to a session. ``scan_en`` is free in them, so it
+has arcs against both clocks. Bits 1 and 0 of the four target buses are never
+read (the signature unit drops them), so those eight inputs are unconnected
+and have no arcs.
+
+.. list-table:: Model figures at the budgets, in ps (hand-off read-back on the layout of runs record 17)
+   :header-rows: 1
+   :widths: 22 8 26 22 22
+
+   * - Ports
+     - Corner
+     - Setup / hold time, or clock-to-output late / early
+     - Setup margin
+     - Hold margin
+   * - ``pred_valid``
+     - SS / FF
+     - -105.5 / 206.6, -82.7 / 138.9
+     - 419.3, 520.1
+     - 52.9, 19.7
+   * - ``pred_target_0``, ``pred_target_1``
+     - SS / FF
+     - -79.4 / 202.5, -74.5 / 137.8
+     - 394.0, 512.2
+     - 57.5, 21.0
+   * - ``pf_ready``
+     - SS / FF
+     - 164.7 / 170.5, 56.2 / 116.9
+     - 100.4, 331.8
+     - 87.5, 41.0
+   * - ``retire_valid``
+     - SS / FF
+     - -14.1 / 124.9, -53.7 / 112.0
+     - 228.7, 391.4
+     - 133.8, 46.1
+   * - ``retire_target_0``, ``retire_target_1``
+     - SS / FF
+     - 11.0 / 148.3, -48.1 / 120.7
+     - 204.0, 385.8
+     - 110.7, 37.6
+   * - ``retire_line_valid``, ``retire_line``
+     - SS / FF
+     - 2.9 / 133.7, -49.6 / 115.5
+     - 212.0, 387.4
+     - 125.6, 42.9
+   * - ``ring_in_valid``, ``ring_in_packet``
+     - SS / FF
+     - 564.2 / 79.3, 257.6 / 54.0
+     - 3253.2, 3623.7
+     - 42.7, 11.4
+   * - ``pf_valid``
+     - SS / FF
+     - 571.5 / 457.8, 323.2 / 269.2
+     - 329.2, 452.7
+     - 178.6, 92.7
+   * - ``pf_line_0``, ``pf_line_1``
+     - SS / FF
+     - 541.5 / 419.9, 307.0 / 248.8
+     - 359.2, 468.9
+     - 140.7, 72.2
+   * - ``ring_out_valid``, ``ring_out_packet``
+     - SS / FF
+     - 364.4 / 284.8, 184.6 / 149.4
+     - 3764.0, 3876.9
+     - 139.6, 64.6
+   * - ``scan_in[13:0]``
+     - SS / FF
+     - -27.2 / 225.9, -55.4 / 147.3
+     - 290.0, 439.0
+     - 33.5, 11.2
+   * - ``scan_out[13:0]``
+     - SS / FF
+     - 693.1 / 399.9, 392.8 / 221.1
+     - 207.6, 383.2
+     - 120.7, 44.5
+
+Times and delays are the worst of each group at the characterized driver and
+load. A margin is the model's slack with the budget, the 1.111 ns (``clk``)
+or 8 ns (``ring_clk``) period and the clock uncertainty, with the partner
+registers at the reference arrivals above. The scan row is the functional
+mode's 500 ps, chains 0 to 13. The margins agree with the sign-off's port
+slacks within a few ps. Only the ring inputs read up to 15 ps more pessimistic
+in the model than in the netlist, because each feeds the first station's
+decoder as well as its own register.
+
+Constraints
+-----------
+
+``sdc/lemon_ipf_func_SS.sdc`` and its three companions (``func`` and
+``shift`` at ``SS`` and ``FF``) hold the constraints of each mode with the
+budgets resolved. Each reads with no message in a plain OpenSTA session that
+loads only the hand-off netlist, the SPEF of its corner and the kit's Liberty
+files, and gives the port slacks of the project's constraints there. The
+reference registers are cells of the hand-off netlist. A corner has a file of
+its own, because the register nearest the mean differs between corners. With
+the slow corner's file at FF, the port slacks moved by up to 7.7 ps.
+
+A top that times the block from its model has no inner pin to refer to. It
+can give the budgets as plain numbers against the clock at the block's pin:
+the budget plus the reference's late arrival for a maximum input delay, the
+early arrival for a minimum one, and for outputs the budget less the same
+arrivals. At SS a predict input then gets 769.7 ps as its maximum and
+271.2 ps as its minimum. The read-back times the models this way.
+
+In shift mode ``scan_en`` is 1, and OpenSTA passes no clock through the kit's
+clock gate while its test enable is held high. In a plain session the
+registers behind the clock gates then have no clock. The sign-off reads the
+gate without that condition, and a chip-level shift analysis must do the
+same.
+
 Scan
 ====
 
@@ -183,7 +351,8 @@ chains appear only in the netlists from placement on.
 Hand-off
 ========
 
-``make handoff`` leaves the hand-off views in ``build/handoff/``.
+``make handoff`` leaves the hand-off views in ``build/handoff/``, and ``make
+handoff-readback`` reads each of them back and writes ``readback.txt`` there.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -194,22 +363,52 @@ Hand-off
    * - ``lemon_ipf.gds``
      - layout with the cells and macros merged, M1 to M7 only
    * - ``lemon_ipf.lef``
-     - abstract with pins, supply straps and routing blockages
+     - abstract with pins, supply straps and obstructions on M1 to M7
+   * - ``lemon_ipf.def``
+     - routed layout
    * - ``lemon_ipf_SS.lib``, ``lemon_ipf_FF.lib``
      - timing models at SS (0.63 V, 100 C) and FF
    * - ``lemon_ipf.v``
      - routed netlist with the scan chains
    * - ``lemon_ipf_SS.spef``, ``lemon_ipf_FF.spef``
-     - extracted parasitics of the routed netlist at each corner
+     - parasitics of the routed layout, from the same extraction as the
+       sign-off's, equal at both corners because the kit has one set of rules
    * - ``sdc/``
-     - the constraints of both modes and the flow's own
+     - constraints of each mode at each corner, as above
    * - ``platform/``
      - the derived seven-layer technology LEF, tracks, RC set-up and layer
        map
    * - ``lemon_ipf_pins.csv``
-     - pin list with direction, edge, layer and position
+     - pin list with direction, edge, layer and position, edge by edge from
+       west to east and from south to north
    * - ``stack.tcl``
      - the script that derives the seven-layer set-up from the installed kit
+   * - ``readback.txt``
+     - the read-back report
+
+The read-back uses only the hand-off folder and the installed kit, except for
+the two files it compares against: the project's functional constraints and
+the last full sign-off's timing. It fails on any of these.
+
+* A model lacks the setup and hold arcs of an input or the clock-to-output
+  arc of an output, against the port's own clock.
+* A model's slack at a port is more than 3 ps above, or more than 20 ps below,
+  that of the netlist with the hand-off constraints.
+* A hand-off constraint file reads with a message, or its port slacks differ
+  by more than 5 ps from those of the project's constraints or the sign-off.
+  Each tool picks its own reference register among those nearest the mean,
+  and their late and early arrivals differ by that much.
+* A loaded net has no parasitics.
+* The abstract's size differs from the DEF's die or the GDS's top cell, a pin
+  is missing, on another layer or edge than the interface document gives, the
+  supply straps differ from the DEF's M7 straps or leave the feed columns, an
+  obstruction layer from M1 to M7 is missing or a layer above M7 appears.
+* The GDS has a shape on M8, M9, V7 or V8.
+* The pin list is out of the interface document's order or outside its
+  spans.
+
+``make handoff-selftest`` shows every part failing once, on copies of the
+hand-off folder with one view made faulty by ``tests/cases/handoff_cases.py``.
 
 Known limits
 ============

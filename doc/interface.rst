@@ -252,9 +252,11 @@ below, every vector low bit first.
      - 141
 
 The west edge carries the ring, the clocks, the resets and scan, on M4, all
-south of the macro row. The clocks and resets sit within 1.5 um of the core's
-mid-height, the ring output above them and the ring input below them, and
-scan at the bottom, from 4 um above the south core edge.
+south of the macro row. The clocks and resets sit 1 um apart within 1.5 um
+of the core's mid-height, the ring output above them and the ring input below
+them, and scan at the bottom, from 4 um above the south core edge. Each pin
+lies on the M4 track nearest its place, so these bounds hold to one M4 pitch
+(0.048 um).
 
 .. list-table:: West edge, south to north
    :header-rows: 1

@@ -1,29 +1,152 @@
-# Lemon-IPF hand-off views: abstract and pin list, or one corner's Liberty and SPEF
+# Lemon-IPF hand-off views, one step a session: abstract, parasitics, model or constraints
 
 source [file join [file dirname [info script]] settings.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
+set step $::env(HANDOFF_STEP)
+
+proc read_file {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Scales the delay tables of the clock-to-output arcs in a Liberty file, in place
+proc derate_clock_to_output {path early late} {
+    set lines [split [read_file $path] \n]
+    set output {}
+    set group {}
+    set depth 0
+    set count 0
+    foreach line $lines {
+        if {!$depth && ![regexp {^\s*timing\(\) \{} $line]} {
+            lappend output $line
+            continue
+        }
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth} {
+            continue
+        }
+        set text [join $group \n]
+        set group {}
+        if {![regexp {timing_type : (rising|falling)_edge;} $text]} {
+            lappend output $text
+            continue
+        }
+        set factor [expr {[regexp {sdf_cond :} $text] ? $early : $late}]
+        set table 0
+        set scaled {}
+        foreach part [split $text \n] {
+            if {[regexp {^\s*cell_(rise|fall)\(} $part]} {
+                set table 1
+                incr count
+            } elseif {[regexp {^\s*\}\s*$} $part]} {
+                set table 0
+            } elseif {$table && ![string match {*index_*} $part]} {
+                foreach span [lreverse [regexp -all -indices -inline {"[-0-9.,e]+"} $part]] {
+                    lassign $span first last
+                    set values [lmap value [split [string range $part $first+1 $last-1] ,] {
+                        format %.2f [expr {$value * $factor}]
+                    }]
+                    set part [string replace $part $first $last "\"[join $values ,]\""]
+                }
+            }
+            lappend scaled $part
+        }
+        lappend output [join $scaled \n]
+    }
+    set channel [open $path w]
+    puts -nonewline $channel [join $output \n]
+    close $channel
+    return $count
+}
+
+# Parasitics
+# OpenROAD's extractor on the routed DEF, as the sign-off runs it. The layout program's
+# own extraction of the same layout differed from the sign-off's by up to 20 ps on a
+# port path (scan_out[10] at SS), and the views must time what was signed off. The kit
+# has one set of extraction rules, so both corners get the same file.
+if {$step eq "parasitics"} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $layout_dir/final.def
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $handoff_dir/${design}_SS.spef
+    file copy -force $handoff_dir/${design}_SS.spef $handoff_dir/${design}_FF.spef
+    puts "handoff: parasitics extracted for both corners"
+    exit
+}
 
 # One corner
-# The kit has one set of extraction rules, so both corners' SPEF are the final one.
-# Each corner's timing view is written in a session of its own, because with several
-# corners loaded the fast view takes the slow clock-to-output. The constraints are the
-# functional ones without set_driving_cell, which would otherwise count into every arc.
-if {[info exists ::env(HANDOFF_CORNER)]} {
+# Each corner is written in sessions of its own, because with several corners loaded the
+# fast model takes the slow clock-to-output, and write_sdc names the slow library on
+# every driving cell.
+if {$step in {model constraints}} {
     set corner $::env(HANDOFF_CORNER)
     set corners [list $corner]
     read_corner_libraries
     read_db $layout_dir/final.odb
     set ::clock_tree_built 1
-    read_spef $layout_dir/final.spef
-    read_sdc $handoff_dir/model_sdc/func.sdc
+    read_spef $handoff_dir/${design}_$corner.spef
+}
+
+# Constraints of one mode with the port budgets resolved
+# The budgets count from the mean clock arrival at the registers, which the constraints
+# find through a procedure of the sign-off installation. write_sdc keeps each as a
+# -reference_pin on the register clock pin nearest that mean at this corner. The pin is
+# in the hand-off netlist, so the file reads on its own.
+if {$step eq "constraints"} {
+    set mode $::env(HANDOFF_MODE)
+    read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
-    file copy -force $layout_dir/final.spef $handoff_dir/${design}_$corner.spef
-    write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
-    puts "handoff: $corner view, WNS [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+    set sdc_file $handoff_dir/sdc/${design}_${mode}_$corner.sdc
+    write_sdc $sdc_file
+    set references [dict create]
+    foreach {match pin} [regexp -all -inline {reference_pin \[get_pins \{([^\}]+)\}\]} [read_file $sdc_file]] {
+        dict incr references $pin
+    }
+    puts "handoff: $mode constraints at $corner"
+    dict for {pin count} $references {
+        puts "handoff: $count delays from $pin"
+    }
     exit
 }
 
+# Timing model
+# The flow constraints leave scan_en free, so the model has its arcs in both clock
+# domains. Every other arc equals that of the functional constraints. set_driving_cell
+# is left out, because it would count into every arc.
+if {$step eq "model"} {
+    set model_sdc [read_file $::env(HANDOFF_MODEL_SDC)]
+    read_sdc $::env(HANDOFF_MODEL_SDC)
+    set_propagated_clock [all_clocks]
+    set model_file $handoff_dir/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner $model_file
+
+    # Derated clock-to-output
+    # The model writer counts the derates into the setup and hold arcs but leaves the
+    # clock-to-output arcs at their nominal delays, which put both edges of every output
+    # some 24 ps (SS) too close to the middle. Those tables are scaled by the late
+    # derate, and by the early one in the groups with an sdf_cond, which hold the early
+    # times. The derate is the same on every cell and wire of an output path, so this is
+    # exact.
+    regexp {set_timing_derate -early ([0-9.]+)} $model_sdc -> early_derate
+    regexp {set_timing_derate -late ([0-9.]+)} $model_sdc -> late_derate
+    set scaled [derate_clock_to_output $model_file $early_derate $late_derate]
+    puts "handoff: $scaled clock-to-output tables derated by $early_derate and $late_derate"
+    puts "handoff: $corner model, WNS [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+    exit
+}
+
+# Abstract and pin list
+if {$step ne "abstract"} {
+    error "handoff: unknown step $step"
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
@@ -37,9 +160,8 @@ write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
-set pins [open $handoff_dir/${design}_pins.csv w]
-puts $pins "name,direction,edge,layer,x,y"
-foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+set rows {}
+foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
@@ -51,10 +173,19 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
                 west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
                 south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
             set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
-            puts $pins [format "%s,%s,%s,%s,%.3f,%.3f" [$bterm getName] [string tolower [$bterm getIoType]] \
-                $edge [[$box getTechLayer] getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            set along [expr {$edge in {south north} ? $x : $y}]
+            lappend rows [list [lsearch {south west north east} $edge] $along [format "%s,%s,%s,%s,%.3f,%.3f" \
+                [$bterm getName] [string tolower [$bterm getIoType]] $edge [[$box getTechLayer] getName] \
+                [expr {$x / $dbu}] [expr {$y / $dbu}]]]
         }
     }
+}
+
+# Edge by edge, west to east and south to north
+set pins [open $handoff_dir/${design}_pins.csv w]
+puts $pins "name,direction,edge,layer,x,y"
+foreach row [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
+    puts $pins [lindex $row 2]
 }
 close $pins
 puts "handoff: [llength [$block getBTerms]] pins listed"
