@@ -2,16 +2,16 @@ name,figure,value
 lemon_ipf,bench_latency_cycles,11
 lemon_ipf,bench_lookups_per_100_cycles,200
 lemon_ipf,bench_prefetches_per_100_cycles,200
-lemon_ipf,cell_area_um2,8344.57
+lemon_ipf,cell_area_um2,8155.76
 lemon_ipf,core_area_um2,34991.8
 lemon_ipf,die_area_um2,36726.9
 lemon_ipf,excepted_endpoints,2152
 lemon_ipf,exceptions,14
-lemon_ipf,hold_slack_ns,0.008164
+lemon_ipf,hold_slack_ns,0.00932
 lemon_ipf,max_delays_ns,11.611
 lemon_ipf,period_ns,1.111
-lemon_ipf,power_mw,49.8943
-lemon_ipf,setup_slack_ns,0.100955
+lemon_ipf,power_mw,49.9298
+lemon_ipf,setup_slack_ns,0.067495
 lemon_ipf,synth_cells,45005
 lemon_ipf,timed_endpoints,45570
-lemon_ipf,wire_length_um,413471
+lemon_ipf,wire_length_um,429369
