@@ -1036,14 +1036,14 @@ Floorplan
 
 The outline comes from the synthesized netlist. The floorplan script adds up
 the cell area, the growth of every flop into the scan flop that replaces it,
-and the macros, and divides by the utilization of 48%. For the trial netlist
-(7 expansion entries) this is (6,689.8 + 781.3 + 9,456.8) / 0.48 =
+and the macros, and divides by the utilization of 48%. For the netlist at RTL
+freeze (7 expansion entries) this is (6,689.8 + 781.3 + 9,456.8) / 0.48 =
 35,266.6 um2, which at 2:1 gives a core 265.6 um wide. The width is rounded to
 the 0.054 um site and the height to a multiple of eight rows (2.16 um), so
 that the macro row under the north edge has its M4 pins on the M4 tracks. The
 die adds a margin of 2.16 um on every side.
 
-.. list-table:: Outline of the trial netlist
+.. list-table:: Outline of the netlist at RTL freeze
    :header-rows: 1
    :widths: 50 50
 
@@ -1430,3 +1430,29 @@ of which these decide the value.
 ``EXPANSION_ENTRIES`` is 7. Peak rate stays two lookups and two prefetch
 requests a cycle at any value from 4 to 12. The clock tree and hold repair
 add cells that these counts do not include.
+
+The finished layout counts 52,824 placed cells by the same rule, 5.6% over
+the estimate. The finishing step splits them by what made them.
+
+.. list-table:: Placed cells of the finished layout (runs record 18)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Kind
+     - Cells
+   * - logic from synthesis, scan flops and clock gates included
+     - 44,712
+   * - clock tree buffers
+     - 1,020
+   * - hold cells
+     - 2,060
+   * - repair buffers and remapped gates
+     - 4,580
+   * - port buffers
+     - 452
+   * - all
+     - 52,824
+
+The hold cells sit mostly on the input ports, whose budgets count from the
+registers' mean clock arrival while the pin registers come late on the tree.
+Runs record 18 classifies them.
