@@ -205,11 +205,14 @@ hold-report: $(STAMPS)/finish.done
 	$(call layout_stage,flow/report_hold_cells.tcl) > $(LAYOUT)/hold_cells.log 2>&1 || { tail -20 $(LAYOUT)/hold_cells.log; exit 1; }
 	grep -h '^hold: ' $(LAYOUT)/hold_cells.log
 
-# Five worst setup paths at SS and hold paths at FF of the finished layout
+# Five worst setup paths at SS and hold paths at FF of the finished layout, on the hand-off
+# SPEF once it exists
 worst-paths: $(STAMPS)/finish.done
 	for corner in SS FF; do \
-		PATHS_CORNER=$$corner $(call layout_stage,flow/report_worst_paths.tcl) > $(LAYOUT)/worst_paths_$$corner.log 2>&1 \
-			|| { tail -20 $(LAYOUT)/worst_paths_$$corner.log; exit 1; }; \
+		spef=$(BUILD)/handoff/$(TOP)_$$corner.spef; [ -f $$spef ] || spef=$(LAYOUT)/final.spef; \
+		PATHS_CORNER=$$corner PATHS_SPEF=$$spef $(call layout_stage,flow/report_worst_paths.tcl) \
+			> $(LAYOUT)/worst_paths_$$corner.log 2>&1 || { tail -20 $(LAYOUT)/worst_paths_$$corner.log; exit 1; }; \
+		grep -h '^read.*spef' $(LAYOUT)/worst_paths_$$corner.log; \
 	done
 	grep -h '^paths: ' $(LAYOUT)/worst_paths_SS.log $(LAYOUT)/worst_paths_FF.log
 

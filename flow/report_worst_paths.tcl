@@ -9,7 +9,8 @@ set corners [list $corner]
 read_corner_libraries
 read_db $layout_dir/final.odb
 set ::clock_tree_built 1
-read_spef $layout_dir/final.spef
+# The hand-off SPEF comes from the same extraction as the sign-off's
+read_spef [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : "$layout_dir/final.spef"}]
 set mode [expr {[info exists ::env(PATHS_MODE)] ? $::env(PATHS_MODE) : "func"}]
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
