@@ -85,9 +85,9 @@ verification plan. Sign-off checks are named by the command's check names.
      - minor
      - Macro clocks about 40 ps early, write masks tied off, one hold cell a
        pin budgeted.
-     - sign-off ``slack`` check, hold at FF after the clock tree: +8.2 ps
-       with 2,384 hold cells, 55 of them on macro inputs (runs records 10,
-       15 and 16)
+     - sign-off ``slack`` check, hold at FF: +9.3 ps with 2,060 hold cells
+       in the finished layout, 147 of them on macro inputs (runs records 10,
+       18 and 21)
    * - R10
      - Through a plain synchronizer, outputs stayed on for two or three cycles
        after the pin fell, and for ever with the clock stopped.

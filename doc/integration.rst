@@ -63,7 +63,7 @@ budget. The block's analysis adds these powers to what the macros' Liberty
 views charge for their clock edges. Each macro clock pin is gated by its
 port's enable, so an idle macro draws only its locked power. In the power
 workload at TT the block drew 49.9 mW, 39.3 mW of it in the macros, and the
-drop was 1.41% (runs record 17).
+drop was 1.41% (runs records 17 and 21).
 
 .. list-table:: Powers used for IR drop
    :header-rows: 1
@@ -178,7 +178,7 @@ arrival is nearest the mean, with ``-reference_pin``. OpenSTA counts a
 maximum delay from that register's late arrival and a minimum delay from its
 early arrival, which is what the sign-off judged.
 
-.. list-table:: Clock arrival behind the block's pin, in ps (hand-off read-back on the layout of runs record 17)
+.. list-table:: Clock arrival behind the block's pin, in ps (release 1.0, runs record 20)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -189,29 +189,29 @@ early arrival, which is what the sign-off judged.
      - Reference, late
    * - ``clk``
      - SS
-     - 295.4
-     - 271.2
-     - 319.7
+     - 294.4
+     - 271.3
+     - 317.2
    * - ``clk``
      - FF
-     - 181.8
-     - 168.5
-     - 195.0
+     - 181.1
+     - 167.9
+     - 194.3
    * - ``ring_clk``
      - SS
-     - 147.8
-     - 137.2
-     - 158.3
+     - 148.0
+     - 133.6
+     - 162.5
    * - ``ring_clk``
      - FF
-     - 84.2
-     - 76.8
+     - 84.3
+     - 77.0
      - 91.6
 
 A chip that clocks a partner register d earlier than the mean gives the
 block's inputs d more setup margin and d less hold margin, and its outputs d
 less setup margin and d more hold margin. At FF the predict inputs have about
-20 ps of hold margin, so the fetch unit's registers must not be clocked more
+23 ps of hold margin, so the fetch unit's registers must not be clocked more
 than that ahead of the mean. The figures move with every new layout, and the
 read-back report of the hand-off gives them afresh.
 
@@ -231,7 +231,7 @@ has arcs against both clocks. Bits 1 and 0 of the four target buses are never
 read (the signature unit drops them), so those eight inputs are unconnected
 and have no arcs.
 
-.. list-table:: Model figures at the budgets, in ps (hand-off read-back on the layout of runs record 17)
+.. list-table:: Model figures at the budgets, in ps (release 1.0, runs record 20)
    :header-rows: 1
    :widths: 22 8 26 22 22
 
@@ -242,64 +242,64 @@ and have no arcs.
      - Hold margin
    * - ``pred_valid``
      - SS / FF
-     - -105.5 / 206.6, -82.7 / 138.9
-     - 419.3, 520.1
-     - 52.9, 19.7
+     - -90.8 / 195.1, -75.3 / 133.4
+     - 407.0, 513.4
+     - 64.4, 24.5
    * - ``pred_target_0``, ``pred_target_1``
      - SS / FF
-     - -79.4 / 202.5, -74.5 / 137.8
-     - 394.0, 512.2
-     - 57.5, 21.0
+     - -75.5 / 195.6, -71.1 / 134.1
+     - 390.0, 508.5
+     - 63.9, 23.5
    * - ``pf_ready``
      - SS / FF
-     - 164.7 / 170.5, 56.2 / 116.9
-     - 100.4, 331.8
-     - 87.5, 41.0
+     - 205.0 / 151.7, 64.4 / 109.4
+     - 62.6, 324.3
+     - 106.4, 47.9
    * - ``retire_valid``
      - SS / FF
-     - -14.1 / 124.9, -53.7 / 112.0
-     - 228.7, 391.4
-     - 133.8, 46.1
+     - 12.7 / 109.3, -42.7 / 103.3
+     - 204.2, 381.1
+     - 149.3, 54.2
    * - ``retire_target_0``, ``retire_target_1``
      - SS / FF
-     - 11.0 / 148.3, -48.1 / 120.7
-     - 204.0, 385.8
-     - 110.7, 37.6
+     - 38.1 / 126.8, -34.2 / 110.9
+     - 179.4, 372.8
+     - 132.2, 46.8
    * - ``retire_line_valid``, ``retire_line``
      - SS / FF
-     - 2.9 / 133.7, -49.6 / 115.5
-     - 212.0, 387.4
-     - 125.6, 42.9
+     - 30.9 / 112.7, -36.8 / 105.5
+     - 186.4, 374.9
+     - 147.2, 52.5
    * - ``ring_in_valid``, ``ring_in_packet``
      - SS / FF
-     - 564.2 / 79.3, 257.6 / 54.0
-     - 3253.2, 3623.7
-     - 42.7, 11.4
+     - 567.2 / 75.9, 259.9 / 51.8
+     - 3246.1, 3621.4
+     - 42.5, 13.8
    * - ``pf_valid``
      - SS / FF
-     - 571.5 / 457.8, 323.2 / 269.2
-     - 329.2, 452.7
-     - 178.6, 92.7
+     - 572.9 / 462.3, 324.0 / 271.2
+     - 325.3, 451.3
+     - 183.0, 95.3
    * - ``pf_line_0``, ``pf_line_1``
      - SS / FF
-     - 541.5 / 419.9, 307.0 / 248.8
-     - 359.2, 468.9
-     - 140.7, 72.2
+     - 546.4 / 420.4, 310.5 / 249.3
+     - 351.9, 464.8
+     - 141.1, 73.4
    * - ``ring_out_valid``, ``ring_out_packet``
      - SS / FF
-     - 364.4 / 284.8, 184.6 / 149.4
-     - 3764.0, 3876.9
-     - 139.6, 64.6
+     - 364.9 / 285.0, 184.9 / 149.1
+     - 3767.6, 3876.7
+     - 143.4, 64.1
    * - ``scan_in[13:0]``
      - SS / FF
-     - -27.2 / 225.9, -55.4 / 147.3
-     - 290.0, 439.0
-     - 33.5, 11.2
+     - 4.9 / 226.1, -28.2 / 140.6
+     - 260.2, 416.0
+     - 33.5, 17.5
    * - ``scan_out[13:0]``
      - SS / FF
-     - 693.1 / 399.9, 392.8 / 221.1
-     - 207.6, 383.2
-     - 120.7, 44.5
+     - 668.5 / 438.3, 379.7 / 238.6
+     - 229.7, 395.6
+     - 159.0, 62.7
 
 Times and delays are the worst of each group at the characterized driver and
 load. A margin is the model's slack with the budget, the 1.111 ns (``clk``)
@@ -326,8 +326,8 @@ A top that times the block from its model has no inner pin to refer to. It
 can give the budgets as plain numbers against the clock at the block's pin:
 the budget plus the reference's late arrival for a maximum input delay, the
 early arrival for a minimum one, and for outputs the budget less the same
-arrivals. At SS a predict input then gets 769.7 ps as its maximum and
-271.2 ps as its minimum. The read-back times the models this way.
+arrivals. At SS a predict input then gets 767.2 ps as its maximum and
+271.3 ps as its minimum. The read-back times the models this way.
 
 In shift mode ``scan_en`` is 1, and OpenSTA passes no clock through the kit's
 clock gate while its test enable is held high. In a plain session the
@@ -338,7 +338,8 @@ same.
 Scan
 ====
 
-The block has sixteen scan chains, stitched after global placement. Chains 0
+The block has sixteen scan chains, stitched after global placement and cut
+anew after the clock tree so that neighbours on a chain share a leaf. Chains 0
 to 13 shift on ``clk`` (712 or 713 flops each) and chains 14 and 15 on
 ``ring_clk`` (373 each). The four flops of the two reset synchronizers that
 have an asynchronous reset are left off the chains. Every scan flop passes its
@@ -418,6 +419,9 @@ Known limits
   views, so every macro figure is an estimate.
 * The IR figures rest on the macro powers above and on logic power from the
   testbench's workload, not on a chip-level activity.
+* The kit has one set of extraction rules, so the SS and FF parasitics are
+  the same file, and the slow and fast wire corners are not separated.
+* The DRC deck ran on 76 of the die's 378 windows in the sign-off.
 * The outline is frozen with the RTL (die 269.892 x 136.080 um), and the feed
   offsets above hold for it.
 * The ring and the predict and retire streams have no back-pressure. Lookups

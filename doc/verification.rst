@@ -257,8 +257,9 @@ layout.
 Status
 ======
 
-The whole sign-off passed on the routed design with the macro clock gates
-(runs records 16 and 17), and the own checks passed on the same layout.
+The whole sign-off passed with the release bars on the layout of release 1.0
+(runs record 21), and the own checks passed on the same layout in the same
+command. The hand-off views were read back in the same run (runs record 20).
 
 .. list-table:: Results
    :header-rows: 1
@@ -270,7 +271,7 @@ The whole sign-off passed on the routed design with the macro clock gates
    * - sign-off design, bench, coverage and mutants checks on the RTL
      - pass
      - 12 runs, lines 99.79%, branches 99.61%, mutants 30 of 30 and 20 of
-       20 caught (record 17)
+       20 caught (record 21)
    * - sign-off gatesim
      - pass
      - the 12 runs on the synthesized and the final netlist, each from four
@@ -284,7 +285,7 @@ The whole sign-off passed on the routed design with the macro clock gates
        held back in the workload run
    * - ``check-scan``
      - pass
-     - 10,718 flops on 16 chains
+     - 10,718 flops on 16 chains of the finished layout
    * - ``check-slvt`` on the routed design
      - pass
      - 0.00% SLVT
@@ -300,6 +301,13 @@ The whole sign-off passed on the routed design with the macro clock gates
    * - ``check-selftest``
      - pass
      - every check fails on its faulty input
+   * - ``handoff-readback``
+     - pass
+     - every view read back, model slacks within 0.9 ps of the sign-off's
+       port slacks
+   * - ``handoff-selftest``
+     - pass
+     - every read-back part fails on its faulty view
 
 Known gaps:
 

@@ -72,3 +72,39 @@ that figure.
      - 0
      - 0
      - 8,345
+   * - 18 hold cells by class, chains cut by clock leaf
+     - 7041b9f
+     - sign-off slack, electrical, clocks, sdc
+     - +67.5
+     - 0
+     - +9.3
+     - 0
+     - 0 (router)
+     - 8,156
+   * - 19 known risks measured on the routed layout
+     - 7041b9f
+     - finish (measurement)
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+   * - 20 hand-off views read back
+     - ca59402
+     - hand-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 21 release 1.0, SIGNOFF PASS with the release bars
+     - ca59402
+     - sign-off, own checks, hand-off
+     - +67.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,156

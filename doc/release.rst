@@ -1,0 +1,90 @@
+============================
+Lemon-IPF release notes
+============================
+
+Release 1.0
+===========
+
+Release 1.0 of Lemon-IPF is the block built from commit ca59402 by ``make
+release`` in a clean checkout with an empty build folder. That one command
+synthesizes the RTL, lays the block out to GDS, signs it off with the release
+bars, runs the project's own checks and builds and reads back the hand-off
+views. The sign-off ended in ``SIGNOFF PASS`` with 28 checks passed, the own
+checks passed 7 of 7, and every part of the read-back passed. Runs record 21
+holds the run and runs record 20 the read-back.
+
+Views
+-----
+
+``make handoff`` writes the views to ``build/handoff/``. The integration
+notes, section Hand-off, say what each one holds and how to use it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - View
+   * - ``lemon_ipf.gds``
+     - layout, M1 to M7 only, macros as empty cells
+   * - ``lemon_ipf.lef``
+     - abstract with pins, M7 supply straps and obstructions on M1 to M7
+   * - ``lemon_ipf.def``, ``lemon_ipf.v``
+     - routed layout and netlist, scan chains included
+   * - ``lemon_ipf_SS.lib``, ``lemon_ipf_FF.lib``
+     - timing models, each written in a session of its own
+   * - ``lemon_ipf_SS.spef``, ``lemon_ipf_FF.spef``
+     - parasitics from the same extraction as the sign-off's
+   * - ``sdc/lemon_ipf_{func,shift}_{SS,FF}.sdc``
+     - constraints of each mode and corner with the port budgets resolved
+   * - ``lemon_ipf_pins.csv``
+     - pin list by edge, in the fetch unit's order on the south edge
+   * - ``platform/``, ``stack.tcl``
+     - the seven-layer set-up and the script that derives it from the kit
+   * - ``readback.txt``
+     - the read-back report
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release 1.0
+   * - clock
+     - 900 MHz (``clk``), 125 MHz (``ring_clk``), 100 MHz in shift
+   * - setup at SS, hold at FF
+     - +67.5 ps, +9.3 ps
+   * - port skew at SS, clock slew at TT
+     - 25.3 ps, 25.9 ps
+   * - static IR drop, VDD and VSS
+     - 1.39%, 1.41%
+   * - power at TT in the workload
+     - 49.9 mW, 39.3 mW of it in the macros
+   * - die, core
+     - 269.892 x 136.080 um, 265.572 x 131.760 um
+   * - placed cells without taps, fill and macros
+     - 52,824
+   * - M6 and M7 tracks taken by the grid
+     - 12.05%, 7.81%
+   * - lookups and prefetches per 100 cycles, latency
+     - 200, 200, 11 cycles (12 worst)
+
+Known limits
+------------
+
+* The macros' timing and power views are typical only. Timing through the
+  macros is derated by 10% and every figure that passes through a macro is an
+  estimate.
+* The kit has one set of extraction rules, which serves the slow and the fast
+  corner alike.
+* The DRC deck ran on 76 of the die's 378 windows.
+* Power and IR drop rest on the testbench's workload and on the macro powers
+  of the specification, not on a chip-level activity.
+* Lines 354 and 355 and the ``else`` branch at line 351 of the expansion unit
+  are never reached by the testbench.
+* A plain OpenSTA session passes no clock through the kit's clock gate while
+  its test enable is held high, so a chip-level shift analysis must read the
+  gate as the sign-off does.
