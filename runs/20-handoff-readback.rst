@@ -25,7 +25,7 @@ views that ``make handoff`` then wrote.
   20.6 ps on a port path (``scan_out[10]`` at SS, 105 of 859 port arcs off
   by more than 3 ps). The hand-off SPEF now comes from OpenROAD's extractor,
   which gives the sign-off's parasitics.
-* The constraints in the hand-off sourced a helper of the sign-off
+* The constraints in the hand-off sourced a script of the sign-off
   installation and could not be read without it. They are now written with
   the budgets resolved, one file for each mode and corner, because a single
   file written at SS moved the port slacks at FF by up to 7.7 ps.
