@@ -1329,11 +1329,12 @@ shallow. Each upper bit reaches 24 registers, which are the same, above and
 below flags of the eight footprints, and no net drives more than 24 pins.
 
 The fan-out is shallow but no longer far from critical. Its worst path has
-56.9 ps of setup slack at SS (``retire_line[17]``), and bits 17 to 20 all have
-less than 70 ps. In the flow's own list of the five worst setup paths of the
-same layout (``make worst-paths``), this path from the pin register of
-``retire_line[17]`` to ``mark_distance[13]`` is the third, 4.6 ps behind the
-worst of the block (52.3 ps). Between the ports and the pin registers stand 344
+56.9 ps of setup slack at SS (``retire_line[17]``) on the flow's own
+extraction, and bits 17 to 20 all have less than 70 ps. This path, from the
+pin register of ``retire_line[17]`` to ``mark_distance[13]``, was third in the
+block on that extraction, 4.6 ps behind the worst (52.3 ps). On the
+sign-off's extraction it has 74.2 ps, just behind the five worst paths of
+runs record 21. Between the ports and the pin registers stand 344
 cells, one input buffer a bit and 302 hold cells, at most 9 cells a bit. That
 path has 184.8 ps of setup slack at SS and 47.9 ps of hold slack at FF.
 

@@ -90,7 +90,12 @@ path third in the block::
     paths: SS 3 slack 56.9 ps, data required at 1354.9 ps, from u_training.pin_line[17]$_DFF_P_/QN to u_training.mark_distance[13]$_DFF_P_/D
 
 The block as a whole lost 33 ps of setup with the new chains (record 18), and
-the worst retire path lost 50 ps. We have not traced why. None of the three
+the worst retire path lost 50 ps. The clocks of its two registers arrive as
+before (321 and 324 ps at SS), but its data path grew from 908 to 974 ps and
+ends at another register. Placement is the same in both layouts, so the
+difference comes from the setup repair after the tree, which stops at its
+10 ps margin and leaves paths above it as they fall. On the sign-off's
+extraction the path has 74.2 ps (runs record 21). None of the three
 risks misses a target on this layout, but the retire compare is now close to
 critical.
 
