@@ -27,7 +27,7 @@ export THREADS
 # build may be a link into the cache, whose folder may not exist on a new machine
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
-.PHONY: all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
+.PHONY: eco1-source eco1-synth all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
 	cts route eco finish hold-report worst-paths handoff handoff-readback handoff-selftest release signoff ci ci-bench tools-check clean FORCE
 
 all: place
@@ -199,6 +199,48 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 	touch $@
 
 finish: $(STAMPS)/finish.done
+
+# ECO 1
+# The frozen design's RTL, testbench and model stay as they are. The patches in eco/ are
+# applied to a copy of them under build/eco1/source, and build/eco1/design.json names
+# the patched files for the sign-off and the checks.
+ECO1 := $(BUILD)/eco1
+ECO1_SOURCE := $(ECO1)/source
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL := $(patsubst %,$(ECO1_SOURCE)/%,$(RTL))
+
+$(eval $(call stamp,eco1-source,$(ECO1_PATCHES) design.json $(RTL) $(wildcard tb/*.sv model/*),,))
+
+$(STAMPS)/eco1-source.done: $(STAMPS)/eco1-source.inputs
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb model $(ECO1_SOURCE)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SOURCE) < $$patch; done
+	python3 -c 'import json, sys; \
+		design = json.load(open("design.json")); \
+		moved = lambda path: sys.argv[1] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
+		design["files"] = [moved(path) for path in design["files"]]; \
+		design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+		design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]] + [sys.argv[1] + "/tb"]; \
+		design["model"] = moved(design["model"]); \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO1_SOURCE) $(ECO1)/design.json
+	touch $@
+
+eco1-source: $(STAMPS)/eco1-source.done
+
+# Synthesis of the patched RTL: the reference of the ECO's equivalence check
+$(eval $(call stamp,eco1-synth,$(ECO1_PATCHES) $(RTL) tools/synth.tcl $(SDC) $(PLATFORM_FILES),\
+	$(TOP) EXPANSION_ENTRIES=$(EXPANSION_ENTRIES) $(SYNTH_VT) $(TOOL_VERSIONS),$(STAMPS)/platform.done $(STAMPS)/eco1-source.done))
+
+$(STAMPS)/eco1-synth.done: private RTL = $(ECO1_RTL)
+$(STAMPS)/eco1-synth.done: $(STAMPS)/eco1-synth.inputs
+	rm -rf $(ECO1)/synth
+	mkdir -p $(ECO1)/synth
+	$(call synthesize,$(ECO1)/synth) > $(ECO1)/synth/synth.log 2>&1 || { tail -20 $(ECO1)/synth/synth.log; exit 1; }
+	cat $(ECO1)/synth/reports/cells.txt
+	touch $@
+
+eco1-synth: $(STAMPS)/eco1-synth.done
 
 # Hold cells of the finished layout by the paths they fix
 hold-report: $(STAMPS)/finish.done
