@@ -5,6 +5,7 @@ Run from the repository root: python3 tests/cases/make_check_cases.py
 """
 import os
 import re
+import tomllib
 
 import klayout.db as db
 
@@ -96,12 +97,43 @@ def scan_case():
     return text
 
 
+# The feed points of the sign-off configuration with the VDD point at (43.984, 68.040)
+# moved one M7 track east and the VSS point at (135.312, 128.040) removed
+def feed_points_case():
+    with open(os.path.join(FOLDER, "..", "..", "signoff", "lemon_ipf.toml"), "rb") as source:
+        sources = tomllib.load(source)["power"]["sources"]
+    sources["VDD"] = [[layer, x + 0.064 if (x, y) == (43.984, 68.040) else x, y] for layer, x, y in sources["VDD"]]
+    sources["VSS"] = [point for point in sources["VSS"] if point[1:] != [135.312, 128.040]]
+    text = HEADER.format("feed-point") + "[power]\n"
+    for rail in ("VDD", "VSS"):
+        text += f"sources.{rail} = [\n"
+        text += "".join(f'    ["{layer}", {x:.3f}, {y:.3f}],\n' for layer, x, y in sources[rail])
+        text += "]\n"
+    return text
+
+
+# A one-rectangle lemon_ipf, as DEF and GDS, that is not release 1.0's layout
+def checksum_case(def_path, gds_path):
+    with open(def_path, "w") as output:
+        output.write(HEADER.format("layout checksum") + "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\n"
+                     "DESIGN lemon_ipf ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 1000 540 ) ;\n"
+                     "END DESIGN\n")
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("lemon_ipf")
+    top.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 540))
+    layout.write(gds_path)
+
+
 def main():
-    for name, text in (("slvt_bad.def", slvt_case()), ("grid_bad.def", grid_case()), ("scan_bad.v", scan_case())):
+    for name, text in (("slvt_bad.def", slvt_case()), ("grid_bad.def", grid_case()), ("scan_bad.v", scan_case()),
+                       ("power_sources_bad.toml", feed_points_case())):
         with open(os.path.join(FOLDER, name), "w") as output:
             output.write(text)
     gds_case(os.path.join(FOLDER, "upper_layers_bad.gds"))
-    print("cases: slvt_bad.def, grid_bad.def, scan_bad.v, upper_layers_bad.gds")
+    checksum_case(os.path.join(FOLDER, "layout_checksums_bad.def"), os.path.join(FOLDER, "layout_checksums_bad.gds"))
+    print("cases: slvt_bad.def, grid_bad.def, scan_bad.v, power_sources_bad.toml, upper_layers_bad.gds, "
+          "layout_checksums_bad.def, layout_checksums_bad.gds")
 
 
 if __name__ == "__main__":
