@@ -10,8 +10,10 @@ PLATFORM_DIR := $(BUILD)/platform
 LAYOUT := $(BUILD)/layout
 KIT := $(FLOW_HOME)/platforms/asap7
 CONFIG := signoff/$(TOP).toml
+ECO1_CONFIG := signoff/$(TOP)_eco1.toml
 SDC := constraints/$(TOP).sdc
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2> /dev/null)
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -27,8 +29,9 @@ export THREADS
 # build may be a link into the cache, whose folder may not exist on a new machine
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
-.PHONY: eco1-source eco1-synth all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
-	cts route eco finish hold-report worst-paths handoff handoff-readback handoff-selftest release signoff ci ci-bench tools-check clean FORCE
+.PHONY: eco1-source eco1-synth eco1-layout all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
+	ci-bench-eco1 cts route eco finish hold-report worst-paths handoff handoff-readback handoff-selftest handoff-eco1 handoff-readback-eco1 \
+	release signoff ci ci-bench tools-check clean FORCE
 
 all: place
 
@@ -242,6 +245,27 @@ $(STAMPS)/eco1-synth.done: $(STAMPS)/eco1-synth.inputs
 
 eco1-synth: $(STAMPS)/eco1-synth.done
 
+# The ECO on the routed database of release 1.0, then the GDS of its DEF as for the base
+ECO1_LAYOUT := $(ECO1)/layout
+
+$(eval $(call stamp,eco1-layout,flow/eco1.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(PLATFORM_DIR)/asap7.lyt \
+	$(LAYOUT)/final.odb $(LAYOUT)/final.spef,$(TOOL_VERSIONS) $(ROUTE_THREADS),$(STAMPS)/finish.done))
+
+$(STAMPS)/eco1-layout.done: private override THREADS = $(ROUTE_THREADS)
+$(STAMPS)/eco1-layout.done: $(STAMPS)/eco1-layout.inputs
+	rm -rf $(ECO1_LAYOUT)
+	mkdir -p $(ECO1_LAYOUT)
+	$(call layout_stage,flow/eco1.tcl) > $(ECO1_LAYOUT)/eco1.log 2>&1 || { tail -30 $(ECO1_LAYOUT)/eco1.log; exit 1; }
+	grep -h '^eco1:' $(ECO1_LAYOUT)/eco1.log
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO1_LAYOUT)/final.def \
+		-rd in_files="$(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(ECO1_LAYOUT)/final.gds \
+		-rd tech_file=$(PLATFORM_DIR)/asap7.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(ECO1_LAYOUT)/gds.log 2>&1 \
+		|| { tail -20 $(ECO1_LAYOUT)/gds.log; exit 1; }
+	touch $@
+
+eco1-layout: $(STAMPS)/eco1-layout.done
+
 # Hold cells of the finished layout by the paths they fix
 hold-report: $(STAMPS)/finish.done
 	$(call layout_stage,flow/report_hold_cells.tcl) > $(LAYOUT)/hold_cells.log 2>&1 || { tail -20 $(LAYOUT)/hold_cells.log; exit 1; }
@@ -265,7 +289,8 @@ worst-paths: $(STAMPS)/finish.done
 # mode's constraints are written in a session of their own. The models take the flow
 # constraints without their driving cells.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_LOGS := $(BUILD)/handoff_logs
+HANDOFF_LOGS = $(HANDOFF)_logs
+HANDOFF_LAYOUT ?= $(LAYOUT)
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
 MODEL_SDC := $(HANDOFF_LOGS)/model.sdc
@@ -273,22 +298,22 @@ MODEL_SDC := $(HANDOFF_LOGS)/model.sdc
 handoff: $(STAMPS)/finish.done
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/platform $(HANDOFF_LOGS)
-	cp $(LAYOUT)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(LAYOUT)/final.def $(HANDOFF)/$(TOP).def
-	cp $(LAYOUT)/final.v $(HANDOFF)/$(TOP).v
+	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/$(TOP).def
+	cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF)/$(TOP).v
 	cp flow/stack.tcl $(HANDOFF)/stack.tcl
 	cp $(PLATFORM_FILES) $(PLATFORM_DIR)/asap7.lyt $(HANDOFF)/platform/
 	grep -v '^ *set_driving_cell' $(SDC) > $(MODEL_SDC)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=parasitics openroad -threads $(THREADS) -exit flow/handoff.tcl \
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_STEP=parasitics openroad -threads $(THREADS) -exit flow/handoff.tcl \
 		> $(HANDOFF_LOGS)/parasitics.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/parasitics.log; exit 1; }
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=abstract $(call layout_stage,flow/handoff.tcl) > $(HANDOFF_LOGS)/abstract.log 2>&1 \
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_STEP=abstract $(call layout_stage,flow/handoff.tcl) > $(HANDOFF_LOGS)/abstract.log 2>&1 \
 		|| { tail -20 $(HANDOFF_LOGS)/abstract.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_MODEL_SDC=$(MODEL_SDC) \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_MODEL_SDC=$(MODEL_SDC) \
 			$(call layout_stage,flow/handoff.tcl) > $(HANDOFF_LOGS)/model_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_LOGS)/model_$$corner.log; exit 1; }; \
 		for mode in $(HANDOFF_MODES); do \
-			HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=constraints HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+			HANDOFF_DIR=$(HANDOFF) HANDOFF_LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_STEP=constraints HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
 				$(call layout_stage,flow/handoff.tcl) > $(HANDOFF_LOGS)/$${mode}_$$corner.log 2>&1 \
 				|| { tail -20 $(HANDOFF_LOGS)/$${mode}_$$corner.log; exit 1; }; \
 		done; \
@@ -358,18 +383,32 @@ handoff-selftest:
 	@$(call expect_readback_fault,$(call readback_part,sdc,func),sdc,func SS: FAIL.*$(TOP)_func_SS.sdc)
 	@$(call expect_readback_fault,$(call readback_part,spef,func),spef,func SS: FAIL.*pf_valid\[0\])
 
-# Release: the whole sign-off with the release bars and the own checks, then the
-# hand-off views and their read-back against that sign-off
+# Hand-off views of ECO 1's layout, read back against its own sign-off
+ECO1_HANDOFF := $(ECO1)/handoff
+
+handoff-eco1: $(STAMPS)/eco1-layout.done
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO1_LAYOUT) HANDOFF=$(ECO1_HANDOFF)
+
+handoff-readback-eco1:
+	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(ECO1_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_eco1/timing
+
+# Releases 1.0 and 1.1: the whole sign-off of both with the release bars and the own
+# checks, then each layout's hand-off views and their read-back against its sign-off
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-readback
+	$(MAKE) --no-print-directory handoff-eco1
+	$(MAKE) --no-print-directory handoff-readback-eco1
 
-# The whole sign-off, then the own checks; both run whatever the other's verdict
-signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done
+# The whole sign-off of release 1.0 and of ECO 1, each followed by the own checks on its
+# layout; every part runs whatever the others' verdicts
+signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-synth.done
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	exit $$status
 
 # CI
@@ -380,17 +419,23 @@ signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done
 ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
+# The same on the patched RTL of ECO 1
+ci-bench-eco1: $(STAMPS)/eco1-source.done
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco1
+
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/summary
 	@passed=0; failed=0; \
 	$(MAKE) --no-print-directory ci-bench > $(BUILD)/ci/bench.log 2>&1 & bench_job=$$!; \
+	$(MAKE) --no-print-directory ci-bench-eco1 > $(BUILD)/ci/bench_eco1.log 2>&1 & bench_eco1_job=$$!; \
 	if $(MAKE) --no-print-directory ci-flow; then \
 		passed=$$((passed + 1)); echo "ci: ci-flow passed"; flow=1; \
 	else \
 		failed=$$((failed + 1)); echo "ci: ci-flow FAILED"; flow=0; \
 	fi; \
-	for step in equivalence early check-floorplan check-slvt check-scan check-reset-x check-macro-clocks check-selftest; do \
+	for step in equivalence early check-floorplan check-feed-points check-slvt check-scan check-reset-x check-macro-clocks \
+		check-selftest; do \
 		if [ $$flow = 0 ]; then \
 			failed=$$((failed + 1)); echo "ci: $$step FAILED (no placed design)"; \
 		elif $(MAKE) --no-print-directory $$step; then \
@@ -403,6 +448,11 @@ ci:
 		passed=$$((passed + 1)); tail -3 $(BUILD)/ci/bench.log; echo "ci: bench passed"; \
 	else \
 		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench.log; echo "ci: bench FAILED"; \
+	fi; \
+	if wait $$bench_eco1_job; then \
+		passed=$$((passed + 1)); tail -3 $(BUILD)/ci/bench_eco1.log; echo "ci: bench of ECO 1 passed"; \
+	else \
+		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_eco1.log; echo "ci: bench of ECO 1 FAILED"; \
 	fi; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary; \
 	[ $$failed = 0 ]
@@ -425,7 +475,8 @@ SCAN_LAYOUT ?= $(firstword $(wildcard $(LAYOUT)/final.odb) $(LAYOUT)/3_place.odb
 MACRO_MODELS := model/fakeram_256x64.v model/fakeregfile_128x64.v model/fakeregfile_64x64.v
 CHECK_TIMEOUT := timeout --kill-after=30 1200
 
-.PHONY: check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-selftest own-checks
+.PHONY: check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
+	check-release-checksums check-selftest own-checks own-checks-eco1
 
 check-slvt:
 	$(call layout_check,checks/slvt_share.tcl,$(SLVT_LAYOUT))
@@ -445,10 +496,11 @@ check-reset-x:
 # The testbench's workload run with a checker bound to every macro clock pin. It reaches
 # inside the design, which the testbench itself must not, so it runs here and not in the
 # sign-off bench. The simulator exits 0 on a failed run, so the verdict comes from its log.
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2> /dev/null)
+BENCH_DIR ?= tb
 
-macro_clock_run = ( { $(CHECK_TIMEOUT) $(call simulate,lemon_ipf_tb,-I tb checks/icg_model.v $(1) \
-		$(filter-out tb/lemon_ipf_tb.sv,$(BENCH_FILES)) checks/macro_clock_check.sv tb/lemon_ipf_tb.sv,\
+macro_clock_run = ( { $(CHECK_TIMEOUT) $(call simulate,lemon_ipf_tb,-I $(BENCH_DIR) checks/icg_model.v $(1) \
+		$(filter-out $(BENCH_DIR)/lemon_ipf_tb.sv,$(BENCH_FILES)) checks/macro_clock_check.sv $(BENCH_DIR)/lemon_ipf_tb.sv,\
 		+test=workload +period_ns=1.111 +macro_clock_check) > $(2) 2>&1 || true; }; \
 	grep -h '^gated macro clock edges\|^BENCH\|rose' $(2) | cut -c1-200 || true; \
 	if grep -q '^BENCH PASS' $(2) && grep -q '^gated macro clock edges' $(2); then \
@@ -474,6 +526,21 @@ check-scan: $(CHECKS)/cells.v
 	$(call layout_netlist,$(SCAN_LAYOUT),$(CHECKS)/scan_netlist.v)
 	$(call scan_run,$(CHECKS)/scan_netlist.v)
 
+# Feed points of each sign-off configuration against those that the power grid script wrote
+FEED_POINTS_CONFIGS ?= $(CONFIG) $(ECO1_CONFIG)
+FEED_POINTS_FILE ?= $(LAYOUT)/power_sources.toml
+
+check-feed-points:
+	for config in $(FEED_POINTS_CONFIGS); do $(PYTHON) checks/feed_points.py $$config $(FEED_POINTS_FILE) || exit 1; done
+
+# Release 1.0's DEF, and its GDS without the dates of writing, against the recorded checksums
+RELEASE_DEF ?= $(LAYOUT)/final.def
+RELEASE_GDS ?= $(LAYOUT)/final.gds
+RELEASE_RECORD ?= runs/release-1.0.sha256
+
+check-release-checksums:
+	$(PYTHON) checks/layout_checksums.py $(RELEASE_DEF) $(RELEASE_GDS) $(RELEASE_RECORD)
+
 # Each check must run on its faulty input in tests/cases and report the fault there
 expect_fault = if $(1) > $(CHECKS)/selftest_$(2).log 2>&1; then \
 		grep -h '^FIGURE' $(CHECKS)/selftest_$(2).log; echo "selftest: $(2) passed its faulty input"; exit 1; \
@@ -489,12 +556,17 @@ check-selftest: $(CHECKS)/cells.v
 	@$(call expect_fault,$(PYTHON) checks/gds_layers.py tests/cases/upper_layers_bad.gds,gds)
 	@$(call expect_fault,$(call reset_x_run,$(RTL:rtl/ipf_reset_sync.sv=tests/cases/reset_x_bad_sync.sv)),reset-x)
 	@$(call expect_fault,$(call scan_run,tests/cases/scan_bad.v),scan)
+	@$(call expect_fault,$(PYTHON) checks/feed_points.py $(CONFIG) tests/cases/power_sources_bad.toml,feed-points)
+	@$(call expect_fault,$(PYTHON) checks/layout_checksums.py tests/cases/layout_checksums_bad.def tests/cases/layout_checksums_bad.gds $(RELEASE_RECORD),release-checksums)
 	@$(call expect_fault,$(call macro_clock_run,$(RTL:rtl/ipf_sram_1r1w_64x64.sv=tests/cases/macro_clock_bad_regfile.sv),$(CHECKS)/selftest_macro_clocks_sim.log),macro-clocks)
+
+OWN_CHECKS ?= check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
+	check-release-checksums check-selftest
 
 own-checks:
 	@mkdir -p $(CHECKS)
 	@passed=0; failed=0; \
-	for check in check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-selftest; do \
+	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
 			passed=$$((passed + 1)); result=passed; \
 		else \
@@ -505,6 +577,14 @@ own-checks:
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/summary; \
 	[ $$failed = 0 ]
+
+# The same checks on the ECO's layout and patched RTL. The self-tests, the feed points and
+# the release checksums belong to the base and run there.
+own-checks-eco1: $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-source.done
+	@$(MAKE) --no-print-directory own-checks CHECKS=$(ECO1)/checks DESIGN_JSON=$(ECO1)/design.json \
+		BENCH_DIR=$(ECO1_SOURCE)/tb SLVT_LAYOUT=$(ECO1_LAYOUT)/final.odb GRID_LAYOUT=$(ECO1_LAYOUT)/final.odb \
+		SCAN_LAYOUT=$(ECO1_LAYOUT)/final.odb GDS_FILE=$(ECO1_LAYOUT)/final.gds \
+		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan"
 
 # Known risks
 # Track use of M6 and M7 around the macro row, the retire line fan-out and the lower

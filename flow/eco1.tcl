@@ -7,6 +7,7 @@
 # names them.
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 set eco_dir $build_dir/eco1/layout
 file mkdir $eco_dir
@@ -18,6 +19,12 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+# Release 1.0's parasitics, for the clock arrivals that place the new flops
+read_spef $layout_dir/final.spef
+source $flow_sdc
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 set db [ord::get_db]
@@ -80,7 +87,7 @@ proc attach {inst pin net} {
 }
 
 # A new cell at a point (um), its pins given as a list of pin and net, its output on a new
-# net of its own name
+# net named after it
 proc add_cell {master name x y pins {output Y}} {
     global db block added
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -94,7 +101,7 @@ proc add_cell {master name x y pins {output Y}} {
         attach $inst $pin $net
     }
     if {$output ne ""} {
-        attach $inst $output [odb::dbNet_create $block $name]
+        attach $inst $output [odb::dbNet_create $block ${name}_y]
     }
     return $inst
 }
@@ -120,20 +127,92 @@ proc centre {insts} {
     return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
 }
 
-# A new scan flop beside its bit-0 twin, on the same clock leaf and scan enable, its
-# scan input taken from where the twin's chain link ends
-proc add_flop {twin name} {
+# A new scan flop of the given master at a point (um) on a clock net. It takes the scan
+# enable of a neighbour flop and joins the neighbour's chain right after it.
+proc add_flop {master name x y clock neighbour} {
     global db block added
-    set inst [odb::dbInst_create $block [$twin getMaster] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     lappend added $inst
-    lassign [location $twin] x y
     $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
     $inst setPlacementStatus PLACED
-    attach $inst CLK [pin_net $twin CLK]
-    attach $inst SE [pin_net $twin SE]
-    attach $inst QN [odb::dbNet_create $block $name]
-    splice_into_chain $twin $inst
+    attach $inst CLK $clock
+    attach $inst SE [pin_net $neighbour SE]
+    attach $inst QN [odb::dbNet_create $block ${name}_qn]
+    splice_into_chain $neighbour $inst
     return $inst
+}
+
+# The scan flop nearest to a point (um) in a chain of the clk domain
+proc clk_neighbour {x y} {
+    global block
+    set best ""
+    set best_distance 1e9
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [location $inst] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance && [clock_port_of $inst] eq "clk"} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco1: no clk flop found"
+    }
+    return $best
+}
+
+# A net of the clk tree that no clock gate drives
+proc free_running {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+        }
+        set inst [driver $net]
+        if {![regexp {^(BUF|CLKBUF|INV)} [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
+            return 0
+        }
+        set net [[lindex [input_iterms $inst] 0] getNet]
+    }
+    return 0
+}
+
+# The free-running net of the clk tree with the earliest arrival whose driver lies
+# within a distance (um) of a point
+proc early_clock {x y reach} {
+    global block
+    set best ""
+    set best_arrival 1e9
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+            continue
+        }
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source $iterm
+            }
+        }
+        if {$source eq "" || ![string match clkbuf* [[$source getInst] getName]]} {
+            continue
+        }
+        lassign [location [$source getInst]] sx sy
+        if {abs($sx - $x) + abs($sy - $y) > $reach || ![free_running $net]} {
+            continue
+        }
+        set arrival [get_property [get_pins "[[$source getInst] getName]/[[$source getMTerm] getName]"] arrival_max_rise]
+        if {$arrival < $best_arrival} {
+            set best $net
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq ""} {
+        error "eco1: no free-running clk net near ($x, $y)"
+    }
+    puts "eco1: skipped_slots flops clocked from [$best getName], [format %.1f $best_arrival] ps at SS"
+    return $best
 }
 
 # The scan pin that the chain reaches from a flop's QN, through hold buffers if any
@@ -294,6 +373,26 @@ if {[pin_net $dest_gate A2] ne [pin_net $hold0 QN]} {
     error "eco1: station 1 destination register does not load from the hold register"
 }
 
+# The destination flops of bits 2:1 (skipped_slots) drive the 192 masking gates, so they
+# sit among the hit mask flops. Their paths run through the masks into the expansion
+# entries, whose clocks come late behind their clock gates, so the flops take their clock
+# from the earliest free-running net of the clk tree nearby (useful skew), through a
+# buffer of their own beside that net's driver, which keeps the edge sharp. Their inputs
+# come from the crossing, whose paths are bounded by the crossing's maximum delay and have
+# time to spare.
+set mask_flops {}
+foreach hit {0 1} {
+    for {set bit 32} {$bit < 128} {incr bit} {
+        lappend mask_flops [cell "u_lookup.hit_masks_$hit\\\[$bit\\\]\$_DFF_P_"]
+    }
+}
+set mask_centre [centre $mask_flops]
+set mask_neighbour [clk_neighbour {*}$mask_centre]
+set early_net [early_clock {*}$mask_centre 30.0]
+set clock_buffer [add_cell BUFx4_ASAP7_75t_L eco1_skipped_slots_clock {*}[location [driver $early_net]] \
+    [list A $early_net]]
+set mask_clock [out_net $clock_buffer]
+
 set packet_in {}
 foreach bit {1 2} {
     lappend packet_in [pin_net [cell "u_station0.out_packet\\\[$bit\\\]\$_DFF_P_"] QN]
@@ -304,9 +403,12 @@ set hold_start_inverse [add_cell INVx1_ASAP7_75t_R eco1_hold_start_n {*}[locatio
 set ctrl_flops {}
 set dest_flops {}
 foreach bit {1 2} packet_net $packet_in {
-    set ctrl [add_flop $ctrl0 "u_station1.ctrl_reg\\\[$bit\\\]\$_DFFE_PP_"]
-    set hold [add_flop $hold0 "u_station1.u_ctrl_crossing.hold\\\[$bit\\\]\$_DFFE_PP_"]
-    set dest [add_flop $dest0 "u_station1.u_ctrl_crossing.dst_data\\\[$bit\\\]\$_DFFE_PP_"]
+    set ctrl [add_flop [[$ctrl0 getMaster] getName] "u_station1.ctrl_reg\\\[$bit\\\]\$_DFFE_PP_" \
+        {*}[location $ctrl0] [pin_net $ctrl0 CLK] $ctrl0]
+    set hold [add_flop [[$hold0 getMaster] getName] "u_station1.u_ctrl_crossing.hold\\\[$bit\\\]\$_DFFE_PP_" \
+        {*}[location $hold0] [pin_net $hold0 CLK] $hold0]
+    set dest [add_flop SDFHx2_ASAP7_75t_L "u_station1.u_ctrl_crossing.dst_data\\\[$bit\\\]\$_DFFE_PP_" \
+        {*}$mask_centre $mask_clock $mask_neighbour]
     lappend ctrl_flops $ctrl
     lappend dest_flops $dest
 
@@ -368,10 +470,9 @@ foreach bit {1 2} ctrl $ctrl_flops packet_net $packet_in {
 # clear_3 = k != 0, clear_2 = k[1], clear_1 = k == 3, from the destination flops' QN.
 set skipped_0_n [pin_net [lindex $dest_flops 0] QN]
 set skipped_1_n [pin_net [lindex $dest_flops 1] QN]
-lassign [location $dest0] x y
-set clear(3) [add_cell NAND2x1_ASAP7_75t_L eco1_clear_3 $x $y [list A $skipped_0_n B $skipped_1_n]]
-set clear(2) [add_cell INVx2_ASAP7_75t_L eco1_clear_2 $x $y [list A $skipped_1_n]]
-set clear(1) [add_cell NOR2x1_ASAP7_75t_L eco1_clear_1 $x $y [list A $skipped_0_n B $skipped_1_n]]
+set clear(3) [add_cell NAND2x2_ASAP7_75t_L eco1_clear_3 {*}$mask_centre [list A $skipped_0_n B $skipped_1_n]]
+set clear(2) [add_cell INVx3_ASAP7_75t_L eco1_clear_2 {*}$mask_centre [list A $skipped_1_n]]
+set clear(1) [add_cell NOR2x2_ASAP7_75t_L eco1_clear_1 {*}$mask_centre [list A $skipped_0_n B $skipped_1_n]]
 
 # Hit mask registers
 # Each flop holds a mask bit and drives its inverse. Its loads in expansion move behind
@@ -395,13 +496,13 @@ foreach hit {0 1} {
         set by_x [lsort -real -index 1 [lmap flop $flops { list $flop [lindex [location $flop] 0] }]]
         foreach half {0 1} {
             set group [lmap pair [lrange $by_x [expr {16 * $half}] [expr {16 * $half + 15}]] { lindex $pair 0 }]
-            set buffer [add_cell BUFx4_ASAP7_75t_L eco1_clear_${slot}_hit${hit}_$half {*}[centre $group] \
+            set buffer [add_cell BUFx6f_ASAP7_75t_L eco1_clear_${slot}_hit${hit}_$half {*}[centre $group] \
                 [list A [out_net $clear($slot)]]]
             foreach flop $group {
                 set mask_n [pin_net $flop QN]
                 set loads [expansion_loads $mask_n]
                 regexp {\[([0-9]+)\\\]} [$flop getName] -> bit
-                set gate [add_cell OR2x2_ASAP7_75t_R eco1_mask_${hit}_$bit {*}[location $flop] \
+                set gate [add_cell OR2x2_ASAP7_75t_L eco1_mask_${hit}_$bit {*}[location $flop] \
                     [list A $mask_n B [out_net $buffer]]]
                 foreach load $loads {
                     attach [$load getInst] [[$load getMTerm] getName] [out_net $gate]
@@ -412,9 +513,20 @@ foreach hit {0 1} {
 }
 
 # Empty hits
-# A slot is empty when all 32 mask flops hold 0, so the AND of their QN is 1. A hit has no
-# allowed line when slot 0 is empty and each other slot is empty or cleared; its valid
-# then stops before expansion. The hits counter keeps the flop's own valid.
+# A hit whose allowed slots hold no line must not count as a late drop. With the masks
+# cleared, such a hit already takes no lane, entry or waiter, so the late-drop count is
+# the only register that still sees it. We subtract these hits from the count's next
+# value rather than clearing hit_valid, because the detection takes three gate levels
+# over 32 mask bits and hit_valid starts the 850 ps paths into the expansion entries.
+# A slot is empty when all of its mask flops hold 0 (their QN all 1).
+set late_drops0 [cell {u_expansion.inc_late_drops\[0\]$_DFF_P_}]
+set late_drops1 [cell {u_expansion.inc_late_drops\[1\]$_DFF_P_}]
+set drops_gate [data_gate $late_drops0 OA211x*]
+set not_reset [pin_net $drops_gate C]
+set enable_n [pin_net $dest0 QN]
+lassign [location $late_drops0] drops_x drops_y
+
+set empty_hit {}
 foreach hit {0 1} {
     set empty {}
     foreach slot {0 1 2 3} {
@@ -424,40 +536,47 @@ foreach hit {0 1} {
         foreach quad {0 1 2 3 4 5 6 7} {
             set members [lrange $flops [expr {4 * $quad}] [expr {4 * $quad + 3}]]
             lassign [lrange $nets [expr {4 * $quad}] [expr {4 * $quad + 3}]] a b c d
-            lappend quads [add_cell AND4x1_ASAP7_75t_R eco1_empty_${hit}_${slot}_q$quad {*}[centre $members] \
+            lappend quads [add_cell AND4x1_ASAP7_75t_L eco1_empty_${hit}_${slot}_q$quad {*}[centre $members] \
                 [list A $a B $b C $c D $d]]
         }
         set halves {}
         foreach half {0 1} {
             set members [lrange $quads [expr {4 * $half}] [expr {4 * $half + 3}]]
             lassign [lmap quad $members { out_net $quad }] a b c d
-            lappend halves [add_cell AND4x1_ASAP7_75t_R eco1_empty_${hit}_${slot}_h$half {*}[centre $members] \
+            lappend halves [add_cell AND4x1_ASAP7_75t_L eco1_empty_${hit}_${slot}_h$half {*}[centre $members] \
                 [list A $a B $b C $c D $d]]
         }
-        lappend empty [add_cell AND2x2_ASAP7_75t_R eco1_empty_${hit}_$slot {*}[centre $halves] \
+        lappend empty [add_cell AND2x2_ASAP7_75t_L eco1_empty_${hit}_$slot {*}[centre $halves] \
             [list A [out_net [lindex $halves 0]] B [out_net [lindex $halves 1]]]]
     }
 
-    set valid [cell "u_lookup.hit_valid\\\[$hit\\\]\$_DFF_P_"]
-    set valid_n [pin_net $valid QN]
-    set expansion_loads {}
-    foreach load [function_loads $valid_n] {
-        if {[lindex [reach [$load getInst] 20000] 1] eq {u_expansion}} {
-            lappend expansion_loads $load
-        }
-    }
-    if {[llength $expansion_loads] != 1} {
-        error "eco1: hit_valid\[$hit\] has [llength $expansion_loads] loads that lead to expansion alone"
-    }
-    lassign [location $valid] x y
-    set middle [add_cell OA22x2_ASAP7_75t_R eco1_no_line_${hit}_middle $x $y \
+    # No allowed line: slot 0 empty, every other slot empty or cleared
+    set middle [add_cell OA22x2_ASAP7_75t_L eco1_no_line_${hit}_middle {*}[centre $empty] \
         [list A1 [out_net [lindex $empty 1]] A2 [out_net $clear(1)] B1 [out_net [lindex $empty 2]] B2 [out_net $clear(2)]]]
-    set no_line [add_cell OA211x2_ASAP7_75t_R eco1_no_line_$hit $x $y \
+    set no_line [add_cell OA211x2_ASAP7_75t_L eco1_no_line_$hit {*}[centre $empty] \
         [list A1 [out_net [lindex $empty 3]] A2 [out_net $clear(3)] B [out_net [lindex $empty 0]] C [out_net $middle]]]
-    set gate [add_cell OR2x2_ASAP7_75t_R eco1_valid_n_$hit $x $y [list A $valid_n B [out_net $no_line]]]
-    set load [lindex $expansion_loads 0]
-    attach [$load getInst] [[$load getMTerm] getName] [out_net $gate]
+
+    # Counted as a late drop: valid, expansion enabled, out of reset, no allowed line
+    set valid_n [pin_net [cell "u_lookup.hit_valid\\\[$hit\\\]\$_DFF_P_"] QN]
+    set live_n [add_cell NAND2x1_ASAP7_75t_L eco1_no_line_live_n_$hit $drops_x $drops_y \
+        [list A $not_reset B [out_net $no_line]]]
+    lappend empty_hit [add_cell NOR3x1_ASAP7_75t_L eco1_empty_hit_$hit $drops_x $drops_y \
+        [list A $valid_n B $enable_n C [out_net $live_n]]]
 }
+
+# Late drops less the empty hits, modulo 4
+set drops0 [pin_net $late_drops0 D]
+set drops1 [pin_net $late_drops1 D]
+set empty0 [out_net [lindex $empty_hit 0]]
+set empty1 [out_net [lindex $empty_hit 1]]
+set one_empty_n [add_cell XNOR2x1_ASAP7_75t_L eco1_one_empty_n $drops_x $drops_y [list A $empty0 B $empty1]]
+set two_empty [add_cell AND2x2_ASAP7_75t_L eco1_two_empty $drops_x $drops_y [list A $empty0 B $empty1]]
+set next0 [add_cell XNOR2x1_ASAP7_75t_L eco1_late_drops_next_0 $drops_x $drops_y [list A $drops0 B [out_net $one_empty_n]]]
+set borrow [add_cell NOR2x1_ASAP7_75t_L eco1_late_drops_borrow $drops_x $drops_y [list A $drops0 B [out_net $one_empty_n]]]
+set less [add_cell OR2x2_ASAP7_75t_L eco1_late_drops_less $drops_x $drops_y [list A [out_net $two_empty] B [out_net $borrow]]]
+set next1 [add_cell XOR2x1_ASAP7_75t_L eco1_late_drops_next_1 $drops_x $drops_y [list A $drops1 B [out_net $less]]]
+attach $late_drops0 D [out_net $next0]
+attach $late_drops1 D [out_net $next1]
 
 puts "eco1: [llength $added] cells added to $start_cells, [dict size $touched] nets touched"
 
@@ -468,54 +587,144 @@ if {[info exists ::env(ECO1_EDIT_ONLY)]} {
 # Placement
 # Start cells are locked, so that legalization moves only the new ones, and get their
 # status back after it.
+proc legalize_new_cells {} {
+    global block start_names
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_names [$inst getName]]} {
+            dict set status [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $status [$inst getName]]
+        }
+    }
+    check_placement -verbose
+}
+
+# Nets whose pins changed lose their wires and are routed again; the others keep theirs.
+proc reroute {nets drc_report} {
+    global block eco_dir detailed_route_options
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $eco_dir/eco1_congestion.rpt
+    detailed_route -output_drc $drc_report -verbose 1 {*}$detailed_route_options
+}
+
+proc timing_on_extracted_wires {spef stage} {
+    global extraction_rules extraction_options flow_sdc
+    extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options
+    write_spef $spef
+    read_spef $spef
+    source $flow_sdc
+    set_propagated_clock [all_clocks]
+    puts "eco1: $stage, WNS [format %.1f [scene_slack max SS]] ps at SS, hold\
+        [format %.1f [scene_slack min FF]] ps at FF and [format %.1f [scene_slack min SS]] ps at SS"
+}
+
+# Pins of every net, to find the nets that repair changes
+proc net_pins {} {
+    global block
+    set pins [dict create]
+    foreach net [$block getNets] {
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+
+set new_nets [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set new_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set start_names [dict create]
 set new_names [dict create]
 foreach inst $added {
     dict set new_names [$inst getName] 1
 }
-set status [dict create]
 foreach inst [$block getInsts] {
     if {![dict exists $new_names [$inst getName]]} {
-        dict set status [$inst getName] [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
+        dict set start_names [$inst getName] 1
     }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $status [$inst getName]]} {
-        $inst setPlacementStatus [dict get $status [$inst getName]]
-    }
-}
-set moved 0
-foreach inst $added {
-    incr moved
-}
-check_placement -verbose
+legalize_new_cells
+reroute [dict keys $touched] $eco_dir/eco1_patch_drc.rpt
+write_db $eco_dir/eco1_patch.odb
+timing_on_extracted_wires $eco_dir/eco1_patch.spef "patch routed"
 
-# Routing
-# Every net whose pins changed loses its wires and is routed again. The other nets keep
-# theirs.
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Repair
+# Setup, hold, slew and load on the extracted wires. Start cells and nets are marked
+# dont_touch, so repair resizes and buffers only what the patch added, and the paths of
+# release 1.0 keep their cells and wires. Hold is repaired to a smaller margin than in
+# the flow, because these are short scan links of the new flops.
+set eco_hold_margin 5
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    if {[dict exists $start_names [$inst getName]]} {
+        $inst setDoNotTouch 1
     }
 }
-global_route -end_incremental -congestion_report_file $eco_dir/eco1_congestion.rpt
-detailed_route -output_drc $eco_dir/eco1_route_drc.rpt -verbose 1 {*}$detailed_route_options
+set start_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $new_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend start_nets $net
+    }
+}
+set pins_before [net_pins]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+foreach net $start_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_names [$inst getName]]} {
+        $inst setDoNotTouch 0
+    } elseif {![string match eco1_* [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+        $inst rename eco1_[$inst getName]
+    }
+}
+set pins_after [net_pins]
+set changed {}
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        lappend changed $name
+    }
+}
+set repair_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start_names [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+        incr repair_cells
+    }
+}
+puts "eco1: repair added $repair_cells cells and changed [llength $changed] nets"
+legalize_new_cells
+reroute $changed $eco_dir/eco1_repair_drc.rpt
 
 # Fill and supplies
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-write_db $eco_dir/eco1_route.odb
 
-# Extracted wires
-extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options
-write_spef $eco_dir/eco1_route.spef
-source $flow_sdc
-set_propagated_clock [all_clocks]
-puts "eco1: routed, WNS [format %.1f [scene_slack max SS]] ps at SS,\
-    TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [scene_slack min FF]] ps at FF"
+# Final views
+# They are written before extraction, which drops the router's patches.
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog -remove_cells [concat $filler_cells $tap_master] $eco_dir/final.v
+timing_on_extracted_wires $eco_dir/final.spef "repaired and routed"
 report_checks -path_delay max -scene SS -fields {fanout cap slew}
 report_checks -path_delay min -scene FF -fields {fanout cap slew}
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -5,6 +5,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set handoff_dir $::env(HANDOFF_DIR)
 set step $::env(HANDOFF_STEP)
 
+# The layout whose views are written, by default the flow's own
+if {[info exists ::env(HANDOFF_LAYOUT_DIR)]} {
+    set layout_dir $::env(HANDOFF_LAYOUT_DIR)
+}
+
 proc read_file {path} {
     set channel [open $path]
     set text [read $channel]
