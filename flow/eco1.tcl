@@ -29,12 +29,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set start_cells [llength [$block getInsts]]
 
 # Fill goes first so that new cells find room. The incremental global route keeps the
 # wires of untouched nets.
 remove_fillers
 global_route -start_incremental
+set start_cells [llength [$block getInsts]]
 
 # Netlist edits
 # Every net whose pins change is kept, so that its wires can be destroyed and routed anew.
@@ -257,8 +257,8 @@ proc function_loads {net} {
     }
 }
 
-# What a cell's outputs reach through logic: scan inputs, and the units of the other
-# register, macro and clock gate pins
+# What a cell's outputs reach through logic: scan inputs and scan outputs, and the units of
+# the other register, macro and clock gate pins, and of other ports
 proc reach {inst {limit 2000}} {
     set scan 0
     set units [dict create]
@@ -270,6 +270,13 @@ proc reach {inst {limit 2000}} {
             foreach iterm [$cell getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
                     continue
+                }
+                foreach port [[$iterm getNet] getBTerms] {
+                    if {[string match scan_out* [$port getName]]} {
+                        set scan 1
+                    } else {
+                        dict set units port 1
+                    }
                 }
                 foreach load [[$iterm getNet] getITerms] {
                     if {![$load isInputSignal]} {
@@ -296,9 +303,9 @@ proc reach {inst {limit 2000}} {
     return [list $scan [lsort [dict keys $units]]]
 }
 
-# The loads of a register's output net that lead to expansion. A scan link stays on the
-# register: a buffer that serves both the link and expansion hands its scan inputs back to
-# the register's net and goes with the expansion loads.
+# The loads of a register's output net that lead to expansion. A scan link stays as it is:
+# a buffer that serves both the link (a scan input or a scan output port) and expansion
+# stays on the register's net for the link, and its own expansion loads are collected.
 proc expansion_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -313,34 +320,15 @@ proc expansion_loads {net} {
         if {$units ne {u_expansion}} {
             error "eco1: [$net getName] reaches $units through [$inst getName], not expansion alone"
         }
-        if {$scan} {
-            if {![string match BUF* [[$inst getMaster] getName]]} {
-                error "eco1: [$inst getName] on [$net getName] serves both a scan link and expansion"
-            }
-            hand_back_scan [pin_net $inst Y] $net
-        }
-        lappend loads $iterm
-    }
-    return $loads
-}
-
-proc hand_back_scan {net register_net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            attach $inst SI $register_net
-            continue
-        }
-        lassign [reach $inst] scan units
-        if {$scan && $units eq {}} {
-            attach $inst [[$iterm getMTerm] getName] $register_net
-        } elseif {$scan} {
+        if {!$scan} {
+            lappend loads $iterm
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend loads {*}[expansion_loads [pin_net $inst Y]]
+        } else {
             error "eco1: [$inst getName] on [$net getName] serves both a scan link and expansion"
         }
     }
+    return $loads
 }
 
 # Station 1 control bits 2:1
@@ -578,7 +566,7 @@ set next1 [add_cell XOR2x1_ASAP7_75t_L eco1_late_drops_next_1 $drops_x $drops_y 
 attach $late_drops0 D [out_net $next0]
 attach $late_drops1 D [out_net $next1]
 
-puts "eco1: [llength $added] cells added to $start_cells, [dict size $touched] nets touched"
+puts "eco1: patch of [llength $added] cells on $start_cells start cells without fill, [dict size $touched] nets touched"
 
 if {[info exists ::env(ECO1_EDIT_ONLY)]} {
     exit
@@ -710,7 +698,8 @@ foreach inst [$block getInsts] {
         incr repair_cells
     }
 }
-puts "eco1: repair added $repair_cells cells and changed [llength $changed] nets"
+puts "eco1: repair added $repair_cells cells and changed [llength $changed] nets,\
+    [expr {[llength $added] + $repair_cells}] cells added in all"
 legalize_new_cells
 reroute $changed $eco_dir/eco1_repair_drc.rpt
 
