@@ -373,7 +373,8 @@ Registers
      - ``CTRL``
      - RW
      - ``0x0000_0001``
-     - ``[0]`` ``expansion_enable``
+     - ``[0]`` ``expansion_enable``, ``[2:1]`` ``skipped_slots`` (from
+       release 1.1)
    * - 2
      - ``0x00``
      - ``CTRL``
@@ -402,6 +403,36 @@ Registers
 Bits of ``CTRL`` that are not listed read 0 and ignore writes. A written
 ``CTRL`` value is read back at once and is in use in the clk domain at most
 16 ring cycles after the station takes the WRITE.
+
+Slot limit
+^^^^^^^^^^
+
+Station 1's ``skipped_slots`` (k, reset value 0) limits how much of a
+footprint is expanded. Expansion issues the lines of slots 0 to 3 - k of every
+hit and no line of a higher slot. Slot 0 is the trigger region, and slots 1 to
+3 are ordered by the time their region was first touched, so the regions
+touched last are the first to go. With k = 0 every slot is expanded as in
+release 1.0, and with k = 3 only the trigger region is. For example, a hit
+whose footprint has lines in all four slots issues the lines of slots 0 and 1
+when k is 2.
+
+Lookups, the ``hits`` counter, training and write-backs still see every slot,
+and ``lines`` counts only the lines that are issued. A hit whose allowed slots
+hold no line does not enter expansion. It takes no entry, waiter or lane, and
+it counts in ``hits`` but in neither ``lines`` nor ``late_drops``. Slots 1 to
+3 fill in order, so this happens only with k = 3 and a footprint whose trigger
+region has no line.
+
+The value is taken once for each hit, when the hit enters expansion, which is
+where ``expansion_enable`` is applied too. The hit keeps the slots it was
+given there until its last line has left, also while it waits for a lane or
+sits in an entry.
+
+A reset of the ring domain alone returns ``CTRL`` to ``0x1``. The clk domain
+keeps expanding with the copy it holds until the next transfers, which bring
+k = 0 within 16 ring cycles after the ring domain's e5. A reset of the clk
+domain alone keeps ``CTRL``, and the value is copied again before lookups
+restart.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -537,6 +568,11 @@ Where requests meet
    * - Ring writes to one register
      - In ring order. The later write wins, and a READ after it returns it.
        Continuous copying brings the latest value to the clk domain.
+   * - A write of ``skipped_slots`` while hits are in expansion
+     - Each hit takes the value in use when it enters expansion and keeps it
+       for all its lines. Hits held in an entry or a waiter when the new value
+       arrives finish under the old one, and every hit that enters later takes
+       the new one. Both hits of one cycle take the same value.
    * - A ring write and a clk-domain reset
      - The ring keeps the written value. After the reset the clk domain
        receives it with the next copy, before lookups and training restart.
@@ -552,3 +588,15 @@ Where requests meet
    * - A prefetch request and a clk-domain reset
      - A transfer at edge a3 or earlier has taken place. From a3 on
        ``pf_valid`` is low, and lines still inside the block are lost.
+
+Incompatibilities of release 1.1
+================================
+
+Release 1.0 let software write ones to unlisted ``CTRL`` bits, which were
+ignored. Station 1 now implements bits ``[2:1]``, so such a write sets
+``skipped_slots``. A write of ``0xFFFF_FFFF`` to station 1, for example, is
+answered with a WRITE_ACK of ``0x0000_0007``, reads back ``0x7`` and limits
+expansion to the trigger region, where release 1.0 answered and read back
+``0x1`` and expanded every slot. Two bits cannot keep both 0 and 3 meaning
+every slot, so software must write 0 to bits ``[2:1]`` to keep the behaviour
+of release 1.0. Software that writes ``0x1`` or ``0x0`` sees no change.

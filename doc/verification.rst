@@ -328,3 +328,146 @@ Known gaps:
   Sign-off sets aside mutants whose only effect is on a macro's idle pins.
 * Every figure that passes through a macro rests on the typical-only macro
   views and is an estimate.
+
+ECO 1
+=====
+
+ECO 1 (release 1.1) adds station 1's ``skipped_slots``. The testbench and
+reference model of release 1.0 stay as they are, and ``eco/tb.patch`` and
+``eco/model.patch`` change the copies that ``make eco1-source`` patches
+together with the RTL. The bench keeps its 12 runs, and the new cases join
+existing ones.
+
+The patched model keeps bits ``[2:0]`` of a station 1 write, so its expected
+read-back and WRITE_ACK follow the new field. At each grant it cuts the hit's
+lines of each lane after the last allowed slot, which is simple because a lane
+lists slot 0 first. A hit left without lines counts in ``hits`` and stays out
+of ``lines`` and the scoreboard. As for the other control bits, the testbench
+tells the model the value in use after each write has settled.
+
+A write in mid-traffic needs more, because the bench cannot know the cycle at
+which the new value reaches the clk domain. While the change is in flight the
+model gives each granted hit the wider of its two line sets and judges it
+after its lines have left. The hit must have issued exactly its lines under
+the old value or exactly those under the new one, both hits of one cycle must
+agree, and once a hit has taken the new value no later hit may take the old
+one. The change starts just before the WRITE is sent, or at e5 for a reset of
+the ring domain, since the clk domain keeps its copy until then. It ends 16
+ring cycles after the WRITE_ACK comes back, or 16 ring cycles after e5. Hits
+granted outside that window are checked exactly, like every other hit.
+
+.. list-table:: ECO 1 cases
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Case
+     - Run
+     - Stimulus and checks
+   * - every value of k
+     - ``ring_regs``
+     - For k = 0 to 3, four pairs of hits with lines in all four slots and
+       one hit whose slot 0 is empty. Lines exactly as the model, ``lines``
+       as the model, no late drop or eviction.
+   * - empty hits (design review, E3)
+     - ``ring_regs``
+     - At k = 3, hits whose slot 0 is empty, alone and as a pair, then beside
+       hits with lines on either side, and in the cycle after a pair whose
+       second hit waits for lane 0. ``hits`` rises by 3 and then 8,
+       ``lines`` by 0 and then by the model's count, ``late_drops`` by 0.
+   * - all-ones write (design review, E4) and the WRITE_ACK
+     - ``ring_regs``
+     - ``0xFFFF_FFFF`` to station 1 reads back ``0x7``. Each value of bits
+       ``[2:0]``, written with random upper bits, is answered with a
+       WRITE_ACK of those bits alone and reads back the same.
+   * - write in mid-traffic
+     - ``ring_regs``
+     - k from 0 to 3 and then from 3 to 0. Five hits with 16 odd lines in
+       every slot hold entries on lane 1, and a pair of even hits every ten
+       cycles puts its second hit in the lane 0 waiter. The window rule above,
+       exact lines before and after it, and from 0 to 3 some lines of the
+       dense hits still held at the deadline.
+   * - ring reset alone
+     - ``reset_ring``
+     - k = 1, then ``ring_rst_n`` alone in the same traffic. Station 1 read
+       in the first ring cycle after the reset (e5) gives ``0x1``. Hits
+       granted before e5 use k = 1, hits after e5 plus 16 ring cycles use
+       k = 0, and the window rule holds between them.
+   * - clk reset alone
+     - ``reset_clk``
+     - k = 2 programmed before the traffic and the reset. Station 1 read in
+       the first ring cycle after the reset gives ``0x5``, the first target
+       is taken at e261 as before, and after retraining a hit with four used
+       slots issues the lines of slots 0 and 1 alone.
+   * - both resets
+     - ``reset_both``
+     - k = 3 programmed before both resets. Station 1 reads back ``0x1``, and
+       a hit with four used slots then issues every slot.
+   * - throughput at k = 0
+     - ``workload``
+     - Unchanged run at the reset value.
+
+The runs print what the window rule saw. In the run of the results below,
+the write from 0 to 3 found 144 lines of the dense hits still held at the
+deadline, and 4 hits of the pairs took the old value and 28 the new. From 3 to
+0 the figures were 0, 6 and 26, and through the ring reset 49, 0 and 26.
+
+Results of ECO 1
+----------------
+
+The figures come from one run of the sign-off's design, bench, coverage,
+mutants and gatesim checks with the ECO 1 configuration on the patched copy,
+that is ``make eco1-source`` followed by ``signoff run
+signoff/lemon_ipf_eco1.toml --only design,bench,coverage,mutants,gatesim``.
+All five checks passed, and the run ended in ``SIGNOFF PARTIAL`` because the
+others were left out. Gatesim took the synthesis of the patched RTL and the
+netlist of the ECO layout as they stood in the build folder at the time, and
+each of the 12 runs passed on both from three random starts and from all ones.
+Two earlier runs of the mutants check gave the same survivor.
+
+.. list-table:: Function checks on the patched RTL
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 1.0 (runs record 21)
+     - ECO 1
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - lookups and prefetches per 100 cycles
+     - 200, 200
+     - 200, 200
+   * - latency, workload and largest
+     - 11, 12
+     - 11, 12
+   * - lines covered
+     - 99.79% (952 of 954)
+     - 99.79% (955 of 957)
+   * - branches covered
+     - 99.61%
+     - 99.61% (258 of 259)
+   * - mutants caught, main and control draw
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+
+The lines and the branch not reached are the same as in release 1.0, the
+drop of a new hit 0 that holds no line of either parity. The patch makes it
+unreachable by construction, because such a hit no longer enters expansion.
+
+The control draw is the same as that of release 1.0. Its one survivor is
+``rtl/ipf_training.sv:386``, the enable of open footprint 7's state clock gate
+stuck at 1. The extra edges reload only the offsets of unused slots, and
+training writes 0 for the offset of an unused slot and compares the offsets of
+used slots alone, so no port can see it. On release 1.0 the sign-off set it
+aside with a proof that took 12.3 s. On the patched design the same proof did
+not finish within its time limit in any of the three runs, so the mutant
+counts as a survivor. No test can catch it, and 19 of 20 is above the bar of
+70%.
+
+Known gaps of ECO 1:
+
+* The bench cannot choose the cycle at which a new value reaches the clk
+  domain. Entries held across a change are reached in every run, but a hit
+  that sits in a waiter in exactly that cycle is reached only by chance, about
+  once in ten changes.
+* The surviving mutant above, which no port can see.
