@@ -8,7 +8,8 @@ the faults they could show, each with its failing case. R1 to R15 are those
 findings. D1 to D4 come from a second reading of the plan after the first
 fixes, and D5 and D6 from a reading of the exact decisions that the
 specification now holds. D7 is a fault found while the RTL was integrated,
-and D8 one that the first full sign-off found.
+and D8 one that the first full sign-off found. E1 to E4 come from the review of
+the plan of ECO 1 (release 1.1).
 Every fix is in the specification. The runs named ``+test=...`` are the
 testbench runs, and the ``check-...`` targets the own checks, of the
 verification plan. Sign-off checks are named by the command's check names.
@@ -203,3 +204,40 @@ verification plan. Sign-off checks are named by the command's check names.
        own enable. The drop fell to 1.41% and the power from 82.2 to 49.9 mW.
      - sign-off ``ir`` and ``power`` (runs record 15), the testbench's check
        that a gated macro clock pin sees no edge while its enable is low
+   * - E1
+     - ECO 1 clears the slot masks where hits enter expansion, which changes
+       the next-state function of about 18,000 cells of expansion. Copying
+       the changed registers' cones into the layout removes those start
+       cells, fails ``[frozen]`` placement and re-places the 850 ps entry
+       paths.
+     - serious
+     - A netlist patch that keeps every start cell: masking gates behind the
+       mask flops, the new flops and their logic, placed with the start cells
+       locked. The equivalence check proves it against the synthesis of the
+       patched RTL.
+     - sign-off ``equiv``, ``frozen`` and ``goals`` of the ECO configuration
+       (runs record 23)
+   * - E2
+     - The plan's estimate of under 200 cells lay below its own floor of 192
+       masking gates plus flops, decode, read-back, qualification and
+       buffers, so a goal set from it fails on the first run.
+     - serious
+     - The patch was counted before the first run: 324 cells, goal at most
+       400 (runs record 22). The run added 352.
+     - sign-off ``goals`` of the ECO configuration
+   * - E3
+     - With k = 3 and an entry whose slot 0 is empty, the masked hit has no
+       line and was counted as a late drop, although no lane was lacking.
+     - minor
+     - A hit with no allowed line does not enter expansion and counts neither
+       in ``lines`` nor in ``late_drops``.
+     - ``+test=ring_regs``, k = 3 on entries with an empty slot 0, reading
+       both counters
+   * - E4
+     - Release 1.0 ignored writes to unlisted ``CTRL`` bits, and its own
+       ring-register test writes ``0xFFFF_FFFF`` to station 1. Release 1.1
+       then sets k = 3 and reads back ``0x7``.
+     - minor
+     - Listed as an incompatibility of release 1.1 in the interface document.
+       No two-bit encoding keeps both 0 and 3 meaning every slot.
+     - ``+test=ring_regs``, the all-ones write reading back ``0x7``

@@ -411,6 +411,33 @@ the last full sign-off's timing. It fails on any of these.
 ``make handoff-selftest`` shows every part failing once, on copies of the
 hand-off folder with one view made faulty by ``tests/cases/handoff_cases.py``.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, the slot limit on expansion, patched
+into the routed layout. For the chip, the block's place, pins, abstract, power
+grid, feed points and port timing budgets stay as they are, and so does
+everything in the sections above. The changes are these.
+
+* Software can write ``skipped_slots`` (station 1 ``CTRL[2:1]``) to limit
+  prefetching to fewer footprint slots. Its reset value 0 keeps the behaviour
+  of release 1.0, and software that writes ``0x1`` as before sees no change.
+* A write of ones to station 1's unlisted ``CTRL`` bits now sets k to 3 and
+  reads back ``0x7``. Boot code that writes ``0xFFFF_FFFF`` there must write
+  ``0x1`` instead. A WRITE's acknowledge from station 1 now echoes bits 2:0 of
+  the written value.
+* The views of release 1.1 are in ``build/eco1/handoff/`` (``make
+  handoff-eco1``, read back by ``make handoff-readback-eco1``). The abstract
+  and pin list equal release 1.0's. The Liberty models, SPEF, netlist, DEF
+  and GDS are new, so chip timing and the chip's GDS merge must take the
+  release 1.1 files. The ECO added no path to or from a port.
+* The routed netlist has six more scan flops: two in each ring_clk chain's
+  station 1 section (chains 14 and 15) and two in a clk chain. Chain lengths
+  therefore differ from release 1.0, and a chip-level scan pattern set must be
+  generated from the release 1.1 netlist.
+* Power at TT in the workload rises from 49.9 to 50.0 mW, and the IR drop
+  stays at 1.39% on VDD and 1.41% on VSS.
+
 Known limits
 ============
 

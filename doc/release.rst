@@ -2,6 +2,72 @@
 Lemon-IPF release notes
 ============================
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, the slot limit on expansion (station 1
+``CTRL[2:1]``, ``skipped_slots``). Its layout is release 1.0's routed layout
+with 352 cells added as a netlist patch, and nothing of release 1.0 moved,
+resized or removed. Ports, pins, outline, power grid and the clock tree's
+cells are those of release 1.0. The interface document describes the new
+field and the one incompatibility: a write of ones to the unlisted bits of
+station 1's ``CTRL`` (for example ``0xFFFF_FFFF``) now sets k to 3 and reads
+back ``0x7``.
+
+``make release`` builds both releases from one clean checkout: it rebuilds
+release 1.0, checks its DEF and GDS against the checksums of release 1.0,
+applies ECO 1, signs off both configurations with the release bars, runs the
+own checks on both layouts, and writes and reads back both sets of hand-off
+views. Runs record 23 describes the ECO and runs record 24 the release run.
+
+Views
+-----
+
+``make handoff-eco1`` writes the views of release 1.1 to
+``build/eco1/handoff/``, with the same files as release 1.0 below. The
+abstract and the pin list equal release 1.0's. The timing models, the SPEF,
+the netlist, the DEF and the GDS are new.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - setup at SS, hold at FF
+     - +41.1 ps, +10.1 ps
+     - +67.5 ps, +9.3 ps
+   * - port skew at SS, clock slew at TT
+     - 25.4 ps, 25.9 ps
+     - 25.3 ps, 25.9 ps
+   * - static IR drop, VDD and VSS
+     - 1.39%, 1.41%
+     - 1.39%, 1.41%
+   * - power at TT in the workload
+     - 50.0 mW
+     - 49.9 mW
+   * - cell area
+     - 8,193.3 um2
+     - 8,155.8 um2
+   * - placed cells without taps, fill and macros
+     - 53,176
+     - 52,824
+   * - lookups and prefetches per 100 cycles, latency
+     - 200, 200, 11 cycles (12 worst)
+     - 200, 200, 11 cycles (12 worst)
+
+Known limits
+------------
+
+Those of release 1.0 below hold for release 1.1 too. In addition, the
+``skipped_slots`` flops take their clock about 89 ps ahead of the clk port
+registers from an early net of the clock tree, which a rebuilt tree must
+provide again.
+
 Release 1.0
 ===========
 
@@ -88,3 +154,10 @@ Known limits
 * A plain OpenSTA session passes no clock through the kit's clock gate while
   its test enable is held high, so a chip-level shift analysis must read the
   gate as the sign-off does.
+* The kit's DRC deck finds markers in 14 rules that stock blocks break too
+  (38,712 in release 1.0, 39,387 in release 1.1), and the sign-off does not
+  judge them.
+* The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device, so LVS checks connectivity only.
+* The macros have no layout. DRC and LVS take them as black boxes with only
+  their LEF pins.

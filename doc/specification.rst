@@ -397,7 +397,8 @@ if it has any, and the entry can emit from the next cycle on. When two hits
 need an entry in one cycle, they take entries in hit order, a waiter before a
 new hit and the older waiter first. A waiter holds its whole hit until it
 emits. A new hit that has no line at all is dropped and counted in
-``late_drops``.
+``late_drops``. From release 1.1 such a hit does not enter expansion and is
+not counted (section ECO 1: slot limit).
 
 An entry is free when it has no remaining line, and an entry that emits its
 last line in the cycle of an allocation already counts as free. A hit takes
@@ -414,7 +415,9 @@ holds lane 0, so C becomes the waiter and goes out in its own cycle 7. D finds
 no free waiter place and is dropped and counted. Without the rule C and D
 would reach the port after more than 12 cycles with no bank conflict.
 
-While ``expansion_enable`` is 0, new hits are ignored and not counted.
+While ``expansion_enable`` is 0, new hits are ignored and not counted. From
+release 1.1, ``skipped_slots`` (k) clears the lines of slots above 3 - k of
+every new hit at this point, before the lanes are chosen.
 
 Back-pressure
 -------------
@@ -741,6 +744,11 @@ Every other packet passes unchanged, and invalid cycles pass as invalid.
      - ``expansion_enable``
      - 1
      - new hits expanded
+   * - 1
+     - ``[2:1]``
+     - ``skipped_slots``
+     - 0
+     - slots 0 to 3 - k of each hit expanded (from release 1.1)
    * - 2
      - ``[0]``
      - ``filter_enable``
@@ -1457,3 +1465,111 @@ the estimate. The finishing step splits them by what made them.
 The hold cells sit mostly on the input ports, whose budgets count from the
 registers' mean clock arrival while the pin registers come late on the tree.
 Runs record 18 classifies them.
+
+ECO 1: slot limit
+=================
+
+Release 1.1 adds one control to release 1.0 and delivers it as a change of
+the routed layout, not as a new implementation. Station 1's ``CTRL`` gains
+``skipped_slots`` (k) at bits 2:1, reset value 0. Expansion then issues the
+lines of slots 0 to 3 - k of every hit, so k = 0 keeps release 1.0's
+behaviour and k = 3 limits prefetching to the trigger region. Lookups, the
+``hits`` counter, training and write-backs still see every slot. The
+interface document gives the field, its timing and the one incompatibility.
+
+The frozen RTL, testbench, model and flow scripts stay as they are, so that
+``make`` rebuilds release 1.0 byte for byte (the DEF, and the GDS without its
+dates, against the checksums in ``runs/release-1.0.sha256``). The RTL, model
+and testbench changes are patches in ``eco/`` that ``make eco1-source``
+applies to a copy under ``build/eco1``.
+
+What changed in the RTL
+-----------------------
+
+Station 1 is instantiated with ``CTRL_BITS = 3`` and ``CTRL_DEFAULT =
+3'b001``, which widens its ring register and both ends of its control
+crossing by two flops each. Where the hits enter expansion, the masks of
+slots 1 to 3 are ANDed with the slot's allow bit (slot 3 for k = 0, slot 2
+for k up to 1, slot 1 for k up to 2), and ``new_valid`` also needs a line
+left in the masked hit. Everything after that point sees the masked hit, so a
+hit keeps the slots it was given until its last line has left, and a hit left
+with no line takes no lane, entry or waiter and counts neither as a line nor
+as a late drop.
+
+The patch in the layout
+-----------------------
+
+``flow/eco1.tcl`` adds the change as gates to the routed database of release
+1.0 (runs records 22 and 23). Its 333 cells and 19 repair cells are named
+``eco1_*``, except the six flops, which take the names that synthesis of the
+patched RTL gives them.
+
+.. list-table:: Cells of the patch
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Part
+     - Cells
+     - Where
+   * - ring register and hold register bits 2:1, their load and reset gates
+     - 11
+     - beside their bit-0 twins in station 1, on the same ring_clk leaves
+   * - destination flops of bits 2:1 (``skipped_slots``)
+     - 2
+     - among the hit mask flops (centre about 155, 81 um)
+   * - load gates of the destination flops
+     - 2
+     - beside the bit-0 destination flop in station 1
+   * - read-back of bits 2:1 into station 1's output register
+     - 8
+     - beside the output register in station 1
+   * - decode of k and its twelve buffers
+     - 15
+     - among the hit mask flops, one buffer for each half of a slot and hit
+   * - clock buffer of the ``skipped_slots`` flops
+     - 1
+     - beside the driver of ``clknet_2_2__f_clk``
+   * - masking gates (OR2 on each inverted mask output of slots 1 to 3)
+     - 192
+     - beside their mask flops
+   * - empty-slot trees and the no-line gates
+     - 92
+     - among the mask flops of each slot
+   * - late-drop correction
+     - 10
+     - beside ``inc_late_drops``
+   * - repair buffers and hold cells
+     - 19
+     - on new nets only
+
+Three choices differ from a plain translation of the RTL. The destination
+flops of k sit among the mask flops, because their decode drives 192 gates
+there and station 1 is 110 um away. They take their clock from an early
+free-running net of the clk tree through their own buffer, because their
+path runs through the masks into the expansion entries, whose clocks come
+late behind their clock gates. And an empty hit is taken out of the late-drop
+count rather than out of ``hit_valid``, because the detection of an empty hit
+takes three gate levels over 32 mask bits and ``hit_valid`` starts the 850 ps
+paths into the expansion entries. With the masks cleared an empty hit takes
+no lane, entry or waiter anyway, so the late-drop count is the only register
+that sees it. The sign-off's equivalence check proves the patched netlist
+against the synthesis of the patched RTL.
+
+The six new flops are scan flops. The ring-domain flops follow their twins in
+their chains (14 and 15), and the ``skipped_slots`` flops follow the nearest
+clk flop in its chain. A repair buffer that serves both a scan link and
+expansion stays on its mask flop for the link, so the chains shift whatever k
+holds.
+
+What [frozen] held
+------------------
+
+New cells were placed with every start cell locked, so legalization moved
+only them, and repair worked with start cells and nets marked
+``dont_touch``: it may add and resize new cells, and never removes or resizes
+a start cell. The nets whose pins changed lost their wires and were routed
+again, and the other nets kept theirs. The ECO's sign-off configuration keeps
+ports, pins, pin order, outline, placement and the clock tree of the release
+1.0 layout, with the new cells excepted by name, and judges four goals that
+were set from the estimate before the first run: at most 400 cells added,
+none removed, none moved and at most 1,850 nets rerouted.
