@@ -15,3 +15,19 @@ lemon_ipf,setup_slack_ns,0.067495
 lemon_ipf,synth_cells,45005
 lemon_ipf,timed_endpoints,45570
 lemon_ipf,wire_length_um,429369
+lemon_ipf_eco1,bench_latency_cycles,11
+lemon_ipf_eco1,bench_lookups_per_100_cycles,200
+lemon_ipf_eco1,bench_prefetches_per_100_cycles,200
+lemon_ipf_eco1,cell_area_um2,8193.32
+lemon_ipf_eco1,core_area_um2,34991.8
+lemon_ipf_eco1,die_area_um2,36726.9
+lemon_ipf_eco1,excepted_endpoints,2160
+lemon_ipf_eco1,exceptions,14
+lemon_ipf_eco1,hold_slack_ns,0.010123
+lemon_ipf_eco1,max_delays_ns,11.611
+lemon_ipf_eco1,period_ns,1.111
+lemon_ipf_eco1,power_mw,49.9558
+lemon_ipf_eco1,setup_slack_ns,0.041125
+lemon_ipf_eco1,synth_cells,44569
+lemon_ipf_eco1,timed_endpoints,45594
+lemon_ipf_eco1,wire_length_um,436378
