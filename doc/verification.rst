@@ -414,15 +414,12 @@ deadline, and 4 hits of the pairs took the old value and 28 the new. From 3 to
 Results of ECO 1
 ----------------
 
-The figures come from one run of the sign-off's design, bench, coverage,
-mutants and gatesim checks with the ECO 1 configuration on the patched copy,
-that is ``make eco1-source`` followed by ``signoff run
-signoff/lemon_ipf_eco1.toml --only design,bench,coverage,mutants,gatesim``.
-All five checks passed, and the run ended in ``SIGNOFF PARTIAL`` because the
-others were left out. Gatesim took the synthesis of the patched RTL and the
-netlist of the ECO layout as they stood in the build folder at the time, and
-each of the 12 runs passed on both from three random starts and from all ones.
-Two earlier runs of the mutants check gave the same survivor.
+The figures come from the release run of runs record 24 (``make release`` on
+commit 404838f), whose sign-off of the ECO 1 configuration ran every check on
+the patched copy and ended in ``SIGNOFF PASS``. Gatesim ran each of the 12
+runs on the synthesis of the patched RTL and on the netlist of the ECO layout,
+from three random starts and from all ones, and every one passed. Earlier
+runs of the mutants check on the patched copy gave the same survivor.
 
 .. list-table:: Function checks on the patched RTL
    :header-rows: 1
@@ -430,7 +427,7 @@ Two earlier runs of the mutants check gave the same survivor.
 
    * - Figure
      - Release 1.0 (runs record 21)
-     - ECO 1
+     - ECO 1 (runs record 24)
    * - bench runs passed
      - 12 of 12
      - 12 of 12

@@ -135,9 +135,9 @@ and the clock tree with no change outside the 352 new cells. The setup loss
 of 26 ps comes from the masking gate and its decode on the mask paths, which
 had 76 ps on the flow's extraction in release 1.0.
 
-The ECO stage ran in about 20 s of layout time and one minute with its GDS,
-against a rebuild of release 1.0 from synthesis to GDS of under two minutes
-on the same machine (8 threads).
+In the release run (record 24) the ECO stage took 26 s, and 35 s with its
+GDS, against 99 s for release 1.0 from synthesis to GDS on the same machine
+(8 threads). The two detailed routes of the ECO took 3.3 s and 1.2 s.
 
 Unchecked
 ---------

@@ -108,3 +108,30 @@ that figure.
      - 0
      - 0
      - 8,156
+   * - 22 ECO 1 cell estimate and goals
+     - 161a327
+     - netlist edits
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 23 ECO 1 patch, sign-off try 3 (record left)
+     - cc6bdcb
+     - ECO sign-off
+     - +41.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 8,193
+   * - 24 releases 1.0 and 1.1, SIGNOFF PASS for both with the release bars
+     - 404838f
+     - sign-off, own checks, hand-off of both
+     - +41.1 (1.0: +67.5)
+     - 0
+     - +10.1 (1.0: +9.3)
+     - 0
+     - 0
+     - 8,193 (1.0: 8,156)
