@@ -46,9 +46,9 @@ found 10,724 flops on 16 chains.
    * - hold at FF, SS, TT
      - +9.3, +27.0, +16.7 ps
      - +10.1, +28.0, +17.8 ps
-   * - shift setup at SS
-     - +5,255.3 ps
-     - +5,255.5 ps
+   * - shift mode at SS, recovery and setup
+     - +479.6 ps, +5,255.3 ps
+     - +479.6 ps, +5,255.5 ps
    * - port skew at SS
      - 25.3 ps
      - 25.4 ps

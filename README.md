@@ -86,10 +86,12 @@ release` on commit 404838f); those of release 1.0 from runs record 21.
 | --- | --- | --- | --- | --- |
 | Setup at SS, 900 MHz, OCV, 30 ps uncertainty | >= 0 | +41.1 ps | +67.5 ps | sign-off slack |
 | Hold at FF (SS, TT), 8 ps uncertainty | >= 0 | +10.1 ps (+28.0, +17.8 ps) | +9.3 ps (+27.0, +16.7 ps) | sign-off slack |
+| Shift mode at 100 MHz, both clocks | >= 0 | recovery +479.6 ps (the reset pins' 500 ps bound), hold +10.1 ps | +479.6 ps, +9.3 ps | sign-off slack |
 | Ring clock 125 MHz, asynchronous | bounded crossings | 540 crossings, all listed | 538 crossings, all listed | sign-off crossings |
 | Port budgets (450, 550, 500, 4000 ps), port skew | as specified | met; port skew 25.4 ps of 55.6 | met; 25.3 ps | sign-off sdc, clocks |
 | Clock slew at TT | <= 60 ps | 25.9 ps | 25.9 ps | sign-off clocks |
 | SLVT share of cells | <= 35% | 0% | 0% | check-slvt |
+| Utilization at the floorplan, outline | 48%, about 2:1 | the outline of 1.0 | 48.4%, 2.02:1 | floorplan, record 14 |
 | Die area of the frozen outline | <= 36,727 um2 | 36,727 um2 | 36,727 um2 | sign-off goals |
 | Static IR drop per rail | <= 2.5% | 1.39% VDD, 1.41% VSS | 1.39%, 1.41% | sign-off ir |
 | Grid share of M6 and M7 tracks | <= 30% each | at most 12.05% | 12.05% M6, 7.81% M7 | check-grid |
@@ -103,6 +105,7 @@ release` on commit 404838f); those of release 1.0 from runs record 21.
 | Scan shift through 16 chains | every chain | 16 of 16 | 16 of 16 | check-scan |
 | No control output unknown after reset | none | none | none | check-reset-x |
 | Macro clock pin idle while its enable is low | always | no violation | no violation | check-macro-clocks |
+| Hand-off views read back | every view | all parts passed | all parts passed | handoff-readback, records 20, 24 |
 | ECO cells added, removed, moved | <= 400, 0, 0 | 352, 0, 0 | - | sign-off goals, record 23 |
 | ECO nets rerouted | <= 1,850 | 935 | - | sign-off goals, record 23 |
 | Power (typical corner, workload) | none | 50.0 mW | 49.9 mW | sign-off power |
