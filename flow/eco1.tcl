@@ -250,13 +250,6 @@ proc splice_into_chain {twin flop} {
     attach $next_flop SI [pin_net $flop QN]
 }
 
-# Loads of a net beyond its scan pins
-proc function_loads {net} {
-    lmap iterm [$net getITerms] {
-        expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" ? $iterm : [continue]}
-    }
-}
-
 # What a cell's outputs reach through logic: scan inputs and scan outputs, and the units of
 # the other register, macro and clock gate pins, and of other ports
 proc reach {inst {limit 2000}} {
