@@ -266,6 +266,99 @@ $(STAMPS)/eco1-layout.done: $(STAMPS)/eco1-layout.inputs
 
 eco1-layout: $(STAMPS)/eco1-layout.done
 
+# 1 GHz grade
+# Release 1.1's function closed at 1.000 ns as a new layout from synthesis, in the outline
+# and pins of release 1.1. The frozen RTL, testbench and model get the ECO 1 patches and
+# then the grade's own RTL patches in grade/, in a copy under build/1ghz/source. The grade
+# has its own constraints (constraints/1ghz), layout settings (flow/grade_1ghz.tcl, named
+# to the layout scripts by LAYOUT_VARIANT) and folders, so releases 1.0 and 1.1 read
+# nothing of it.
+GHZ := $(BUILD)/1ghz
+GHZ_SOURCE := $(GHZ)/source
+GHZ_PATCHES := $(sort $(wildcard grade/*.patch))
+GHZ_RTL := $(patsubst %,$(GHZ_SOURCE)/%,$(RTL))
+GHZ_SDC := constraints/1ghz/lemon_ipf.sdc
+GHZ_VARIANT := flow/grade_1ghz.tcl
+GHZ_LAYOUT := $(GHZ)/layout
+GHZ_CONFIG := signoff/$(TOP)_1ghz.toml
+GHZ_SYNTH_VT ?= LVT RVT
+GHZ_PERIOD_NS := 1.0
+
+.PHONY: 1ghz-source 1ghz-synth 1ghz-floorplan 1ghz-place 1ghz-cts 1ghz-route 1ghz-eco 1ghz-finish
+
+$(eval $(call stamp,1ghz-source,$(ECO1_PATCHES) $(GHZ_PATCHES) design.json $(RTL) $(wildcard tb/*.sv model/*),$(GHZ_PERIOD_NS),))
+
+$(STAMPS)/1ghz-source.done: $(STAMPS)/1ghz-source.inputs
+	rm -rf $(GHZ_SOURCE)
+	mkdir -p $(GHZ_SOURCE)
+	cp -r rtl tb model $(GHZ_SOURCE)/
+	for patch in $(ECO1_PATCHES) $(GHZ_PATCHES); do patch -p1 -s -d $(GHZ_SOURCE) < $$patch; done
+	python3 -c 'import json, sys; \
+		design = json.load(open("design.json")); \
+		moved = lambda path: sys.argv[1] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
+		design["files"] = [moved(path) for path in design["files"]]; \
+		design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+		design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]] + [sys.argv[1] + "/tb"]; \
+		design["model"] = moved(design["model"]); \
+		[clock.update(period_ns=float(sys.argv[3]), target_ns=float(sys.argv[3])) for clock in design["clocks"] if clock["port"] == "clk"]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(GHZ_SOURCE) $(GHZ)/design.json $(GHZ_PERIOD_NS)
+	touch $@
+
+1ghz-source: $(STAMPS)/1ghz-source.done
+
+$(eval $(call stamp,1ghz-synth,$(ECO1_PATCHES) $(GHZ_PATCHES) $(RTL) tools/synth.tcl $(GHZ_SDC) $(PLATFORM_FILES),\
+	$(TOP) EXPANSION_ENTRIES=$(EXPANSION_ENTRIES) $(GHZ_SYNTH_VT) $(TOOL_VERSIONS),$(STAMPS)/platform.done $(STAMPS)/1ghz-source.done))
+
+$(STAMPS)/1ghz-synth.done: private RTL = $(GHZ_RTL)
+$(STAMPS)/1ghz-synth.done: private SDC = $(GHZ_SDC)
+$(STAMPS)/1ghz-synth.done: private SYNTH_VT = $(GHZ_SYNTH_VT)
+$(STAMPS)/1ghz-synth.done: $(STAMPS)/1ghz-synth.inputs
+	rm -rf $(GHZ)/synth
+	mkdir -p $(GHZ)/synth
+	$(call synthesize,$(GHZ)/synth) > $(GHZ)/synth/synth.log 2>&1 || { tail -20 $(GHZ)/synth/synth.log; exit 1; }
+	cat $(GHZ)/synth/reports/cells.txt
+	touch $@
+
+1ghz-synth: $(STAMPS)/1ghz-synth.done
+
+# Layout stages of the grade: stage, script, input, log, stage before, setting in the hash
+define ghz_stage
+$$(eval $$(call stamp,1ghz-$(1),$(2) $$(SHARED_LAYOUT) $$(GHZ_VARIANT) $$(GHZ_SDC) $$(PLATFORM_FILES) $(3),$$(TOOL_VERSIONS) $(6),$$(STAMPS)/1ghz-$(5).done))
+
+$$(STAMPS)/1ghz-$(1).done: $$(STAMPS)/1ghz-$(1).inputs
+	mkdir -p $$(GHZ_LAYOUT)
+	LAYOUT_VARIANT=$$(GHZ_VARIANT) $$(call layout_stage,$(2)) > $$(GHZ_LAYOUT)/$(4).log 2>&1 || { tail -30 $$(GHZ_LAYOUT)/$(4).log; exit 1; }
+	grep -h '^$(1):\|^Violations left' $$(GHZ_LAYOUT)/$(4).log || true
+	touch $$@
+
+1ghz-$(1): $$(STAMPS)/1ghz-$(1).done
+endef
+
+$(eval $(call ghz_stage,floorplan,flow/floorplan.tcl,$(GHZ)/synth/$(TOP).v,2_floorplan,synth,))
+$(eval $(call ghz_stage,place,flow/place.tcl,$(GHZ_LAYOUT)/2_floorplan.odb,3_place,floorplan,))
+$(eval $(call ghz_stage,cts,flow/cts.tcl,$(GHZ_LAYOUT)/3_place.odb,4_cts,place,$(THREADS)))
+$(eval $(call ghz_stage,route,flow/route.tcl,$(GHZ_LAYOUT)/4_cts.odb,5_route,cts,$(ROUTE_THREADS)))
+$(eval $(call ghz_stage,eco,flow/eco.tcl,$(GHZ_LAYOUT)/5_route.odb,5_eco,route,$(ROUTE_THREADS)))
+
+$(STAMPS)/1ghz-route.done $(STAMPS)/1ghz-eco.done: private override THREADS = $(ROUTE_THREADS)
+
+# The final views and the GDS, as for the base
+$(eval $(call stamp,1ghz-finish,flow/finish.tcl $(SHARED_LAYOUT) $(GHZ_VARIANT) $(GHZ_SDC) $(PLATFORM_FILES) \
+	$(PLATFORM_DIR)/asap7.lyt $(GHZ_LAYOUT)/5_eco.odb,$(TOOL_VERSIONS),$(STAMPS)/1ghz-eco.done))
+
+$(STAMPS)/1ghz-finish.done: $(STAMPS)/1ghz-finish.inputs
+	LAYOUT_VARIANT=$(GHZ_VARIANT) $(call layout_stage,flow/finish.tcl) > $(GHZ_LAYOUT)/6_finish.log 2>&1 \
+		|| { tail -30 $(GHZ_LAYOUT)/6_finish.log; exit 1; }
+	grep -h '^finish:' $(GHZ_LAYOUT)/6_finish.log || true
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(GHZ_LAYOUT)/final.def \
+		-rd in_files="$(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(GHZ_LAYOUT)/final.gds \
+		-rd tech_file=$(PLATFORM_DIR)/asap7.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(GHZ_LAYOUT)/6_gds.log 2>&1 \
+		|| { tail -20 $(GHZ_LAYOUT)/6_gds.log; exit 1; }
+	touch $@
+
+1ghz-finish: $(STAMPS)/1ghz-finish.done
+
 # Hold cells of the finished layout by the paths they fix
 hold-report: $(STAMPS)/finish.done
 	$(call layout_stage,flow/report_hold_cells.tcl) > $(LAYOUT)/hold_cells.log 2>&1 || { tail -20 $(LAYOUT)/hold_cells.log; exit 1; }
@@ -533,7 +626,8 @@ FEED_POINTS_FILE ?= $(LAYOUT)/power_sources.toml
 check-feed-points:
 	for config in $(FEED_POINTS_CONFIGS); do $(PYTHON) checks/feed_points.py $$config $(FEED_POINTS_FILE) || exit 1; done
 
-# Release 1.0's DEF, and its GDS without the dates of writing, against the recorded checksums
+# A release's DEF, and its GDS without the dates of writing, against the recorded checksums:
+# release 1.0's here, release 1.1's in the own checks of the ECO layout
 RELEASE_DEF ?= $(LAYOUT)/final.def
 RELEASE_GDS ?= $(LAYOUT)/final.gds
 RELEASE_RECORD ?= runs/release-1.0.sha256
@@ -578,13 +672,14 @@ own-checks:
 	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/summary; \
 	[ $$failed = 0 ]
 
-# The same checks on the ECO's layout and patched RTL. The self-tests, the feed points and
-# the release checksums belong to the base and run there.
+# The same checks on the ECO's layout and patched RTL, with release 1.1's checksums. The
+# self-tests and the feed points belong to the base and run there.
 own-checks-eco1: $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-source.done
 	@$(MAKE) --no-print-directory own-checks CHECKS=$(ECO1)/checks DESIGN_JSON=$(ECO1)/design.json \
 		BENCH_DIR=$(ECO1_SOURCE)/tb SLVT_LAYOUT=$(ECO1_LAYOUT)/final.odb GRID_LAYOUT=$(ECO1_LAYOUT)/final.odb \
 		SCAN_LAYOUT=$(ECO1_LAYOUT)/final.odb GDS_FILE=$(ECO1_LAYOUT)/final.gds \
-		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan"
+		RELEASE_DEF=$(ECO1_LAYOUT)/final.def RELEASE_GDS=$(ECO1_LAYOUT)/final.gds RELEASE_RECORD=runs/release-1.1.sha256 \
+		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-release-checksums"
 
 # Known risks
 # Track use of M6 and M7 around the macro row, the retire line fan-out and the lower

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
 read_libraries
-read_verilog $build_dir/synth/$design.v
+read_verilog $synth_netlist
 link_design $design
 read_sdc $flow_sdc
 source $platform_dir/setRC.tcl

@@ -6,8 +6,8 @@ set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set layout_dir $build_dir/layout
 set design lemon_ipf
+set synth_netlist $build_dir/synth/$design.v
 set flow_sdc constraints/lemon_ipf.sdc
-file mkdir $layout_dir
 
 # Libraries
 # Layout times at the slow corner. SLVT cells stay in the design where synthesis put
@@ -128,6 +128,13 @@ set hold_margin 10
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set routing_layer_adjustments {}
 set extraction_rules $kit_dir/rcx_patterns.rules
+
+# A layout variant, such as a speed grade, changes these settings in a file of its own,
+# named by LAYOUT_VARIANT. Without it the settings above hold.
+if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) ne ""} {
+    source $::env(LAYOUT_VARIANT)
+}
+file mkdir $layout_dir
 
 # The layout program's own options
 # The flow takes every option beyond OpenROAD's from the tools folder. Without it, as in
