@@ -222,6 +222,9 @@ proc instance_ids {} {
 
 set before [instance_ids]
 repair_timing -setup -setup_margin $setup_margin
+if {[llength [info procs variant_after_setup_repair]]} {
+    variant_after_setup_repair
+}
 set after_setup [instance_ids]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - [dict size $after_setup]}]

@@ -107,7 +107,7 @@ if {$step in {model constraints}} {
 # in the hand-off netlist, so the file reads on its own.
 if {$step eq "constraints"} {
     set mode $::env(HANDOFF_MODE)
-    read_sdc constraints/$mode.sdc
+    read_sdc [file join $constraints_dir $mode.sdc]
     set_propagated_clock [all_clocks]
     set sdc_file $handoff_dir/sdc/${design}_${mode}_$corner.sdc
     write_sdc $sdc_file

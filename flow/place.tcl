@@ -15,6 +15,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 swap_scan_flops
 global_connect
+if {[llength [info procs variant_placement_groups]]} {
+    variant_placement_groups
+}
 
 # Placement for the chains
 global_placement -density $placement_density
@@ -52,6 +55,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "place: $gates_moved macro clock gates moved to their macros' clock pins"
+if {[llength [info procs variant_after_placement]]} {
+    variant_after_placement
+}
 estimate_parasitics -placement
 puts "place: after global placement, WNS [format %.1f [sta::worst_slack -max]] ps,\
     TNS [format %.1f [sta::total_negative_slack -max]] ps"

@@ -285,6 +285,36 @@ proc chain_ends {chain} {
     return [list $net $tail]
 }
 
+# Flops whose clock may be skewed on purpose stay off both ends of a chain, where the scan
+# ports would time them against the clock's mean arrival. Patterns match the names
+# without the database's escapes.
+proc keep_off_chain_ends {flops domains} {
+    global scan_end_excluded
+    if {![info exists scan_end_excluded] || ![llength $scan_end_excluded]} {
+        return $flops
+    }
+    set excluded {{flop} {
+        upvar scan_end_excluded patterns
+        foreach pattern $patterns {
+            if {[string match $pattern [string map {\\ ""} [$flop getName]]]} {
+                return 1
+            }
+        }
+        return 0
+    }}
+    set others [lmap flop $flops { expr {[apply $excluded $flop] ? [continue] : $flop} }]
+    if {[apply $excluded [lindex $flops 0]]} {
+        set first [lindex $others 0]
+        set flops [concat [list $first] [lsearch -all -inline -not -exact $flops $first]]
+    }
+    if {[apply $excluded [lindex $flops end]]} {
+        set candidates [lmap flop [lrange $others 1 end] { expr {[is_first_stage $flop $domains] ? [continue] : $flop} }]
+        set last [lindex $candidates end]
+        set flops [concat [lsearch -all -inline -not -exact $flops $last] [list $last]]
+    }
+    return $flops
+}
+
 proc restitch_scan_chains_by_leaf {count ring_chains} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -346,6 +376,7 @@ proc restitch_scan_chains_by_leaf {count ring_chains} {
                 set last [lindex $others end]
                 set flops [concat [lsearch -all -inline -not -exact $flops $last] [list $last]]
             }
+            set flops [keep_off_chain_ends $flops $domains]
 
             lassign [dict get $ends $chain] net tail
             set cross 0

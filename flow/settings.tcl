@@ -8,6 +8,7 @@ set layout_dir $build_dir/layout
 set design lemon_ipf
 set synth_netlist $build_dir/synth/$design.v
 set flow_sdc constraints/lemon_ipf.sdc
+set constraints_dir constraints
 
 # Libraries
 # Layout times at the slow corner. SLVT cells stay in the design where synthesis put
@@ -90,6 +91,8 @@ set tap_distance 25
 set placement_density 0.62
 set scan_chains 16
 set scan_ring_chains {14 15}
+# Flops kept off the chain ends (instance name patterns)
+set scan_end_excluded {}
 
 # Corners from the clock tree on
 # Setup is repaired at SS and hold at FF, with both loaded in one session.

@@ -68,9 +68,12 @@ set_input_delay {*}$ring_clock -max 500 [get_ports $ring_scan_in]
 set_input_delay {*}$ring_clock -min 0 [get_ports $ring_scan_in]
 set_output_delay {*}$ring_clock -max 500 [get_ports $ring_scan_out]
 set_output_delay {*}$ring_clock -min 0 [get_ports $ring_scan_out]
-set_input_delay {*}$core_clock -max 500 [get_ports scan_en]
+# scan_en is held by case analysis in both signed-off modes. Its 250 ps budget here only
+# keeps its tree within a period; at 500 ps, as at 900 MHz, the tree's paths into the
+# ring domain took SLVT repair buffers that no signed-off path needs.
+set_input_delay {*}$core_clock -max 250 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-set_input_delay {*}$ring_clock -add_delay -max 500 [get_ports scan_en]
+set_input_delay {*}$ring_clock -add_delay -max 250 [get_ports scan_en]
 set_input_delay {*}$ring_clock -add_delay -min 0 [get_ports scan_en]
 
 # Resets
