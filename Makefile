@@ -25,12 +25,13 @@ include tools/tools.mk
 export BUILD_DIR := $(BUILD)
 export PLATFORM_DIR
 export THREADS
+export LAYOUT_VARIANT
 
 # build may be a link into the cache, whose folder may not exist on a new machine
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
 .PHONY: eco1-source eco1-synth eco1-layout all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
-	ci-bench-eco1 cts route eco finish hold-report worst-paths handoff handoff-readback handoff-selftest handoff-eco1 handoff-readback-eco1 \
+	ci-bench-eco1 ci-bench-1ghz handoff-1ghz handoff-readback-1ghz cts route eco finish hold-report worst-paths handoff handoff-readback handoff-selftest handoff-eco1 handoff-readback-eco1 \
 	release signoff ci ci-bench tools-check clean FORCE
 
 all: place
@@ -424,6 +425,7 @@ handoff: $(STAMPS)/finish.done
 # in the hand-off folder, and any FAIL line fails the target.
 SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)/timing
 READBACK := $(HANDOFF)/readback
+READBACK_REFERENCE_SDC ?= constraints/func.sdc
 
 handoff-readback:
 	rm -rf $(READBACK)
@@ -432,7 +434,7 @@ handoff-readback:
 	for corner in $(HANDOFF_CORNERS); do \
 		for part in $(HANDOFF_MODES) model reference; do \
 			HANDOFF_DIR=$(HANDOFF) READBACK_DIR=$(READBACK) READBACK_CORNER=$$corner READBACK_PART=$$part \
-				READBACK_REFERENCE_SDC=constraints/func.sdc \
+				READBACK_REFERENCE_SDC=$(READBACK_REFERENCE_SDC) \
 				$(CHECK_TIMEOUT) sta -no_splash -exit flow/handoff_readback.tcl > $(READBACK)/$${part}_$$corner.log 2>&1 \
 				|| echo "readback: $$part $$corner: FAIL, the timer stopped (see $${part}_$$corner.log)"; \
 			grep -h '^readback:' $(READBACK)/$${part}_$$corner.log || true; \
@@ -485,23 +487,42 @@ handoff-eco1: $(STAMPS)/eco1-layout.done
 handoff-readback-eco1:
 	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(ECO1_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_eco1/timing
 
-# Releases 1.0 and 1.1: the whole sign-off of both with the release bars and the own
-# checks, then each layout's hand-off views and their read-back against its sign-off
+# Hand-off views of the 1 GHz grade, with its own constraints, read back against its own
+# sign-off; its abstract is then compared with release 1.1's
+GHZ_HANDOFF := $(GHZ)/handoff
+
+handoff-1ghz: $(STAMPS)/1ghz-finish.done
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(GHZ_LAYOUT) HANDOFF=$(GHZ_HANDOFF) SDC=$(GHZ_SDC) \
+		LAYOUT_VARIANT=$(GHZ_VARIANT)
+
+handoff-readback-1ghz:
+	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(GHZ_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_1ghz/timing \
+		READBACK_REFERENCE_SDC=constraints/1ghz/func.sdc READBACK_CLK_PERIOD_PS=1000
+	$(MAKE) --no-print-directory check-abstract
+
+# Release 1.2: releases 1.0 and 1.1 and the 1 GHz grade, each with the whole sign-off at
+# the release bars and the own checks, then each layout's hand-off views and their
+# read-back against its sign-off
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-readback
 	$(MAKE) --no-print-directory handoff-eco1
 	$(MAKE) --no-print-directory handoff-readback-eco1
+	$(MAKE) --no-print-directory handoff-1ghz
+	$(MAKE) --no-print-directory handoff-readback-1ghz
 
-# The whole sign-off of release 1.0 and of ECO 1, each followed by the own checks on its
-# layout; every part runs whatever the others' verdicts
-signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-synth.done
+# The whole sign-off of release 1.0, of ECO 1 and of the 1 GHz grade, each followed by the
+# own checks on its layout; every part runs whatever the others' verdicts
+signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-synth.done \
+		$(STAMPS)/1ghz-finish.done
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	signoff run $(GHZ_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
 	exit $$status
 
 # CI
@@ -516,12 +537,17 @@ ci-bench:
 ci-bench-eco1: $(STAMPS)/eco1-source.done
 	signoff run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco1
 
+# The same on the grade's RTL at 1.000 ns, with its listed misses
+ci-bench-1ghz: $(STAMPS)/1ghz-source.done
+	signoff run $(GHZ_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1ghz
+
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/summary
 	@passed=0; failed=0; \
 	$(MAKE) --no-print-directory ci-bench > $(BUILD)/ci/bench.log 2>&1 & bench_job=$$!; \
 	$(MAKE) --no-print-directory ci-bench-eco1 > $(BUILD)/ci/bench_eco1.log 2>&1 & bench_eco1_job=$$!; \
+	$(MAKE) --no-print-directory ci-bench-1ghz > $(BUILD)/ci/bench_1ghz.log 2>&1 & bench_1ghz_job=$$!; \
 	if $(MAKE) --no-print-directory ci-flow; then \
 		passed=$$((passed + 1)); echo "ci: ci-flow passed"; flow=1; \
 	else \
@@ -547,6 +573,11 @@ ci:
 	else \
 		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_eco1.log; echo "ci: bench of ECO 1 FAILED"; \
 	fi; \
+	if wait $$bench_1ghz_job; then \
+		passed=$$((passed + 1)); tail -3 $(BUILD)/ci/bench_1ghz.log; echo "ci: bench of the 1 GHz grade passed"; \
+	else \
+		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_1ghz.log; echo "ci: bench of the 1 GHz grade FAILED"; \
+	fi; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary; \
 	[ $$failed = 0 ]
 
@@ -569,7 +600,7 @@ MACRO_MODELS := model/fakeram_256x64.v model/fakeregfile_128x64.v model/fakeregf
 CHECK_TIMEOUT := timeout --kill-after=30 1200
 
 .PHONY: check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
-	check-release-checksums check-selftest own-checks own-checks-eco1
+	check-release-checksums check-abstract check-selftest own-checks own-checks-eco1 own-checks-1ghz
 
 check-slvt:
 	$(call layout_check,checks/slvt_share.tcl,$(SLVT_LAYOUT))
@@ -589,12 +620,13 @@ check-reset-x:
 # The testbench's workload run with a checker bound to every macro clock pin. It reaches
 # inside the design, which the testbench itself must not, so it runs here and not in the
 # sign-off bench. The simulator exits 0 on a failed run, so the verdict comes from its log.
+BENCH_PERIOD_NS ?= 1.111
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2> /dev/null)
 BENCH_DIR ?= tb
 
 macro_clock_run = ( { $(CHECK_TIMEOUT) $(call simulate,lemon_ipf_tb,-I $(BENCH_DIR) checks/icg_model.v $(1) \
 		$(filter-out $(BENCH_DIR)/lemon_ipf_tb.sv,$(BENCH_FILES)) checks/macro_clock_check.sv $(BENCH_DIR)/lemon_ipf_tb.sv,\
-		+test=workload +period_ns=1.111 +macro_clock_check) > $(2) 2>&1 || true; }; \
+		+test=workload +period_ns=$(BENCH_PERIOD_NS) +macro_clock_check) > $(2) 2>&1 || true; }; \
 	grep -h '^gated macro clock edges\|^BENCH\|rose' $(2) | cut -c1-200 || true; \
 	if grep -q '^BENCH PASS' $(2) && grep -q '^gated macro clock edges' $(2); then \
 		echo "FIGURE macro_clock_violations 0"; echo "macro-clocks: PASS"; \
@@ -635,6 +667,13 @@ RELEASE_RECORD ?= runs/release-1.0.sha256
 check-release-checksums:
 	$(PYTHON) checks/layout_checksums.py $(RELEASE_DEF) $(RELEASE_GDS) $(RELEASE_RECORD)
 
+# The grade's abstract against release 1.1's: only the obstructions may differ
+ABSTRACT_REFERENCE ?= $(ECO1)/handoff/$(TOP).lef
+ABSTRACT ?= $(GHZ)/handoff/$(TOP).lef
+
+check-abstract:
+	$(PYTHON) checks/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ABSTRACT)
+
 # Each check must run on its faulty input in tests/cases and report the fault there
 expect_fault = if $(1) > $(CHECKS)/selftest_$(2).log 2>&1; then \
 		grep -h '^FIGURE' $(CHECKS)/selftest_$(2).log; echo "selftest: $(2) passed its faulty input"; exit 1; \
@@ -651,6 +690,7 @@ check-selftest: $(CHECKS)/cells.v
 	@$(call expect_fault,$(call reset_x_run,$(RTL:rtl/ipf_reset_sync.sv=tests/cases/reset_x_bad_sync.sv)),reset-x)
 	@$(call expect_fault,$(call scan_run,tests/cases/scan_bad.v),scan)
 	@$(call expect_fault,$(PYTHON) checks/feed_points.py $(CONFIG) tests/cases/power_sources_bad.toml,feed-points)
+	@$(call expect_fault,$(PYTHON) checks/compare_abstracts.py tests/cases/abstract_reference.lef tests/cases/abstract_bad.lef,abstract)
 	@$(call expect_fault,$(PYTHON) checks/layout_checksums.py tests/cases/layout_checksums_bad.def tests/cases/layout_checksums_bad.gds $(RELEASE_RECORD),release-checksums)
 	@$(call expect_fault,$(call macro_clock_run,$(RTL:rtl/ipf_sram_1r1w_64x64.sv=tests/cases/macro_clock_bad_regfile.sv),$(CHECKS)/selftest_macro_clocks_sim.log),macro-clocks)
 
@@ -680,6 +720,14 @@ own-checks-eco1: $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-source.done
 		SCAN_LAYOUT=$(ECO1_LAYOUT)/final.odb GDS_FILE=$(ECO1_LAYOUT)/final.gds \
 		RELEASE_DEF=$(ECO1_LAYOUT)/final.def RELEASE_GDS=$(ECO1_LAYOUT)/final.gds RELEASE_RECORD=runs/release-1.1.sha256 \
 		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-release-checksums"
+
+# The same checks on the grade's layout and RTL, with its feed points against its own grid
+own-checks-1ghz: $(STAMPS)/1ghz-finish.done $(STAMPS)/1ghz-source.done
+	@$(MAKE) --no-print-directory own-checks CHECKS=$(GHZ)/checks DESIGN_JSON=$(GHZ)/design.json \
+		BENCH_DIR=$(GHZ_SOURCE)/tb BENCH_PERIOD_NS=$(GHZ_PERIOD_NS) SLVT_LAYOUT=$(GHZ_LAYOUT)/final.odb \
+		GRID_LAYOUT=$(GHZ_LAYOUT)/final.odb SCAN_LAYOUT=$(GHZ_LAYOUT)/final.odb GDS_FILE=$(GHZ_LAYOUT)/final.gds \
+		FEED_POINTS_CONFIGS=$(GHZ_CONFIG) FEED_POINTS_FILE=$(GHZ_LAYOUT)/power_sources.toml \
+		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points"
 
 # Known risks
 # Track use of M6 and M7 around the macro row, the retire line fan-out and the lower

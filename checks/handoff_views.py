@@ -40,7 +40,7 @@ PORTS = [
     ("retire_line", 42, "input", "clk", 550, "south"),
 ]
 EDGE_LAYER = {"south": "M5", "west": "M4"}
-PERIOD = {"clk": 1111.0, "ring_clk": 8000.0}
+PERIOD = {"clk": float(os.environ.get("READBACK_CLK_PERIOD_PS", "1111")), "ring_clk": 8000.0}
 
 # The fold and the region never read the two lowest bits of a target, so these inputs
 # are left unconnected and have no arc

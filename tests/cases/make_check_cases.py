@@ -125,15 +125,32 @@ def checksum_case(def_path, gds_path):
     layout.write(gds_path)
 
 
+# Two abstracts of one block: the second moves one pin shape and changes the obstructions,
+# of which only the pin is a fault
+def abstract_case(moved):
+    shift = 0.048 if moved else 0.0
+    obstruction = "      RECT 1.000 1.000 19.000 9.000 ;\n" + ("      RECT 2.000 2.000 3.000 3.000 ;\n" if moved else "")
+    return ("# Written by tests/cases/make_check_cases.py; "
+            f"{'a faulty input' if moved else 'the reference'} for the abstract check\n"
+            "VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n\n"
+            "MACRO lemon_ipf\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 20.000 BY 10.000 ;\n"
+            "  PIN clk\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER M4 ;\n"
+            "        RECT 0.000 4.976 0.500 5.024 ;\n    END\n  END clk\n"
+            "  PIN pf_ready[0]\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER M5 ;\n"
+            f"        RECT {10.000 + shift:.3f} 0.000 {10.048 + shift:.3f} 0.500 ;\n    END\n  END pf_ready[0]\n"
+            "  OBS\n    LAYER M1 ;\n" + obstruction + "  END\nEND lemon_ipf\n\nEND LIBRARY\n")
+
+
 def main():
     for name, text in (("slvt_bad.def", slvt_case()), ("grid_bad.def", grid_case()), ("scan_bad.v", scan_case()),
-                       ("power_sources_bad.toml", feed_points_case())):
+                       ("power_sources_bad.toml", feed_points_case()),
+                       ("abstract_reference.lef", abstract_case(False)), ("abstract_bad.lef", abstract_case(True))):
         with open(os.path.join(FOLDER, name), "w") as output:
             output.write(text)
     gds_case(os.path.join(FOLDER, "upper_layers_bad.gds"))
     checksum_case(os.path.join(FOLDER, "layout_checksums_bad.def"), os.path.join(FOLDER, "layout_checksums_bad.gds"))
-    print("cases: slvt_bad.def, grid_bad.def, scan_bad.v, power_sources_bad.toml, upper_layers_bad.gds, "
-          "layout_checksums_bad.def, layout_checksums_bad.gds")
+    print("cases: slvt_bad.def, grid_bad.def, scan_bad.v, power_sources_bad.toml, abstract_reference.lef, "
+          "abstract_bad.lef, upper_layers_bad.gds, layout_checksums_bad.def, layout_checksums_bad.gds")
 
 
 if __name__ == "__main__":
