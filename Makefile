@@ -502,15 +502,14 @@ handoff-readback-1ghz:
 
 # Release 1.2: releases 1.0 and 1.1 and the 1 GHz grade, each with the whole sign-off at
 # the release bars and the own checks, then each layout's hand-off views and their
-# read-back against its sign-off
+# read-back against its sign-off; every part runs whatever the others' verdicts
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff-readback
-	$(MAKE) --no-print-directory handoff-eco1
-	$(MAKE) --no-print-directory handoff-readback-eco1
-	$(MAKE) --no-print-directory handoff-1ghz
-	$(MAKE) --no-print-directory handoff-readback-1ghz
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
+	for step in handoff handoff-readback handoff-eco1 handoff-readback-eco1 handoff-1ghz handoff-readback-1ghz; do \
+		$(MAKE) --no-print-directory $$step || { status=1; echo "release: $$step FAILED"; }; \
+	done; \
+	exit $$status
 
 # The whole sign-off of release 1.0, of ECO 1 and of the 1 GHz grade, each followed by the
 # own checks on its layout; every part runs whatever the others' verdicts
