@@ -9,6 +9,7 @@
 #   MEASURE_LATENCIES         time with ideal clocks that reach each pin in this file at its
 #                             recorded arrival, and the rest at the registers' mean
 #   MEASURE_SDC               constraints to time with; the flow's by default
+#   MEASURE_SLACK_MAX         group the endpoints up to this slack (ps), 0 by default
 #   MEASURE_LABEL             name printed on every line
 # Lines that start with "measure:" are the results.
 
@@ -137,7 +138,8 @@ proc group_of {endpoint} {
 
 set worst [worst_slack -$path_delay]
 set total [total_negative_slack -$path_delay]
-set ends [find_timing_paths -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+set slack_max [expr {[info exists ::env(MEASURE_SLACK_MAX)] ? $::env(MEASURE_SLACK_MAX) : 0.0}]
+set ends [find_timing_paths -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max]
 set groups [dict create]
 foreach end $ends {
     set endpoint [get_full_name [get_property $end endpoint]]
@@ -155,12 +157,12 @@ foreach end $ends {
     }
     dict set groups $group [list $count $least $at $from]
 }
-puts [format "measure: %s %s at %s, worst %.1f ps, total %.1f ps, %d failing endpoints in %d groups" \
-    $label $check $corner $worst $total [llength $ends] [dict size $groups]]
+puts [format "measure: %s %s at %s, worst %.1f ps, total %.1f ps, %d endpoints up to %.1f ps in %d groups" \
+    $label $check $corner $worst $total [llength $ends] $slack_max [dict size $groups]]
 set rows [lsort -real -index 2 [lmap {group entry} $groups { list $group {*}$entry }]]
 foreach row $rows {
     lassign $row group count least at from
-    puts [format "measure: %s %s group %-60s %5d failing, worst %7.1f ps at %s from %s" $label $check $group $count $least $at $from]
+    puts [format "measure: %s %s group %-60s %5d endpoints, worst %7.1f ps at %s from %s" $label $check $group $count $least $at $from]
 }
 
 # The worst pf_ready path in four parts

@@ -15,6 +15,22 @@ lemon_ipf,setup_slack_ns,0.067495
 lemon_ipf,synth_cells,45005
 lemon_ipf,timed_endpoints,45570
 lemon_ipf,wire_length_um,429369
+lemon_ipf_1ghz,bench_latency_cycles,11
+lemon_ipf_1ghz,bench_lookups_per_100_cycles,200
+lemon_ipf_1ghz,bench_prefetches_per_100_cycles,200
+lemon_ipf_1ghz,cell_area_um2,8221.66
+lemon_ipf_1ghz,core_area_um2,34991.8
+lemon_ipf_1ghz,die_area_um2,36726.9
+lemon_ipf_1ghz,excepted_endpoints,2200
+lemon_ipf_1ghz,exceptions,14
+lemon_ipf_1ghz,hold_slack_ns,0.010694
+lemon_ipf_1ghz,max_delays_ns,11.5
+lemon_ipf_1ghz,period_ns,1
+lemon_ipf_1ghz,power_mw,52.9797
+lemon_ipf_1ghz,setup_slack_ns,0.032135
+lemon_ipf_1ghz,synth_cells,44569
+lemon_ipf_1ghz,timed_endpoints,46226
+lemon_ipf_1ghz,wire_length_um,451288
 lemon_ipf_eco1,bench_latency_cycles,11
 lemon_ipf_eco1,bench_lookups_per_100_cycles,200
 lemon_ipf_eco1,bench_prefetches_per_100_cycles,200
