@@ -388,8 +388,12 @@ HANDOFF_LAYOUT ?= $(LAYOUT)
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
 MODEL_SDC := $(HANDOFF_LOGS)/model.sdc
+# The flow constraints of the layout and the stage that finishes it. The grade passes its
+# own, so that no stage of release 1.0 is built with them.
+HANDOFF_SDC ?= $(SDC)
+HANDOFF_AFTER ?= $(STAMPS)/finish.done
 
-handoff: $(STAMPS)/finish.done
+handoff: $(HANDOFF_AFTER)
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/platform $(HANDOFF_LOGS)
 	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF)/$(TOP).gds
@@ -397,7 +401,7 @@ handoff: $(STAMPS)/finish.done
 	cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF)/$(TOP).v
 	cp flow/stack.tcl $(HANDOFF)/stack.tcl
 	cp $(PLATFORM_FILES) $(PLATFORM_DIR)/asap7.lyt $(HANDOFF)/platform/
-	grep -v '^ *set_driving_cell' $(SDC) > $(MODEL_SDC)
+	grep -v '^ *set_driving_cell' $(HANDOFF_SDC) > $(MODEL_SDC)
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_STEP=parasitics openroad -threads $(THREADS) -exit flow/handoff.tcl \
 		> $(HANDOFF_LOGS)/parasitics.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/parasitics.log; exit 1; }
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_STEP=abstract $(call layout_stage,flow/handoff.tcl) > $(HANDOFF_LOGS)/abstract.log 2>&1 \
@@ -492,8 +496,8 @@ handoff-readback-eco1:
 GHZ_HANDOFF := $(GHZ)/handoff
 
 handoff-1ghz: $(STAMPS)/1ghz-finish.done
-	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(GHZ_LAYOUT) HANDOFF=$(GHZ_HANDOFF) SDC=$(GHZ_SDC) \
-		LAYOUT_VARIANT=$(GHZ_VARIANT)
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(GHZ_LAYOUT) HANDOFF=$(GHZ_HANDOFF) HANDOFF_SDC=$(GHZ_SDC) \
+		HANDOFF_AFTER= LAYOUT_VARIANT=$(GHZ_VARIANT)
 
 handoff-readback-1ghz:
 	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(GHZ_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_1ghz/timing \

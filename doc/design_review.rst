@@ -9,7 +9,8 @@ findings. D1 to D4 come from a second reading of the plan after the first
 fixes, and D5 and D6 from a reading of the exact decisions that the
 specification now holds. D7 is a fault found while the RTL was integrated,
 and D8 one that the first full sign-off found. E1 to E4 come from the review of
-the plan of ECO 1 (release 1.1).
+the plan of ECO 1 (release 1.1), and S1 to S4 from the review of the plan of
+the 1 GHz grade (release 1.2).
 Every fix is in the specification. The runs named ``+test=...`` are the
 testbench runs, and the ``check-...`` targets the own checks, of the
 verification plan. Sign-off checks are named by the command's check names.
@@ -241,3 +242,49 @@ verification plan. Sign-off checks are named by the command's check names.
      - Listed as an incompatibility of release 1.1 in the interface document.
        No two-bit encoding keeps both 0 and 3 meaning every slot.
      - ``+test=ring_regs``, the all-ones write reading back ``0x7``
+   * - S1
+     - ``head_line`` was already chosen last by ``pf_ready`` in the RTL, so the
+       441 ps after the 500 ps budget at 900 MHz is port buffer, hold cells,
+       a tree of about 140 loads a lane and the multiplexer. An RTL late
+       select alone would leave the group about 49 ps short at 1.000 ns.
+     - serious
+     - The group is physical work: the queue head flops are held under the
+       prefetch pins during placement, and only ``head_valid`` and ``free``
+       get a late select in the RTL. The worst ``pf_ready`` path is split
+       into its four parts before and after.
+     - runs records 25 and 26 (split before and after), sign-off ``slack`` of
+       ``lemon_ipf_1ghz``
+   * - S2
+     - The plan's baseline was release 1.0. Release 1.1's worst path, a hit
+       mask into an entry offset through the ECO 1 masking, met only through
+       an early clock tap chosen by hand, which a new tree does not have and
+       neither planned measurement would show.
+     - serious
+     - Release 1.1 is the baseline, measured routed and placed with its
+       insertion delays. Ten ``skipped_slots`` copies, one for each hit and
+       slot above 0, each with its own decode, are placed among their mask
+       flops. Useful skew is chosen by query in the clock-tree script (none
+       was needed), and the copies never end a scan chain.
+     - runs records 25 and 26, sign-off ``slack``, ``clocks`` and ``equiv``
+       of ``lemon_ipf_1ghz``
+   * - S3
+     - A look-ahead register has no partner in release 1.1's netlist, so the
+       equivalence check against release 1.1 fails on it.
+     - minor
+     - The grade's RTL keeps release 1.1's register set and adds only exact
+       copies. No look-ahead state was needed, and ``[[retimed]]`` is empty.
+     - sign-off ``equiv`` of ``lemon_ipf_1ghz`` against the synthesis of
+       release 1.1's RTL
+   * - S4
+     - The ECO 1 rules apply every ``eco/*.patch``, and the 1,111 ps
+       constraints and the flow's Vt settings feed every configuration, so
+       the grade's files would change release 1.1. Only release 1.0 had
+       recorded checksums.
+     - minor
+     - The grade's RTL patch is in ``grade/``, its constraints in
+       ``constraints/1ghz/``, its layout settings in ``flow/grade_1ghz.tcl``,
+       named by ``LAYOUT_VARIANT``, and its builds under ``build/1ghz``.
+       Release 1.1's DEF and date-free GDS checksums are recorded and
+       checked in its own checks.
+     - ``check-release-checksums`` in ``make own-checks`` and ``make
+       own-checks-eco1`` (``make release``)

@@ -438,6 +438,55 @@ everything in the sections above. The changes are these.
 * Power at TT in the workload rises from 49.9 to 50.0 mW, and the IR drop
   stays at 1.39% on VDD and 1.41% on VSS.
 
+Release 1.2: the 1 GHz grade
+============================
+
+Release 1.2 holds release 1.1 unchanged and adds the 1 GHz grade
+(``lemon_ipf_1ghz``), the same block closed at a 1.000 ns ``clk``. It is a
+drop-in replacement for release 1.1: the abstract has release 1.1's outline,
+pins, pin order, supply straps and feed points, and differs only in its
+obstructions (``make check-abstract``). Software, the interface, the port
+budgets in picoseconds and the reset sequence are those of release 1.1.
+
+To use the grade, chip integration swaps these views for those in
+``build/1ghz/handoff/`` (``make handoff-1ghz``, read back by ``make
+handoff-readback-1ghz``): GDS, DEF, netlist, Liberty at SS and FF, SPEF, and
+the constraints of both modes at both corners. The constraints carry the
+1.000 ns clock and a clock-crossing bound of 1,000 ps. The netlist is a new
+implementation, so the scan chains differ from release 1.1's in their order
+and a chip-level pattern set must be generated from it. The clock tree and
+its insertion delay are new as well.
+
+.. list-table:: The grade at the chip
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Grade
+     - Release 1.1
+   * - ``clk`` period
+     - 1.000 ns
+     - 1.111 ns
+   * - mean clock arrival at the clk registers, SS
+     - 291.4 ps
+     - 294.5 ps
+   * - port skew at SS
+     - 32.8 ps (bar 50)
+     - 25.4 ps (bar 55.6)
+   * - power at TT in the workload
+     - 52.98 mW
+     - 49.96 mW
+   * - static IR drop, VDD and VSS
+     - 1.50%, 1.50%
+     - 1.39%, 1.41%
+
+One reset rule is new. When ``rst_n`` and ``ring_rst_n`` are asserted
+together, ``rst_n`` must stay low for at least four ``ring_clk`` periods
+(32 ns). With a shorter ``rst_n`` pulse the clk domain can leave reset while
+a control copy from before the reset is still in flight, take that copy, and
+start lookups before the ring domain is out of reset (the specification,
+section 1 GHz speed grade). This is an open item of the grade's sign-off.
+
 Known limits
 ============
 

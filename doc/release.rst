@@ -2,6 +2,84 @@
 Lemon-IPF release notes
 ============================
 
+Release 1.2
+===========
+
+Release 1.2 holds release 1.1 unchanged and adds the 1 GHz grade,
+``lemon_ipf_1ghz``: release 1.1's function closed at a 1.000 ns ``clk`` as a
+new layout from synthesis, in release 1.1's outline and pins. The grade's RTL
+patch (``grade/rtl.patch``) adds exact copies of ``skipped_slots`` and of the
+retire line's region bits and chooses ``head_valid`` and ``free`` last by
+``pf_ready``; no register of release 1.1 is added or removed in function.
+The specification's section 1 GHz speed grade describes the changes, and
+runs records 25 and 26 the measurement and the runs.
+
+The grade is not signed off. Its sign-off ends in SIGNOFF OPEN with 25
+checks passed: the testbench's ``reset_both`` run fails at 1.000 ns, on the
+grade's RTL and on release 1.1's alike, and coverage, mutants and the gate
+simulations, which need every run, are open with it. The cause is a reset
+race in the control crossings that the shorter period exposes. The
+integration notes give the reset rule that avoids it. Every other check,
+equivalence with release 1.1 and ``[frozen]`` outline and pins among them,
+passed, and so did the own checks on its layout. The hand-off read-back of
+the grade finds its Liberty models up to 4.95 ps optimistic on scan input
+hold arcs against the 3.0 ps allowed, and is listed as a miss.
+
+``make release`` builds all three from one clean checkout and checks the DEF
+and date-free GDS of releases 1.0 and 1.1 against their recorded checksums
+(``runs/release-1.0.sha256``, ``runs/release-1.1.sha256``). Runs record 27
+describes the release run.
+
+Views
+-----
+
+``make handoff-1ghz`` writes the grade's views to ``build/1ghz/handoff/``
+with the same files as release 1.0. The abstract equals release 1.1's but for
+its obstructions (``make check-abstract``); the constraints carry the 1.000 ns
+clock.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 1 GHz grade
+     - Release 1.1
+   * - setup at SS, hold at FF
+     - +32.1 ps, +10.7 ps
+     - +41.1 ps, +10.1 ps
+   * - port skew at SS, clock slew at TT
+     - 32.8 ps, 26.7 ps
+     - 25.4 ps, 25.9 ps
+   * - static IR drop, VDD and VSS
+     - 1.50%, 1.50%
+     - 1.39%, 1.41%
+   * - power at TT in the workload
+     - 52.98 mW
+     - 49.96 mW
+   * - SLVT share of cells
+     - 1.90%
+     - 0%
+   * - cell area
+     - 8,221.7 um2
+     - 8,193.3 um2
+   * - placed cells without taps, fill and macros
+     - 52,929
+     - 53,176
+   * - lookups and prefetches per 100 cycles, latency
+     - 200, 200, 11 cycles (12 worst)
+     - 200, 200, 11 cycles (12 worst)
+
+Known limits
+------------
+
+Those of release 1.1 hold for the grade too, except the early clock of the
+``skipped_slots`` flops, which the grade does not need. In addition, the
+reset race and the read-back gap above stand open.
+
 Release 1.1
 ===========
 

@@ -1573,3 +1573,199 @@ ports, pins, pin order, outline, placement and the clock tree of the release
 1.0 layout, with the new cells excepted by name, and judges four goals that
 were set from the estimate before the first run: at most 400 cells added,
 none removed, none moved and at most 1,850 nets rerouted.
+
+1 GHz speed grade
+=================
+
+The 1 GHz grade (``lemon_ipf_1ghz``, release 1.2) implements release 1.1's
+function at a 1.000 ns ``clk`` as a drop-in replacement: the same ports,
+registers, reset values, latencies in cycles, outline and pins. Every other
+target keeps its absolute value, so the port budgets, the ring and shift
+clocks, the uncertainty and the derates are those of the sections above. The
+grade is a new implementation from synthesis, not a change of release 1.1's
+layout, and its sign-off configuration keeps release 1.1's ports, pins, pin
+order and outline under ``[frozen]``.
+
+The grade's files are its own, so releases 1.0 and 1.1 still rebuild byte for
+byte. Its RTL patch is ``grade/rtl.patch``, applied after the ECO 1 patches
+to a copy under ``build/1ghz``. Its constraints are in ``constraints/1ghz``,
+and its layout settings in ``flow/grade_1ghz.tcl``, which the layout scripts
+read when ``LAYOUT_VARIANT`` names it.
+
+What changed in the RTL
+-----------------------
+
+The patch keeps release 1.1's register set and adds only exact copies, so the
+sign-off's equivalence check proves the grade's netlist against the synthesis
+of release 1.1's RTL, register by register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Unit
+     - Change
+     - Registers
+   * - queue
+     - ``head_valid`` and ``free`` are formed for ``pf_ready`` high and low
+       from registers and the filter's lines, and ``pf_ready`` chooses last,
+       as it already did for ``head_line``
+     - none added
+   * - expansion
+     - one copy of ``skipped_slots`` for each hit and slot above 0, each with
+       its own decode of the 32 mask bits of its slot; slot 2 needs bit 1
+       alone. The originals decide only whether a hit keeps a line.
+     - 10 copies of station 1's ``dst_data[2:1]``, loaded from its hold
+       register on its load
+   * - training
+     - one copy of the retire line's region bits for each pair of open
+       footprints, each pair's compare reading its own copy
+     - 4 x 37 copies of ``pin_line[41:5]``
+   * - ring station, crossing
+     - the hold register and load of station 1's control crossing are brought
+       out to the copies
+     - none added
+
+No look-ahead state was needed, so ``[[retimed]]`` is empty.
+
+Floorplan, Vt and clock tree
+----------------------------
+
+Macros, pins, power grid and feed points are those of release 1.1, placed by
+the same floorplan script. Three placement rules are new. The 272 queue head
+flops (``head_line``, ``head_valid``, ``free``) are held in a region under the
+prefetch pins during global placement (x 100 to 172 um, y up to 20 um), each
+``skipped_slots`` copy is moved to the middle of the 32 mask flops that its
+decode serves, and each retire line copy to the middle of the region flops of
+its two open footprints. Holding each expansion entry's flops in a box of its
+own was tried twice and left out, because it cost 130 to 200 ps at placement
+(runs record 26).
+
+SLVT is open to the repairs, which size only cells on failing paths. The
+finished layout has 1.90% SLVT cells, against a plan of about 10%. The flow's
+``scan_en`` budget is 250 ps instead of 500 ps, because both signed-off modes
+hold the pin by case analysis and a first run spent SLVT buffers on its tree.
+
+The clock tree is built as for release 1.1, with the macros hung early on the
+register tree. After setup repair on the tree a query gives a register that
+still misses setup a later clock if every path it launches has room for it.
+It found none, so the grade has no useful skew. The ``skipped_slots`` copies
+never end a scan chain, where the port-skew bar of 50 ps would judge them.
+
+Where the period went
+---------------------
+
+Release 1.1 timed at 1.000 ns on its own sign-off extraction missed setup by
+78.1 ps at 888 endpoints (runs record 25). The grade meets it with 32.1 ps to
+spare (runs record 26).
+
+.. list-table:: Worst setup slack at SS by group, at 1.000 ns
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - Release 1.1
+     - Grade
+     - Change
+   * - expansion entry ``offset``
+     - -78.1 ps
+     - +58.9 ps
+     - +137.0 ps
+   * - expansion entry ``rest``
+     - -74.0 ps
+     - +43.6 ps
+     - +117.6 ps
+   * - expansion entry ``more``, ``pair``, ``next``
+     - -67.0 ps
+     - +55.1 ps
+     - +122.1 ps
+   * - queue ``head_line``
+     - -48.7 ps
+     - +44.1 ps
+     - +92.8 ps
+   * - queue ``head_valid``, ``free``
+     - -40.2 ps
+     - +38.2 ps
+     - +78.4 ps
+   * - training ``mark_distance``
+     - -36.8 ps
+     - +56.8 ps
+     - +93.6 ps
+   * - station counters
+     - -34.0 ps
+     - +83.7 ps
+     - +117.7 ps
+   * - expansion entry clock gates
+     - -31.9 ps
+     - +95.2 ps
+     - +127.1 ps
+   * - training ``pin_line`` copies (new)
+     - -
+     - +32.2 ps
+     - -
+
+Most of the gain comes from a layout made for the period: placement, the tree
+and every repair worked against 1.000 ns, with SLVT where a path needed it.
+A first run with release 1.1's RTL and no placement rules already met setup
+(+47.2 ps), but with 7.64% SLVT, 6,114 repair buffers and 2,619 hold cells.
+The copies, the queue region and the narrower ``scan_en`` budget brought that
+down to 1.90% SLVT, 3,813 repair buffers and 2,161 hold cells. The retire
+line copies moved the worst path: they sit beside their footprints, 50 um
+from the retire pins, and the 550 ps input budget now binds there.
+
+The worst ``pf_ready`` path at 1.000 ns, split as in runs record 25:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Path
+     - Port buffer
+     - Hold cells
+     - Tree
+     - Multiplexer
+     - Slack
+   * - release 1.1, ``head_line[0][1][32]``
+     - 51.1 ps
+     - 68.7 ps
+     - 102.9 ps
+     - 229.4 ps
+     - -48.7 ps
+   * - grade, ``head_valid[1][1]``
+     - 28.3 ps
+     - 125.8 ps
+     - 48.8 ps
+     - 148.3 ps
+     - +38.2 ps
+   * - grade, ``head_line[0][1][37]``
+     - 36.5 ps
+     - 58.6 ps
+     - 125.5 ps
+     - 120.6 ps
+     - +44.1 ps
+
+The multiplexer part fell by about 100 ps. The hold cells stay on the trunk,
+because every branch needs them: the head flops are clocked at the registers'
+mean (178.8 against 178.5 ps at FF), and ``pf_ready`` has a least input
+delay of 0, so each flop wants about the same padding. Holding the port's
+net out of hold repair only moved the padding behind the port buffer.
+
+Reset race at 1.000 ns
+----------------------
+
+The testbench's ``reset_both`` run fails on the grade's RTL at 1.000 ns, and
+on release 1.1's RTL too. Both resets fall together, ``rst_n`` for 20 ns and
+``ring_rst_n`` for 700 ns. The ring domain's reset takes hold up to three
+``ring_clk`` periods after its pin, so a control transfer in flight keeps
+its request high for up to about 26 ns, while the clk domain is out of reset
+after 24 ns and its request synchronizer is not reset. The clk domain then
+completes that transfer, sets ``ctrl_valid`` with the values held before the
+reset, and starts lookups while the ring domain is still in reset. The
+section Resets asks that lookups wait for the ring domain in this case. With
+the bench's seeds, 12 of 200 fail at 1.000 ns and none of 600 at 1.05 or
+1.111 ns. Holding ``rst_n`` low for 32 ns in a copy of the run made all 200
+pass. A fix in the RTL, such as an acknowledge that resets high, changes the
+reset of every crossing and so release 1.1's function, which this grade
+keeps. The run and the checks that need it stand open in
+``signoff/pending``, and the integration notes give the reset rule that
+avoids the race.

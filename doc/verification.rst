@@ -468,3 +468,51 @@ Known gaps of ECO 1:
   that sits in a waiter in exactly that cycle is reached only by chance, about
   once in ten changes.
 * The surviving mutant above, which no port can see.
+
+1 GHz grade
+===========
+
+The 1 GHz grade (release 1.2) runs release 1.1's testbench and model, the
+locked files with the ECO 1 patches, unchanged on its own RTL, with
+``+period_ns=1.0``. Nothing in the bench was added for the grade. The
+grade's RTL differs from release 1.1's by exact register copies and by logic
+moved within a cycle, so the sign-off's equivalence check against the
+synthesis of release 1.1's RTL covers the change as a whole, and the bench
+covers it as function.
+
+.. list-table:: Results on the grade
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Check
+     - Result
+     - Figures
+   * - sign-off bench at 1.000 ns
+     - fail, open
+     - 15 of 16 items; ``reset_both`` fails (runs record 26)
+   * - sign-off coverage, mutants, gatesim at 1.000 ns
+     - open
+     - not judged while a run fails
+   * - bench, coverage and mutants with the clock at 1.111 ns
+     - pass
+     - 16 of 16 items, lines 99.8%, branches 99.6%, mutants 30 of 30 and
+       20 of 20; a copy of the grade's ``design.json``, not a sign-off of
+       the grade
+   * - sign-off equiv and rtl
+     - pass
+     - against release 1.1's synthesis and against the grade's RTL
+   * - own checks on the grade's layout
+     - pass
+     - 7 of 7: SLVT 1.90%, grid 12.05%, no upper-layer shape, no unknown
+       control output, no macro clock violation, 16 chains shifting, feed
+       points equal to the grid script's
+   * - hand-off read-back
+     - fail
+     - every part passes but the Liberty models, up to 4.95 ps optimistic on
+       scan input hold arcs (3.0 ps allowed)
+
+The failing run is a reset race, not a fault of the grade's changes: it fails
+the same way on release 1.1's RTL at 1.000 ns, in 12 of 200 seeds, and in
+none of 600 at 1.111 ns. Release 1.1's known surviving mutant (the clock-gate
+enable of open footprint 7's state) was set aside by the mutant check's rule
+in the 1.111 ns run.

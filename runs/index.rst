@@ -135,3 +135,21 @@ that figure.
      - 0
      - 0
      - 8,193 (1.0: 8,156)
+   * - 25 release 1.1 timed at 1.000 ns, routed and placed
+     - a5cfc9b
+     - measurement
+     - -78.1 (placed: -18.1)
+     - -23,955
+     - +10.1
+     - -
+     - -
+     - 8,193
+   * - 26 1 GHz grade, run 3, SIGNOFF OPEN (reset_both run open)
+     - 1972ca8
+     - full sign-off
+     - +32.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 8,222
