@@ -492,7 +492,7 @@ handoff-readback-eco1:
 	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(ECO1_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_eco1/timing
 
 # Hand-off views of the 1 GHz grade, with its own constraints, read back against its own
-# sign-off; its abstract is then compared with release 1.1's
+# sign-off; make release then compares its abstract with release 1.1's
 GHZ_HANDOFF := $(GHZ)/handoff
 
 handoff-1ghz: $(STAMPS)/1ghz-finish.done
@@ -502,7 +502,6 @@ handoff-1ghz: $(STAMPS)/1ghz-finish.done
 handoff-readback-1ghz:
 	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(GHZ_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_1ghz/timing \
 		READBACK_REFERENCE_SDC=constraints/1ghz/func.sdc READBACK_CLK_PERIOD_PS=1000
-	$(MAKE) --no-print-directory check-abstract
 
 # Release 1.2: releases 1.0 and 1.1 and the 1 GHz grade, each with the whole sign-off at
 # the release bars and the own checks, then each layout's hand-off views and their
@@ -510,7 +509,7 @@ handoff-readback-1ghz:
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
-	for step in handoff handoff-readback handoff-eco1 handoff-readback-eco1 handoff-1ghz handoff-readback-1ghz; do \
+	for step in handoff handoff-readback handoff-eco1 handoff-readback-eco1 handoff-1ghz handoff-readback-1ghz check-abstract; do \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "release: $$step FAILED"; }; \
 	done; \
 	exit $$status
@@ -577,7 +576,7 @@ ci:
 		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_eco1.log; echo "ci: bench of ECO 1 FAILED"; \
 	fi; \
 	if wait $$bench_1ghz_job; then \
-		passed=$$((passed + 1)); tail -3 $(BUILD)/ci/bench_1ghz.log; echo "ci: bench of the 1 GHz grade passed"; \
+		passed=$$((passed + 1)); tail -3 $(BUILD)/ci/bench_1ghz.log; echo "ci: bench of the 1 GHz grade passed but for the items of signoff/pending"; \
 	else \
 		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_1ghz.log; echo "ci: bench of the 1 GHz grade FAILED"; \
 	fi; \

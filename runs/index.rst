@@ -153,3 +153,12 @@ that figure.
      - 0
      - 0
      - 8,222
+   * - 27 release 1.2: SIGNOFF PASS for 1.0 and 1.1, the grade FAIL at the release bars (reset_both open)
+     - 2a6f9b7
+     - sign-off, own checks, hand-off of all three
+     - +32.1 (1.1: +41.1, 1.0: +67.5)
+     - 0
+     - +10.7 (1.1: +10.1, 1.0: +9.3)
+     - 0
+     - 0
+     - 8,222 (1.1: 8,193, 1.0: 8,156)
