@@ -30,7 +30,7 @@ export LAYOUT_VARIANT
 # build may be a link into the cache, whose folder may not exist on a new machine
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
-.PHONY: eco1-source eco1-synth eco1-layout all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
+.PHONY: images-1ghz eco1-source eco1-synth eco1-layout all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
 	ci-bench-eco1 ci-bench-1ghz handoff-1ghz handoff-readback-1ghz cts route eco finish hold-report worst-paths handoff handoff-readback handoff-selftest handoff-eco1 handoff-readback-eco1 \
 	release signoff ci ci-bench tools-check clean FORCE
 
@@ -146,6 +146,13 @@ images: $(STAMPS)/finish.done
 	done
 	convert $(LAYOUT)/final_floorplan.png -colors 64 PNG8:doc/images/lemon_ipf_floorplan.png
 	convert $(LAYOUT)/final_routed.png -colors 64 PNG8:doc/images/lemon_ipf_routed.png
+
+# The grade's floorplan picture, drawn the same way from its finished layout
+images-1ghz: $(STAMPS)/1ghz-finish.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GHZ_LAYOUT)/final.def PICTURE_PNG=$(GHZ_LAYOUT)/final_floorplan.png \
+		PICTURE_VIEW=floorplan openroad -threads $(THREADS) -exit flow/picture.tcl > $(GHZ_LAYOUT)/6_picture.log 2>&1 \
+		|| { tail -20 $(GHZ_LAYOUT)/6_picture.log; exit 1; }
+	convert $(GHZ_LAYOUT)/final_floorplan.png -colors 64 PNG8:doc/images/lemon_ipf_1ghz_floorplan.png
 
 # Later stages
 # Detailed routing has a thread count of its own, pinned so that runs repeat.

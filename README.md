@@ -28,6 +28,12 @@ run from south to north, and the pins are marked outside the south edge
 (predict, prefetch and retire, from west to east) and the west edge (clocks,
 resets, ring and scan).
 
+![Floorplan of the 1 GHz grade](doc/images/lemon_ipf_1ghz_floorplan.png)
+
+The 1 GHz grade, drawn the same way from its final DEF (runs records 26 and
+27, `make images-1ghz`), has the same macros, pins and grid. The shaded box
+under the prefetch pins is the region that holds the queue head flops.
+
 ## Releases
 
 Release 1.2 holds release 1.1 unchanged and adds the 1 GHz grade
