@@ -30,7 +30,7 @@ export LAYOUT_VARIANT
 # build may be a link into the cache, whose folder may not exist on a new machine
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
-.PHONY: images-1ghz eco1-source eco1-synth eco1-layout all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
+.PHONY: images-1ghz eco1-source eco1-synth eco1-layout handoff-eco2 handoff-readback-eco2 ci-bench-eco2 all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
 	ci-bench-eco1 ci-bench-1ghz handoff-1ghz handoff-readback-1ghz cts route eco finish hold-report worst-paths handoff handoff-readback handoff-selftest handoff-eco1 handoff-readback-eco1 \
 	release signoff ci ci-bench tools-check clean FORCE
 
@@ -274,10 +274,78 @@ $(STAMPS)/eco1-layout.done: $(STAMPS)/eco1-layout.inputs
 
 eco1-layout: $(STAMPS)/eco1-layout.done
 
+# ECO 2
+# The reset race of the control crossings, fixed in the RTL. The patches in eco2/ are
+# applied after ECO 1's to a copy of the frozen sources under build/eco2/source, and
+# build/eco2/design.json names the patched files. Releases 1.0 and 1.1 read nothing of it.
+ECO2 := $(BUILD)/eco2
+ECO2_SOURCE := $(ECO2)/source
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco2/*.patch))
+# Synthesis reads only the RTL patches, so that a new bench case rebuilds no layout
+ECO2_RTL_PATCHES := $(filter %/rtl.patch,$(ECO2_PATCHES))
+ECO2_RTL := $(patsubst %,$(ECO2_SOURCE)/%,$(RTL))
+ECO2_CONFIG := signoff/$(TOP)_eco2.toml
+
+.PHONY: eco2-source eco2-synth eco2-layout
+
+$(eval $(call stamp,eco2-source,$(ECO2_PATCHES) design.json $(RTL) $(wildcard tb/*.sv model/*),,))
+
+$(STAMPS)/eco2-source.done: $(STAMPS)/eco2-source.inputs
+	rm -rf $(ECO2_SOURCE)
+	mkdir -p $(ECO2_SOURCE)
+	cp -r rtl tb model $(ECO2_SOURCE)/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SOURCE) < $$patch; done
+	python3 -c 'import json, sys; \
+		design = json.load(open("design.json")); \
+		moved = lambda path: sys.argv[1] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
+		design["files"] = [moved(path) for path in design["files"]]; \
+		design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+		design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]] + [sys.argv[1] + "/tb"]; \
+		design["model"] = moved(design["model"]); \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO2_SOURCE) $(ECO2)/design.json
+	touch $@
+
+eco2-source: $(STAMPS)/eco2-source.done
+
+# Synthesis of the fixed RTL: the reference of the ECO's equivalence check
+$(eval $(call stamp,eco2-synth,$(ECO2_RTL_PATCHES) $(RTL) tools/synth.tcl $(SDC) $(PLATFORM_FILES),\
+	$(TOP) EXPANSION_ENTRIES=$(EXPANSION_ENTRIES) $(SYNTH_VT) $(TOOL_VERSIONS),$(STAMPS)/platform.done $(STAMPS)/eco2-source.done))
+
+$(STAMPS)/eco2-synth.done: private RTL = $(ECO2_RTL)
+$(STAMPS)/eco2-synth.done: $(STAMPS)/eco2-synth.inputs
+	rm -rf $(ECO2)/synth
+	mkdir -p $(ECO2)/synth
+	$(call synthesize,$(ECO2)/synth) > $(ECO2)/synth/synth.log 2>&1 || { tail -20 $(ECO2)/synth/synth.log; exit 1; }
+	cat $(ECO2)/synth/reports/cells.txt
+	touch $@
+
+eco2-synth: $(STAMPS)/eco2-synth.done
+
+# The ECO on the routed database of release 1.1, then the GDS of its DEF as for the base
+ECO2_LAYOUT := $(ECO2)/layout
+
+$(eval $(call stamp,eco2-layout,flow/eco2.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(PLATFORM_DIR)/asap7.lyt \
+	$(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.spef,$(TOOL_VERSIONS) $(ROUTE_THREADS),$(STAMPS)/eco1-layout.done))
+
+$(STAMPS)/eco2-layout.done: private override THREADS = $(ROUTE_THREADS)
+$(STAMPS)/eco2-layout.done: $(STAMPS)/eco2-layout.inputs
+	rm -rf $(ECO2_LAYOUT)
+	mkdir -p $(ECO2_LAYOUT)
+	$(call layout_stage,flow/eco2.tcl) > $(ECO2_LAYOUT)/eco2.log 2>&1 || { tail -30 $(ECO2_LAYOUT)/eco2.log; exit 1; }
+	grep -h '^eco2:' $(ECO2_LAYOUT)/eco2.log
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO2_LAYOUT)/final.def \
+		-rd in_files="$(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(ECO2_LAYOUT)/final.gds \
+		-rd tech_file=$(PLATFORM_DIR)/asap7.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(ECO2_LAYOUT)/gds.log 2>&1 \
+		|| { tail -20 $(ECO2_LAYOUT)/gds.log; exit 1; }
+	touch $@
+
+eco2-layout: $(STAMPS)/eco2-layout.done
+
 # 1 GHz grade
-# Release 1.1's function closed at 1.000 ns as a new layout from synthesis, in the outline
-# and pins of release 1.1. The frozen RTL, testbench and model get the ECO 1 patches and
-# then the grade's own RTL patches in grade/, in a copy under build/1ghz/source. The grade
+# Release 1.3's function closed at 1.000 ns as a new layout from synthesis, in the outline
+# and pins of release 1.1. The frozen RTL, testbench and model get the ECO 1 and ECO 2
+# patches and then the grade's own RTL patches in grade/, in a copy under build/1ghz/source. The grade
 # has its own constraints (constraints/1ghz), layout settings (flow/grade_1ghz.tcl, named
 # to the layout scripts by LAYOUT_VARIANT) and folders, so releases 1.0 and 1.1 read
 # nothing of it.
@@ -294,13 +362,13 @@ GHZ_PERIOD_NS := 1.0
 
 .PHONY: 1ghz-source 1ghz-synth 1ghz-floorplan 1ghz-place 1ghz-cts 1ghz-route 1ghz-eco 1ghz-finish
 
-$(eval $(call stamp,1ghz-source,$(ECO1_PATCHES) $(GHZ_PATCHES) design.json $(RTL) $(wildcard tb/*.sv model/*),$(GHZ_PERIOD_NS),))
+$(eval $(call stamp,1ghz-source,$(ECO2_PATCHES) $(GHZ_PATCHES) design.json $(RTL) $(wildcard tb/*.sv model/*),$(GHZ_PERIOD_NS),))
 
 $(STAMPS)/1ghz-source.done: $(STAMPS)/1ghz-source.inputs
 	rm -rf $(GHZ_SOURCE)
 	mkdir -p $(GHZ_SOURCE)
 	cp -r rtl tb model $(GHZ_SOURCE)/
-	for patch in $(ECO1_PATCHES) $(GHZ_PATCHES); do patch -p1 -s -d $(GHZ_SOURCE) < $$patch; done
+	for patch in $(ECO2_PATCHES) $(GHZ_PATCHES); do patch -p1 -s -d $(GHZ_SOURCE) < $$patch; done
 	python3 -c 'import json, sys; \
 		design = json.load(open("design.json")); \
 		moved = lambda path: sys.argv[1] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
@@ -314,7 +382,7 @@ $(STAMPS)/1ghz-source.done: $(STAMPS)/1ghz-source.inputs
 
 1ghz-source: $(STAMPS)/1ghz-source.done
 
-$(eval $(call stamp,1ghz-synth,$(ECO1_PATCHES) $(GHZ_PATCHES) $(RTL) tools/synth.tcl $(GHZ_SDC) $(PLATFORM_FILES),\
+$(eval $(call stamp,1ghz-synth,$(ECO2_RTL_PATCHES) $(GHZ_PATCHES) $(RTL) tools/synth.tcl $(GHZ_SDC) $(PLATFORM_FILES),\
 	$(TOP) EXPANSION_ENTRIES=$(EXPANSION_ENTRIES) $(GHZ_SYNTH_VT) $(TOOL_VERSIONS),$(STAMPS)/platform.done $(STAMPS)/1ghz-source.done))
 
 $(STAMPS)/1ghz-synth.done: private RTL = $(GHZ_RTL)
@@ -498,6 +566,15 @@ handoff-eco1: $(STAMPS)/eco1-layout.done
 handoff-readback-eco1:
 	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(ECO1_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_eco1/timing
 
+# Hand-off views of ECO 2's layout, read back against its own sign-off
+ECO2_HANDOFF := $(ECO2)/handoff
+
+handoff-eco2: $(STAMPS)/eco2-layout.done
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO2_LAYOUT) HANDOFF=$(ECO2_HANDOFF)
+
+handoff-readback-eco2:
+	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(ECO2_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_eco2/timing
+
 # Hand-off views of the 1 GHz grade, with its own constraints, read back against its own
 # sign-off; make release then compares its abstract with release 1.1's
 GHZ_HANDOFF := $(GHZ)/handoff
@@ -510,26 +587,30 @@ handoff-readback-1ghz:
 	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(GHZ_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_1ghz/timing \
 		READBACK_REFERENCE_SDC=constraints/1ghz/func.sdc READBACK_CLK_PERIOD_PS=1000
 
-# Release 1.2: releases 1.0 and 1.1 and the 1 GHz grade, each with the whole sign-off at
-# the release bars and the own checks, then each layout's hand-off views and their
-# read-back against its sign-off; every part runs whatever the others' verdicts
+# Release 1.3: releases 1.0 and 1.1 rebuilt, ECO 2 and the 1 GHz grade, each with the whole
+# sign-off at the release bars and the own checks, then each layout's hand-off views and
+# their read-back against its sign-off, and the abstracts of both release 1.3 layouts
+# against release 1.1's; every part runs whatever the others' verdicts
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
-	for step in handoff handoff-readback handoff-eco1 handoff-readback-eco1 handoff-1ghz handoff-readback-1ghz check-abstract; do \
+	for step in handoff handoff-readback handoff-eco1 handoff-readback-eco1 handoff-eco2 handoff-readback-eco2 \
+		handoff-1ghz handoff-readback-1ghz check-abstract-eco2 check-abstract; do \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "release: $$step FAILED"; }; \
 	done; \
 	exit $$status
 
-# The whole sign-off of release 1.0, of ECO 1 and of the 1 GHz grade, each followed by the
-# own checks on its layout; every part runs whatever the others' verdicts
+# The whole sign-off of release 1.0, of ECOs 1 and 2 and of the 1 GHz grade, each followed
+# by the own checks on its layout; every part runs whatever the others' verdicts
 signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-synth.done \
-		$(STAMPS)/1ghz-finish.done
+		$(STAMPS)/eco2-layout.done $(STAMPS)/eco2-synth.done $(STAMPS)/1ghz-finish.done
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco2 || status=1; \
 	signoff run $(GHZ_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
 	exit $$status
@@ -546,7 +627,11 @@ ci-bench:
 ci-bench-eco1: $(STAMPS)/eco1-source.done
 	signoff run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco1
 
-# The same on the grade's RTL at 1.000 ns, with its listed misses
+# The same on the fixed RTL of ECO 2
+ci-bench-eco2: $(STAMPS)/eco2-source.done
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco2
+
+# The same on the grade's RTL at 1.000 ns
 ci-bench-1ghz: $(STAMPS)/1ghz-source.done
 	signoff run $(GHZ_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1ghz
 
@@ -556,6 +641,7 @@ ci:
 	@passed=0; failed=0; \
 	$(MAKE) --no-print-directory ci-bench > $(BUILD)/ci/bench.log 2>&1 & bench_job=$$!; \
 	$(MAKE) --no-print-directory ci-bench-eco1 > $(BUILD)/ci/bench_eco1.log 2>&1 & bench_eco1_job=$$!; \
+	$(MAKE) --no-print-directory ci-bench-eco2 > $(BUILD)/ci/bench_eco2.log 2>&1 & bench_eco2_job=$$!; \
 	$(MAKE) --no-print-directory ci-bench-1ghz > $(BUILD)/ci/bench_1ghz.log 2>&1 & bench_1ghz_job=$$!; \
 	if $(MAKE) --no-print-directory ci-flow; then \
 		passed=$$((passed + 1)); echo "ci: ci-flow passed"; flow=1; \
@@ -582,8 +668,13 @@ ci:
 	else \
 		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_eco1.log; echo "ci: bench of ECO 1 FAILED"; \
 	fi; \
+	if wait $$bench_eco2_job; then \
+		passed=$$((passed + 1)); tail -3 $(BUILD)/ci/bench_eco2.log; echo "ci: bench of ECO 2 passed"; \
+	else \
+		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_eco2.log; echo "ci: bench of ECO 2 FAILED"; \
+	fi; \
 	if wait $$bench_1ghz_job; then \
-		passed=$$((passed + 1)); tail -3 $(BUILD)/ci/bench_1ghz.log; echo "ci: bench of the 1 GHz grade passed but for the items of signoff/pending"; \
+		passed=$$((passed + 1)); tail -3 $(BUILD)/ci/bench_1ghz.log; echo "ci: bench of the 1 GHz grade passed"; \
 	else \
 		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_1ghz.log; echo "ci: bench of the 1 GHz grade FAILED"; \
 	fi; \
@@ -609,7 +700,8 @@ MACRO_MODELS := model/fakeram_256x64.v model/fakeregfile_128x64.v model/fakeregf
 CHECK_TIMEOUT := timeout --kill-after=30 1200
 
 .PHONY: check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
-	check-release-checksums check-abstract check-selftest own-checks own-checks-eco1 own-checks-1ghz
+	check-release-checksums check-abstract check-abstract-eco2 check-clear-path check-selftest own-checks own-checks-eco1 own-checks-eco2 \
+	own-checks-1ghz
 
 check-slvt:
 	$(call layout_check,checks/slvt_share.tcl,$(SLVT_LAYOUT))
@@ -660,6 +752,14 @@ check-scan: $(CHECKS)/cells.v
 	$(call layout_netlist,$(SCAN_LAYOUT),$(CHECKS)/scan_netlist.v)
 	$(call scan_run,$(CHECKS)/scan_netlist.v)
 
+# Delay from the ring reset pin through the request clears of ECO 2 to the clk-domain
+# synchronizers, on the layout's own extraction
+CLEAR_PATH_LAYOUT ?= $(ECO2_LAYOUT)/final.odb
+CLEAR_PATH_SPEF ?= $(ECO2_LAYOUT)/final.spef
+
+check-clear-path:
+	CHECK_SPEF=$(CLEAR_PATH_SPEF) $(call layout_check,checks/clear_path.tcl,$(CLEAR_PATH_LAYOUT))
+
 # Feed points of each sign-off configuration against those that the power grid script wrote
 FEED_POINTS_CONFIGS ?= $(CONFIG) $(ECO1_CONFIG)
 FEED_POINTS_FILE ?= $(LAYOUT)/power_sources.toml
@@ -676,12 +776,15 @@ RELEASE_RECORD ?= runs/release-1.0.sha256
 check-release-checksums:
 	$(PYTHON) checks/layout_checksums.py $(RELEASE_DEF) $(RELEASE_GDS) $(RELEASE_RECORD)
 
-# The grade's abstract against release 1.1's: only the obstructions may differ
+# The abstracts of the grade and of ECO 2 against release 1.1's: only the obstructions may differ
 ABSTRACT_REFERENCE ?= $(ECO1)/handoff/$(TOP).lef
 ABSTRACT ?= $(GHZ)/handoff/$(TOP).lef
 
 check-abstract:
 	$(PYTHON) checks/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ABSTRACT)
+
+check-abstract-eco2:
+	$(PYTHON) checks/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ECO2_HANDOFF)/$(TOP).lef
 
 # Each check must run on its faulty input in tests/cases and report the fault there
 expect_fault = if $(1) > $(CHECKS)/selftest_$(2).log 2>&1; then \
@@ -701,6 +804,7 @@ check-selftest: $(CHECKS)/cells.v
 	@$(call expect_fault,$(PYTHON) checks/feed_points.py $(CONFIG) tests/cases/power_sources_bad.toml,feed-points)
 	@$(call expect_fault,$(PYTHON) checks/compare_abstracts.py tests/cases/abstract_reference.lef tests/cases/abstract_bad.lef,abstract)
 	@$(call expect_fault,$(PYTHON) checks/layout_checksums.py tests/cases/layout_checksums_bad.def tests/cases/layout_checksums_bad.gds $(RELEASE_RECORD),release-checksums)
+	@$(call expect_fault,CHECK_SPEF= $(call layout_check,checks/clear_path.tcl,$(SCAN_LAYOUT)),clear-path)
 	@$(call expect_fault,$(call macro_clock_run,$(RTL:rtl/ipf_sram_1r1w_64x64.sv=tests/cases/macro_clock_bad_regfile.sv),$(CHECKS)/selftest_macro_clocks_sim.log),macro-clocks)
 
 OWN_CHECKS ?= check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
@@ -730,13 +834,25 @@ own-checks-eco1: $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-source.done
 		RELEASE_DEF=$(ECO1_LAYOUT)/final.def RELEASE_GDS=$(ECO1_LAYOUT)/final.gds RELEASE_RECORD=runs/release-1.1.sha256 \
 		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-release-checksums"
 
+# The same checks on the layout and RTL of ECO 2, with the clear path and release 1.1's
+# checksums on the start layout, which the ECO must leave as it was
+own-checks-eco2: $(STAMPS)/eco2-layout.done $(STAMPS)/eco2-source.done
+	@$(MAKE) --no-print-directory own-checks CHECKS=$(ECO2)/checks DESIGN_JSON=$(ECO2)/design.json \
+		BENCH_DIR=$(ECO2_SOURCE)/tb SLVT_LAYOUT=$(ECO2_LAYOUT)/final.odb GRID_LAYOUT=$(ECO2_LAYOUT)/final.odb \
+		SCAN_LAYOUT=$(ECO2_LAYOUT)/final.odb GDS_FILE=$(ECO2_LAYOUT)/final.gds FEED_POINTS_CONFIGS=$(ECO2_CONFIG) \
+		RELEASE_DEF=$(ECO1_LAYOUT)/final.def RELEASE_GDS=$(ECO1_LAYOUT)/final.gds RELEASE_RECORD=runs/release-1.1.sha256 \
+		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
+			check-clear-path check-release-checksums"
+
 # The same checks on the grade's layout and RTL, with its feed points against its own grid
 own-checks-1ghz: $(STAMPS)/1ghz-finish.done $(STAMPS)/1ghz-source.done
 	@$(MAKE) --no-print-directory own-checks CHECKS=$(GHZ)/checks DESIGN_JSON=$(GHZ)/design.json \
 		BENCH_DIR=$(GHZ_SOURCE)/tb BENCH_PERIOD_NS=$(GHZ_PERIOD_NS) SLVT_LAYOUT=$(GHZ_LAYOUT)/final.odb \
 		GRID_LAYOUT=$(GHZ_LAYOUT)/final.odb SCAN_LAYOUT=$(GHZ_LAYOUT)/final.odb GDS_FILE=$(GHZ_LAYOUT)/final.gds \
 		FEED_POINTS_CONFIGS=$(GHZ_CONFIG) FEED_POINTS_FILE=$(GHZ_LAYOUT)/power_sources.toml \
-		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points"
+		CLEAR_PATH_LAYOUT=$(GHZ_LAYOUT)/final.odb CLEAR_PATH_SPEF=$(GHZ_LAYOUT)/final.spef \
+		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
+			check-clear-path"
 
 # Known risks
 # Track use of M6 and M7 around the macro row, the retire line fan-out and the lower

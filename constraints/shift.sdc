@@ -6,8 +6,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Every flop but the reset synchronizers shifts, so the functional logic and the clock
-# crossings have no timed path in this mode.
+# Every flop on a scan chain shifts, so the functional logic and the clock crossings have
+# no timed path in this mode. The flops with an asynchronous reset have no scan twin in the
+# kit and stay off the chains: the reset synchronizers, and from ECO 2 on the request flops
+# of the control crossings.
 set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation
