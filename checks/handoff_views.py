@@ -219,8 +219,11 @@ def check_timing(handoff, timing_dir, ports):
             compared += 1
             model_gaps.append((slack - netlist_slack, name, delay))
             worst_end = name if port["direction"] == "output" else netlist[name][f"end_{delay}"]
+            # The endpoint's slack is written to three decimals, so it matches the port's
+            # within rounding when the port's worst path ends there
+            end_slack = number(netlist[name][f"end_slack_{delay}"])
             if (worst_end, delay) in signoff and (port["direction"] == "output" or (
-                    number(netlist[name][f"end_slack_{delay}"]) == netlist_slack
+                    end_slack is not None and abs(end_slack - netlist_slack) < 0.001
                     and signoff[(worst_end, delay)][1] == name)):
                 direct_gaps.append((slack - signoff[(worst_end, delay)][0], name, delay))
             if port["direction"] == "output":

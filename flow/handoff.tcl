@@ -68,6 +68,66 @@ proc derate_clock_to_output {path early late} {
     return $count
 }
 
+# Writes the named nets of a SPEF file, with every resistance set to zero, to a file of
+# their own
+proc write_nets_without_resistance {source target nets note} {
+    set wanted [dict create]
+    foreach net $nets {
+        dict set wanted $net 1
+    }
+    set names [dict create]
+    set header {}
+    set kept {}
+    set section header
+    set keep 0
+    set written {}
+    set channel [open $source]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\*D_NET\s+(\S+)} $line -> id]} {
+            set name [expr {[dict exists $names $id] ? [dict get $names $id] : $id}]
+            set keep [dict exists $wanted $name]
+            if {$keep} {
+                lappend written $name
+            }
+            set section net
+        } elseif {$line eq "*NAME_MAP"} {
+            set section map
+            continue
+        } elseif {$section eq "map" && [regexp {^(\*\d+)\s+(\S+)\s*$} $line -> id name]} {
+            dict set names $id $name
+            continue
+        } elseif {$section eq "header"} {
+            lappend header $line
+            continue
+        } elseif {$line eq "*RES"} {
+            set section resistance
+        } elseif {[string match {\*END*} $line]} {
+            set section net
+        } elseif {$section eq "resistance" && [regexp {^\s*\d+\s+\S+\s+\S+\s+\S+\s*$} $line]} {
+            regsub {\S+\s*$} $line 0 line
+        }
+        if {$keep} {
+            lappend kept $line
+        }
+    }
+    close $channel
+
+    # Only the names that the kept nets use
+    set map {}
+    foreach id [lsort -unique [regexp -all -inline {\*\d+} [join $kept \n]]] {
+        if {[dict exists $names $id]} {
+            lappend map "$id [dict get $names $id]"
+        }
+    }
+    set channel [open $target w]
+    puts $channel [join $header \n]
+    puts $channel "// $note"
+    puts $channel "\n*NAME_MAP\n[join $map \n]\n"
+    puts $channel [join $kept \n]
+    close $channel
+    return $written
+}
+
 # Parasitics
 # OpenROAD's extractor on the routed DEF, as the sign-off runs it. The layout program's
 # own extraction of the same layout differed from the sign-off's by up to 20 ps on a
@@ -130,6 +190,36 @@ if {$step eq "model"} {
     set model_sdc [read_file $::env(HANDOFF_MODEL_SDC)]
     read_sdc $::env(HANDOFF_MODEL_SDC)
     set_propagated_clock [all_clocks]
+    set worst_setup [worst_slack -max]
+    set worst_hold [worst_slack -min]
+
+    # Input wires without resistance for the hold arcs
+    # The model writer times each input from an ideal ramp at the pin and adds the whole
+    # step response of the port wire to that ramp's slew. A driver in front of the pin,
+    # which the model shows as a lumped capacitance, gives the first cell a faster edge
+    # than that. The hold arcs of inputs with long port wires then came out optimistic,
+    # by 4.95 ps at SS on scan_in[8] of release 1.2's 1 GHz grade (runs record 27), whose
+    # wire runs 112 um to its first buffer. The early side is therefore timed with the
+    # input port nets at zero resistance, which can only bring the data earlier and
+    # sharper to the first cell. The late side keeps the full wires, on which the ramp is
+    # pessimistic for setup.
+    set early_spef [file dirname $::env(HANDOFF_MODEL_SDC)]/model_early_$corner.spef
+    set ports [lmap port [all_inputs -no_clocks] { get_full_name $port }]
+    set unresisted [write_nets_without_resistance $handoff_dir/${design}_$corner.spef $early_spef $ports \
+        "Input port nets without resistance for the hold arcs of the model, by flow/handoff.tcl"]
+    set missing {}
+    foreach port $ports {
+        set net [get_nets -quiet $port]
+        if {$port ni $unresisted && [llength [get_pins -quiet -of_objects $net]]} {
+            lappend missing $port
+        }
+    }
+    if {[llength $missing]} {
+        error "handoff: no parasitics for the connected input nets [join $missing {, }]"
+    }
+    read_spef -min $early_spef
+    puts "handoff: [llength $unresisted] of [llength $ports] input nets without resistance on the early side"
+
     set model_file $handoff_dir/${design}_$corner.lib
     write_timing_model -library_name ${design}_$corner $model_file
 
@@ -144,7 +234,7 @@ if {$step eq "model"} {
     regexp {set_timing_derate -late ([0-9.]+)} $model_sdc -> late_derate
     set scaled [derate_clock_to_output $model_file $early_derate $late_derate]
     puts "handoff: $scaled clock-to-output tables derated by $early_derate and $late_derate"
-    puts "handoff: $corner model, WNS [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+    puts "handoff: $corner model, WNS [format %.1f $worst_setup] ps, hold [format %.1f $worst_hold] ps"
     exit
 }
 
