@@ -18,19 +18,19 @@ lemon_ipf,wire_length_um,429369
 lemon_ipf_1ghz,bench_latency_cycles,11
 lemon_ipf_1ghz,bench_lookups_per_100_cycles,200
 lemon_ipf_1ghz,bench_prefetches_per_100_cycles,200
-lemon_ipf_1ghz,cell_area_um2,8221.66
+lemon_ipf_1ghz,cell_area_um2,8189.15
 lemon_ipf_1ghz,core_area_um2,34991.8
 lemon_ipf_1ghz,die_area_um2,36726.9
 lemon_ipf_1ghz,excepted_endpoints,2200
 lemon_ipf_1ghz,exceptions,14
-lemon_ipf_1ghz,hold_slack_ns,0.010694
+lemon_ipf_1ghz,hold_slack_ns,0.013434
 lemon_ipf_1ghz,max_delays_ns,11.5
 lemon_ipf_1ghz,period_ns,1
-lemon_ipf_1ghz,power_mw,52.9797
-lemon_ipf_1ghz,setup_slack_ns,0.032135
-lemon_ipf_1ghz,synth_cells,44569
+lemon_ipf_1ghz,power_mw,52.7311
+lemon_ipf_1ghz,setup_slack_ns,0.043559
+lemon_ipf_1ghz,synth_cells,44155
 lemon_ipf_1ghz,timed_endpoints,46226
-lemon_ipf_1ghz,wire_length_um,451288
+lemon_ipf_1ghz,wire_length_um,453967
 lemon_ipf_eco1,bench_latency_cycles,11
 lemon_ipf_eco1,bench_lookups_per_100_cycles,200
 lemon_ipf_eco1,bench_prefetches_per_100_cycles,200
@@ -47,3 +47,19 @@ lemon_ipf_eco1,setup_slack_ns,0.041125
 lemon_ipf_eco1,synth_cells,44569
 lemon_ipf_eco1,timed_endpoints,45594
 lemon_ipf_eco1,wire_length_um,436378
+lemon_ipf_eco2,bench_latency_cycles,11
+lemon_ipf_eco2,bench_lookups_per_100_cycles,200
+lemon_ipf_eco2,bench_prefetches_per_100_cycles,200
+lemon_ipf_eco2,cell_area_um2,8194.41
+lemon_ipf_eco2,core_area_um2,34991.8
+lemon_ipf_eco2,die_area_um2,36726.9
+lemon_ipf_eco2,excepted_endpoints,2160
+lemon_ipf_eco2,exceptions,14
+lemon_ipf_eco2,hold_slack_ns,0.010123
+lemon_ipf_eco2,max_delays_ns,11.611
+lemon_ipf_eco2,period_ns,1.111
+lemon_ipf_eco2,power_mw,49.9561
+lemon_ipf_eco2,setup_slack_ns,0.041125
+lemon_ipf_eco2,synth_cells,44155
+lemon_ipf_eco2,timed_endpoints,45594
+lemon_ipf_eco2,wire_length_um,436415
