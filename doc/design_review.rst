@@ -9,8 +9,9 @@ findings. D1 to D4 come from a second reading of the plan after the first
 fixes, and D5 and D6 from a reading of the exact decisions that the
 specification now holds. D7 is a fault found while the RTL was integrated,
 and D8 one that the first full sign-off found. E1 to E4 come from the review of
-the plan of ECO 1 (release 1.1), and S1 to S4 from the review of the plan of
-the 1 GHz grade (release 1.2).
+the plan of ECO 1 (release 1.1), S1 to S4 from the review of the plan of
+the 1 GHz grade (release 1.2), and X1 to X5 from the review of the plan of
+ECO 2 (release 1.3).
 Every fix is in the specification. The runs named ``+test=...`` are the
 testbench runs, and the ``check-...`` targets the own checks, of the
 verification plan. Sign-off checks are named by the command's check names.
@@ -288,3 +289,59 @@ verification plan. Sign-off checks are named by the command's check names.
        checked in its own checks.
      - ``check-release-checksums`` in ``make own-checks`` and ``make
        own-checks-eco1`` (``make release``)
+   * - X1
+     - A stale copy sets ``ctrl_valid`` early, but lookups and training also
+       wait for the sweep (e261). A case whose ring reset ends before e261
+       passes on release 1.1's RTL, and a full grid of widths, offsets and
+       orders with the ring reset held past e261 would not fit the bench's
+       time, repeated eight times in gate simulation.
+     - serious
+     - The ``reset_both`` run gains cases in which ``ring_rst_n`` is held at
+       least 400 ns whenever ``rst_n`` is released first, with four
+       ``rst_n`` widths from the timeline, fall offsets over six ring cycles
+       drawn per seed, the counters read in each case, and the ring-first
+       order once. The run's time is measured on RTL and netlist against a
+       written budget.
+     - ``+test=reset_both`` with ``eco2/tb.patch``, on release 1.1's RTL and
+       on the fixed RTL (runs record 29)
+   * - X2
+     - The four request flops are scan flops on ring chain 14. The kit's only
+       flop with an asynchronous clear has no scan input, so a swap in place
+       breaks the chain, and a replacement removes start cells, which
+       ``[frozen]`` placement and clock tree and a removal goal of 0 fail.
+     - serious
+     - The four flops are DFFASRHQNx1 off the chains. ``flow/eco2.tcl``
+       joins each flop's chain neighbours, the removed and new flops are
+       excepted by name with a reason, and the goals count four removals
+       and four re-stitched links. The Resets section and the shift
+       constraints' note list the flops off the chains.
+     - sign-off ``frozen`` and ``goals`` of ``lemon_ipf_eco2``,
+       ``check-scan`` in ``make own-checks-eco2``
+   * - X3
+     - The grade's patch rewrites the port lines of ``u_ctrl_crossing``,
+       which ECO 2 changes too, so it no longer applies and the grade's
+       source step stops.
+     - minor
+     - ``grade/rtl.patch`` is regenerated against the ECO 1 and ECO 2
+       sources, and the grade's equivalence reference is the synthesis of
+       release 1.3's RTL.
+     - sign-off ``equiv`` and ``bench`` of ``lemon_ipf_1ghz``
+   * - X4
+     - The plan said that the bench's 20 ns pulse loses the race at
+       1.111 ns. It does not (0 of 600 seeds); by the timeline the race needs
+       a shorter ``rst_n`` there.
+     - minor
+     - The text is corrected, and the cases that fail at 1.111 ns on release
+       1.1's RTL are recorded.
+     - ``+test=reset_both`` on release 1.1's RTL at 1.111 ns (runs record 29)
+   * - X5
+     - The fix rests on the path from the ``ring_rst_n`` pin through the two
+       clear arcs to the first flop of each clk-domain synchronizer, which
+       nothing times: the pin's 500 ps bound ends at the synchronizer flops,
+       and the recovery check allows a ring period.
+     - minor
+     - ``make check-clear-path`` times that path with OpenSTA's clear arcs
+       enabled and holds it to 1.0 ns, half of two 1 GHz periods. The
+       specification's timeline cites the measured value.
+     - ``check-clear-path`` in ``make own-checks-eco2`` and ``make
+       own-checks-1ghz``

@@ -112,7 +112,9 @@ them. Both clocks must run while either reset is asserted.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and may be asserted
 and released at any time, each alone or both together. Each pulse must last at
-least two periods of its own clock (2.22 ns and 16 ns). The path from a reset
+least two periods of its own clock (2.22 ns and 16 ns). Releases 1.0 to 1.2
+need one more rule when both are asserted (see the erratum under Release
+1.3). The path from a reset
 pin to its synchronizer is held within 500 ps. A domain is in reset at most
 three periods plus a setup time after its pin falls. After ``rst_n`` rises,
 the block ignores the predict and retire streams for about 260 ``clk`` cycles
@@ -342,7 +344,10 @@ The block has sixteen scan chains, stitched after global placement and cut
 anew after the clock tree so that neighbours on a chain share a leaf. Chains 0
 to 13 shift on ``clk`` (712 or 713 flops each) and chains 14 and 15 on
 ``ring_clk`` (373 each). The four flops of the two reset synchronizers that
-have an asynchronous reset are left off the chains. Every scan flop passes its
+have an asynchronous reset are left off the chains. From release 1.3 the four
+request flops of the control crossings have one too and leave ring chain 14,
+which then has 371 flops against chain 15's 375 (release 1.1 added two
+flops to each). Every scan flop passes its
 data on inverted, so a pattern comes out of a chain inverted once for each
 flop. ``scan_en`` must be held at 0 in function. In shift both clocks run at
 100 MHz and the test interface launches and strobes the scan data 2 ns from
@@ -480,12 +485,63 @@ its insertion delay are new as well.
      - 1.50%, 1.50%
      - 1.39%, 1.41%
 
-One reset rule is new. When ``rst_n`` and ``ring_rst_n`` are asserted
-together, ``rst_n`` must stay low for at least four ``ring_clk`` periods
-(32 ns). With a shorter ``rst_n`` pulse the clk domain can leave reset while
-a control copy from before the reset is still in flight, take that copy, and
-start lookups before the ring domain is out of reset (the specification,
-section 1 GHz speed grade). This is an open item of the grade's sign-off.
+Release 1.2's grade has the reset race of releases 1.0 and 1.1 below, and
+the same rule applies to it. Release 1.3 replaces it.
+
+Release 1.3
+===========
+
+Release 1.3 fixes a reset race of the control crossings (ECO 2) and comes in
+two layouts with release 1.1's outline, pins, pin order and supply feeds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Layout
+     - Views
+     - Built as
+   * - ``lemon_ipf_eco2``, 900 MHz
+     - ``build/eco2/handoff/`` (``make handoff-eco2``)
+     - a netlist patch of release 1.1's routed layout: four flops replaced,
+       13 cells added, nothing else moved or resized
+   * - ``lemon_ipf_1ghz``, 1 GHz
+     - ``build/1ghz/handoff/`` (``make handoff-1ghz``)
+     - a new layout from synthesis of release 1.3's RTL with the grade's
+       patch
+
+Both abstracts equal release 1.1's but for their obstructions (``make
+check-abstract-eco2``, ``make check-abstract``), so either replaces release
+1.1 at the chip without new routing to the block. The interface, the
+registers and every port budget are those of release 1.1. The scan chains
+of ``lemon_ipf_eco2`` are release 1.1's less the four request flops on chain
+14, so a chip-level pattern set must be generated again for it. The grade's
+netlist is a new implementation, as in release 1.2.
+
+Release 1.3 needs no reset rule beyond the least pulse widths: both pins may
+be asserted and released in any order and overlap.
+
+Erratum of releases 1.0, 1.1 and 1.2
+------------------------------------
+
+When both resets are asserted with overlapping pulses and ``rst_n`` is
+released first, ``rst_n`` must rise at least 32 ns (four ``ring_clk``
+periods) after ``ring_rst_n`` falls. With both pins falling together this is
+a ``rst_n`` pulse of at least 32 ns.
+
+With an earlier rise the clk domain can leave reset while a control copy
+that started in the ring domain before its reset took hold is still in
+flight, take that copy, and start lookups and training after its sweep while
+``ring_rst_n`` is still low (runs record 29 shows it on release 1.1's RTL
+for every width when ``ring_rst_n`` falls less than 19 ns before ``rst_n``
+rises). The rule suffices because the ring domain's reset takes hold at its
+a3, at most three ``ring_clk`` periods plus a setup time (24 ns) after its
+pin, and clears every control request at that edge. The first copy that
+the clk domain can take after its reset, at e5, is what the first flop of
+its request synchronizer sampled at e3, more than two ``clk`` periods after
+``rst_n`` rises and so more than 32 ns after the ring pin's fall. The cleared
+request is there more than 8 ns before that. A ring reset alone and a clk
+reset alone need no rule.
 
 Known limits
 ============

@@ -579,6 +579,12 @@ Where requests meet
    * - A ring write and a ring-domain reset
      - The reset wins. ``CTRL`` returns to its default, a packet in the ring
        at edge a3 is lost, and the clk domain follows the default.
+   * - Both resets overlapping, ``rst_n`` released first
+     - Lookups and training wait for the copies of the defaults that start
+       after the ring domain leaves reset, whatever the widths and phases.
+       Releases 1.0 to 1.2 need ``rst_n`` to rise at least 32 ns after
+       ``ring_rst_n`` falls for this (see the integration notes, section
+       Release 1.3).
    * - A ring read of a counter while it counts
      - The read returns a snapshot of all four counters taken in one ``clk``
        cycle, at most 16 ring cycles old, never a mix of two counts.

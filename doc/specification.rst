@@ -899,9 +899,28 @@ reset synchronously from it or has no reset. The retiming flops make the whole
 domain, about 10,000 flops on the clk side, enter reset at one clock edge.
 Without them the asynchronous assertion would reach the synchronous reset
 logic of every flop at once, flops could enter reset on different edges or go
-metastable, and a packet could leave on ``ring_out`` half reset. Only the two
-synchronizer flops of each domain have an asynchronous reset, and they stay
-off the scan chains. The crossing synchronizers have no reset.
+metastable, and a packet could leave on ``ring_out`` half reset. The crossing
+synchronizers have no reset.
+
+Only the flops below have an asynchronous reset. They stay off the scan
+chains, because the kit's only flop with an asynchronous reset (DFFASRHQNx1)
+has no scan input.
+
+.. list-table:: Flops with an asynchronous reset
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Flops
+     - Cleared by
+   * - ``u_clk_reset.sync1``, ``sync2``
+     - ``rst_n``
+   * - ``u_ring_reset.sync1``, ``sync2``
+     - ``ring_rst_n``
+   * - ``u_station0`` to ``u_station3``, ``u_ctrl_crossing.req`` (from
+       release 1.3)
+     - ``ring_clear_n``, the output of ``u_ring_reset.sync2``: low from the
+       fall of ``ring_rst_n`` until the second ``ring_clk`` edge after its
+       rise
 
 Clocks must run during reset. Times below count rising edges of the domain's
 own clock.
@@ -981,6 +1000,83 @@ e260 is ignored and one valid in the cycle ending at e261 is taken.
      - As for ``rst_n`` alone, but lookups and training stay off until the
        ring domain has left reset and every station's copy has landed.
      - As for ``ring_rst_n`` alone.
+
+"Both" covers any overlap of the two pulses: either pin may fall first and
+either may rise first, at any phase of the two clocks, with any widths at or
+above the least ones. Every copy that sets ``ctrl_valid`` then started after
+the ring domain's e4.
+
+Both resets
+-----------
+
+The hazard is a control transfer that is in flight when the ring pin falls.
+The ring domain enters reset only at its a3, up to 24 ns after the pin, and
+until then a station can still start a transfer at a1 or a2. With a short
+``rst_n`` pulse the clk domain is out of reset long before that. Its request
+synchronizer has no reset, so it would complete the transfer, set
+``ctrl_valid`` from the copy taken before the reset and start lookups after
+the sweep while ``ring_rst_n`` is still low. Releases 1.0 and 1.1 have this
+race (see the erratum in the integration notes). It shows whenever ``rst_n``
+is shorter than about 20 ns and ``ring_rst_n`` is held past e261.
+
+From release 1.3 each station's control request is cleared at the ring pin.
+``req`` of ``u_ctrl_crossing`` has an asynchronous clear from
+``ring_clear_n``, the output of the ring domain's second synchronizer flop,
+and ``start`` is gated by the same net, so no transfer can start from the
+pin's fall until the ring domain leaves reset. The clear is released on a
+``ring_clk`` edge, and sign-off times its recovery and removal on the 8 ns
+clock. Nothing but the request flop itself stands in front of the clk-domain
+synchronizer.
+
+The worst phases give this timeline, counted from the fall of
+``ring_rst_n`` at t = 0 while ``rst_n`` is low:
+
+.. list-table:: Clk-first release, worst phases
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Time
+     - Event
+   * - 0
+     - ``ring_rst_n`` falls, ``ring_clear_n`` falls through the synchronizer
+       flop's clear arc, and every control request falls through its own
+       clear arc
+   * - at most 0.37 ns
+     - The request is low at the first flop of each clk-domain synchronizer
+       (``make check-clear-path``, bound 1.0 ns)
+   * - t\ :sub:`r` >= 0
+     - ``rst_n`` rises, at the latest edge that still overlaps
+   * - e1 > t\ :sub:`r`
+     - The clk domain's first synchronizer flop samples ``rst_n`` high
+   * - e3 >= 2 periods after 0
+     - The synchronizer's first flop takes the request, which must be low by
+       then less its setup time
+   * - e5
+     - The clk domain acts on its inputs. ``req_sync`` is low, no copy lands
+       and ``ctrl_valid`` stays low
+   * - ring e4
+     - The ring domain leaves reset, at least three ``ring_clk`` periods
+       after its pin rises. The first transfer starts at ring e5 with the
+       defaults and lands 2 to 6 ring cycles after ring e4
+
+The request therefore has two ``clk`` periods less a setup time (about
+1.98 ns at 1 GHz and 2.20 ns at 900 MHz) to reach the clk domain, against the
+0.37 ns that the release 1.3 layout takes. If ``rst_n`` rises first and
+``ring_rst_n`` falls later, the pulses do not overlap, and the case is a
+ring reset alone.
+
+The counter crossing runs the other way, and its request is cleared by the
+clk domain's reset at its a3, at most 3.4 ns after ``rst_n`` falls. With
+overlapping pulses the ring domain's e4 comes at least three ring periods
+after ``ring_rst_n`` rises and so at least 24 ns after ``rst_n`` falls. That
+leaves the ring synchronizer more than two ring edges to see the request low,
+so no snapshot from before the reset lands after the ring domain's e4, and
+this crossing needs no clear at the pin.
+
+With ``ring_rst_n`` alone, a transfer that the clear cuts short may still be
+seen by the clk domain. It then copies a hold register that has been stable
+since the transfer started, because no new transfer can start, and the next
+transfers after the ring domain's e4 bring the defaults as before.
 
 Clocking
 ========
@@ -1574,11 +1670,88 @@ ports, pins, pin order, outline, placement and the clock tree of the release
 were set from the estimate before the first run: at most 400 cells added,
 none removed, none moved and at most 1,850 nets rerouted.
 
+ECO 2: reset race of the control crossings
+==========================================
+
+ECO 2 (release 1.3) clears the request of each ring-to-clk control crossing
+at the ring pin, so that overlapping resets released in any order keep
+lookups and training off until the ring domain's own copies land (section
+Resets, Both resets). The 900 MHz product ``lemon_ipf_eco2`` is a netlist
+patch of release 1.1's routed layout, and the 1 GHz grade carries the same
+RTL. Ports, registers, reset values and the ring protocol are unchanged.
+
+What changed in the RTL
+-----------------------
+
+``eco2/rtl.patch`` is applied after the ECO 1 patches to a copy under
+``build/eco2``. ``ipf_reset_sync`` gains the output ``clear_n``, the second
+synchronizer flop. ``ipf_cdc_handshake`` gains the parameter ``SRC_CLEAR``
+and the input ``src_clear_n``: with ``SRC_CLEAR`` set the request flop has an
+asynchronous clear from it, and ``start`` is gated by it. Each station sets
+``SRC_CLEAR`` on its control crossing and takes ``ring_clear_n`` from
+``u_ring_reset``. The counter crossings keep ``SRC_CLEAR`` at 0, and their
+logic is unchanged. The bench's new cases are in ``eco2/tb.patch`` (runs
+record 29).
+
+The patch in the layout
+-----------------------
+
+``flow/eco2.tcl`` edits the routed database of release 1.1 (runs records 28
+and 30). In each station it replaces the request flop, an SDFHx1 on ring
+chain 14, by a DFFASRHQNx1 of the name that synthesis of the fixed RTL gives
+(``req$_DFFE_PN0P_``) on the same clock leaf, and builds the new next state
+and the gated start from the release's own gates.
+
+.. list-table:: Cells of the patch
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Part
+     - Cells
+     - Function
+   * - request flops, DFFASRHQNx1
+     - 4
+     - replace the four SDFHx1, RESETN from ``ring_clear_n``
+   * - next state, OA21
+     - 4
+     - ``~rst & ~ack_sync & (req | clear_n)`` on the release's AND2 of
+       ``~rst & ~ack_sync``
+   * - gated start, AND2
+     - 4
+     - ``start & clear_n``, taking over the loads of the release's AND3
+   * - tie cells of SETN
+     - 4
+     - one beside each new flop
+   * - clear buffer
+     - 1
+     - drives the twelve new loads of ``ring_clear_n``, so that the ring
+       reset pipe keeps its own net
+
+The four removed flops leave ring chain 14, and the script joins each one's
+predecessor to its successor. Stations 2 and 3 are neighbours on the chain,
+so one link spans both. No hold cell was needed on the four links, and
+repair found nothing to mend. The sign-off's equivalence check proves the
+patched netlist against the synthesis of the fixed RTL, and the clear path
+from ``ring_rst_n`` to the clk-domain synchronizers is 371.3 ps at SS
+(``make check-clear-path``).
+
+What [frozen] held
+------------------
+
+As in ECO 1, new cells were placed with every start cell locked, and repair
+could touch only the new cells, the new nets and the four links. The
+configuration keeps ports, pins, pin order, outline, placement and the
+clock tree of release 1.1, with the four removed and the four new flops
+excepted by name, and the goals come from the count of runs record 28. The
+sign-off found 17 cells added (at most 40), 4 removed (at most 4), none
+resized or moved, and 38 nets rerouted (at most 120).
+
 1 GHz speed grade
 =================
 
-The 1 GHz grade (``lemon_ipf_1ghz``, release 1.2) implements release 1.1's
-function at a 1.000 ns ``clk`` as a drop-in replacement: the same ports,
+The 1 GHz grade (``lemon_ipf_1ghz``, release 1.2, rebuilt for release 1.3)
+implements release 1.3's function at a 1.000 ns ``clk`` as a drop-in
+replacement for release 1.1: the same ports,
 registers, reset values, latencies in cycles, outline and pins. Every other
 target keeps its absolute value, so the port budgets, the ring and shift
 clocks, the uncertainty and the derates are those of the sections above. The
@@ -1587,17 +1760,18 @@ layout, and its sign-off configuration keeps release 1.1's ports, pins, pin
 order and outline under ``[frozen]``.
 
 The grade's files are its own, so releases 1.0 and 1.1 still rebuild byte for
-byte. Its RTL patch is ``grade/rtl.patch``, applied after the ECO 1 patches
-to a copy under ``build/1ghz``. Its constraints are in ``constraints/1ghz``,
+byte. Its RTL patch is ``grade/rtl.patch``, applied after the ECO 1 and
+ECO 2 patches to a copy under ``build/1ghz``. Its constraints are in ``constraints/1ghz``,
 and its layout settings in ``flow/grade_1ghz.tcl``, which the layout scripts
 read when ``LAYOUT_VARIANT`` names it.
 
 What changed in the RTL
 -----------------------
 
-The patch keeps release 1.1's register set and adds only exact copies, so the
-sign-off's equivalence check proves the grade's netlist against the synthesis
-of release 1.1's RTL, register by register.
+The patch keeps the register set of the RTL below it and adds only exact
+copies, so the sign-off's equivalence check proves the grade's netlist
+against the synthesis of that RTL, register by register: release 1.1's in
+release 1.2, release 1.3's from then on.
 
 .. list-table::
    :header-rows: 1
@@ -1656,8 +1830,9 @@ Where the period went
 ---------------------
 
 Release 1.1 timed at 1.000 ns on its own sign-off extraction missed setup by
-78.1 ps at 888 endpoints (runs record 25). The grade meets it with 32.1 ps to
-spare (runs record 26).
+78.1 ps at 888 endpoints (runs record 25). The grade met it with 32.1 ps to
+spare in release 1.2 (runs record 26), and with 43.6 ps in release 1.3 (runs
+record 31). The table is release 1.2's.
 
 .. list-table:: Worst setup slack at SS by group, at 1.000 ns
    :header-rows: 1
@@ -1750,22 +1925,48 @@ mean (178.8 against 178.5 ps at FF), and ``pf_ready`` has a least input
 delay of 0, so each flop wants about the same padding. Holding the port's
 net out of hold repair only moved the padding behind the port buffer.
 
-Reset race at 1.000 ns
-----------------------
+Reset race and release 1.3
+--------------------------
 
-The testbench's ``reset_both`` run fails on the grade's RTL at 1.000 ns, and
-on release 1.1's RTL too. Both resets fall together, ``rst_n`` for 20 ns and
-``ring_rst_n`` for 700 ns. The ring domain's reset takes hold up to three
-``ring_clk`` periods after its pin, so a control transfer in flight keeps
-its request high for up to about 26 ns, while the clk domain is out of reset
-after 24 ns and its request synchronizer is not reset. The clk domain then
-completes that transfer, sets ``ctrl_valid`` with the values held before the
-reset, and starts lookups while the ring domain is still in reset. The
-section Resets asks that lookups wait for the ring domain in this case. With
-the bench's seeds, 12 of 200 fail at 1.000 ns and none of 600 at 1.05 or
-1.111 ns. Holding ``rst_n`` low for 32 ns in a copy of the run made all 200
-pass. A fix in the RTL, such as an acknowledge that resets high, changes the
-reset of every crossing and so release 1.1's function, which this grade
-keeps. The run and the checks that need it stand open in
-``signoff/pending``, and the integration notes give the reset rule that
-avoids the race.
+In release 1.2 the testbench's ``reset_both`` run failed on the grade at
+1.000 ns, and on release 1.1's RTL too: 12 of 200 seeds, where both resets
+fall together and ``rst_n`` is low 20 ns, so a control copy from before the
+reset reached the clk domain after its release (section Resets, Both
+resets). ECO 2 fixes it in the RTL, and release 1.3's grade carries the fix.
+
+For release 1.3 the grade was built again from synthesis rather than given
+the ECO 2 script. Its layout is a synthesis result anyway, ECO 2's script
+finds its cells by release 1.1's netlist names, and a fresh run lets
+placement, the clock tree and hold repair see the four request flops at
+1 GHz. The run took minutes (runs record 31). The grade's patch was
+regenerated on the ECO 1 and ECO 2 sources, because its hunk of
+``u_ctrl_crossing`` rewrote the port lines that ECO 2 also changes.
+
+.. list-table:: The grade in release 1.2 and 1.3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (runs record 27)
+     - Release 1.3 (runs record 31)
+   * - setup at SS, hold at FF
+     - +32.1 ps, +10.7 ps
+     - +43.6 ps, +13.4 ps
+   * - power at TT in the workload
+     - 52.98 mW
+     - 52.73 mW
+   * - static IR drop, VDD and VSS
+     - 1.50%, 1.50%
+     - 1.56%, 1.57%
+   * - cell area
+     - 8,221.7 um2
+     - 8,189.1 um2
+   * - placed cells without taps, fill and macros
+     - 52,929
+     - 52,961
+   * - clear path, ``ring_rst_n`` to the clk-domain synchronizers, SS
+     - no clear
+     - 372.5 ps (bound 1.0 ns)
+   * - ``reset_both`` at 1.000 ns
+     - fails
+     - passes, with the cases of ``eco2/tb.patch``

@@ -469,6 +469,98 @@ Known gaps of ECO 1:
   once in ten changes.
 * The surviving mutant above, which no port can see.
 
+ECO 2
+=====
+
+ECO 2 (release 1.3) clears the control crossings' requests at the ring pin.
+``eco2/tb.patch`` adds cases to the ``reset_both`` run and changes nothing
+else, so the bench keeps its 12 runs and every check of the locked bench
+stands. The model is unchanged, because the ports' behaviour in every case
+that the locked bench judges is unchanged.
+
+Each new case overlaps both resets. With ``rst_n`` released first,
+``ring_rst_n`` stays low 400 ns, past e261, because a stale copy shows only
+once the sweep has ended while the ring domain is still in reset.
+
+.. list-table:: ECO 2 cases, all in ``reset_both``
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Cases
+     - Stimulus and checks
+   * - ``rst_n`` first, 12 cases
+     - ``rst_n`` low for two ``clk`` periods, 12, 20 and 40 ns. ``ring_rst_n``
+       falls within the 48 ns (six ring cycles) before ``rst_n`` rises, one
+       ``$urandom`` draw in each 16 ns third, at a random phase of
+       ``ring_clk``. Lookups run one a cycle and miss, and eight retired
+       targets each mark their own line, four where only a stale copy would
+       let training run and four after the copies land. Every counter is
+       read: 4 closed footprints and 4 write-backs, 0 in the others. The
+       first lookup comes after the ring release and within 12 ring cycles
+       plus 3, and station 1's ``CTRL`` reads its default.
+   * - ring first, 1 case
+     - ``ring_rst_n`` low 16 ns, falling 8 ns before to 40 ns after
+       ``rst_n``, which is low 400 ns. The same counters, and the first
+       target taken at e261.
+
+The cases fail on release 1.1's RTL at 1.111 and 1.000 ns on every seed
+tried, and pass on the fixed RTL (runs record 29). Each case is held to
+2,500 cycles by its own watchdog. The run's budget is 20 us of simulated time
+and 20,000 ``clk`` cycles at either period, against 18 us measured, which
+keeps it under 0.3 s of the bench's 40 s on RTL and under about 35 s for the
+eight repeats of gate simulation.
+
+Results of ECO 2
+----------------
+
+The figures come from the sign-off of ``lemon_ipf_eco2`` (runs record 30),
+``SIGNOFF PASS`` with every check run on the fixed RTL, the patched bench and
+the ECO layout. Gatesim ran every run on the synthesis of the fixed RTL and on
+the netlist of the ECO layout, from three random starts and from all ones.
+
+.. list-table:: Function checks on the fixed RTL
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 1.1 (runs record 24)
+     - ECO 2 (runs record 30)
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - lookups and prefetches per 100 cycles
+     - 200, 200
+     - 200, 200
+   * - latency, workload and largest
+     - 11, 12
+     - 11, 12
+   * - lines covered
+     - 99.79%
+     - 99.79%
+   * - branches covered
+     - 99.61%
+     - 99.62%
+   * - mutants caught, main and control draw
+     - 30 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+
+The control draw's mutant 100 (open footprint 7's clock-gate enable stuck at
+1) was set aside by the mutant check's rule this time and redrawn.
+
+Two mutants of the fix were run by hand (runs record 29). With the request's
+asynchronous clear taken out, the new cases fail on 19 of 20 seeds at both
+periods and in the sign-off's bench. With ``clear_n`` taken out of
+``start`` nothing fails, and no zero-delay test can show it: the clear holds
+the request at 0 anyway, and the term only keeps the hold register from
+loading at the ring domain's a1 and a2 while no request is up.
+
+Known gaps of ECO 2:
+
+* The ``start`` term above, which only timing could show.
+* At 1.000 ns the ring period is exactly eight ``clk`` periods, so the
+  bench's two clocks keep one phase relation and the random start phase of
+  each case is all that varies it.
+
 1 GHz grade
 ===========
 
