@@ -518,8 +518,46 @@ of ``lemon_ipf_eco2`` are release 1.1's less the four request flops on chain
 14, so a chip-level pattern set must be generated again for it. The grade's
 netlist is a new implementation, as in release 1.2.
 
+.. list-table:: Release 1.3 at the chip (runs records 30 and 31)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``lemon_ipf_eco2``
+     - ``lemon_ipf_1ghz``
+     - Release 1.1
+   * - ``clk`` period
+     - 1.111 ns
+     - 1.000 ns
+     - 1.111 ns
+   * - mean clock arrival at the clk registers, SS
+     - 294.6 ps
+     - 295.2 ps
+     - 294.5 ps
+   * - port skew at SS
+     - 25.4 ps (bar 55.6)
+     - 17.3 ps (bar 50)
+     - 25.4 ps (bar 55.6)
+   * - power at TT in the workload
+     - 49.96 mW
+     - 52.73 mW
+     - 49.96 mW
+   * - static IR drop, VDD and VSS
+     - 1.39%, 1.41%
+     - 1.56%, 1.57%
+     - 1.39%, 1.41%
+
 Release 1.3 needs no reset rule beyond the least pulse widths: both pins may
 be asserted and released in any order and overlap.
+
+From release 1.3 the Liberty models give each input's hold time with the
+port wire taken without resistance on the early side, because the model
+writer otherwise adds the wire's whole step response to its input ramp and
+made the hold times of the long scan input wires up to 4.95 ps optimistic
+(runs record 32). The hold times of inputs are therefore bounds: those of
+the scan inputs are up to 7.7 ps pessimistic, those of the other inputs
+less than 1 ps (``pf_ready[1]`` of the grade 2.2 ps). Setup times and
+clock-to-output delays are unchanged.
 
 Erratum of releases 1.0, 1.1 and 1.2
 ------------------------------------

@@ -2,6 +2,104 @@
 Lemon-IPF release notes
 ============================
 
+Release 1.3
+===========
+
+Release 1.3 fixes a reset race of the control crossings (ECO 2) and is
+signed off in two layouts, ``lemon_ipf_eco2`` at 900 MHz and
+``lemon_ipf_1ghz`` at 1 GHz. In releases 1.0 to 1.2, with both resets
+overlapping and ``rst_n`` released first, the clk domain could take a
+station's control copy that started before the ring reset took hold, and
+start lookups and training while ``ring_rst_n`` was still low. Release 1.3
+clears each station's control request at the ring pin, through a flop with
+an asynchronous clear fed by the ring domain's synchronizer flop, and no
+transfer can start until the ring domain leaves reset. The specification's
+Resets section gives the timeline, and runs records 28 to 31 the fault on
+release 1.1, the patch count and the runs.
+
+``lemon_ipf_eco2`` is release 1.1's routed layout with a netlist patch
+(``flow/eco2.tcl``): the four request scan flops are replaced by DFFASRHQNx1,
+which leave ring chain 14 (371 flops), and 13 cells are added. Nothing of
+release 1.1 moved or was resized, and its timing, power and IR drop are
+release 1.1's. ``lemon_ipf_1ghz`` is the 1 GHz grade built again from
+synthesis of release 1.3's RTL, with the grade's patch regenerated on the
+ECO 1 and ECO 2 sources. Both keep release 1.1's outline, pins, pin order
+and abstract but for its obstructions. The interface and the registers are
+unchanged.
+
+Release 1.3 also corrects the hand-off Liberty models, whose hold times of
+the scan inputs were up to 4.95 ps optimistic (runs record 32). Their input
+hold times are now bounds, up to 7.7 ps pessimistic on the scan inputs.
+
+``make release`` builds releases 1.0 and 1.1 again with their recorded
+checksums, both release 1.3 layouts, the four sign-offs with the release
+bars, the own checks, the four sets of hand-off views with their read-back,
+and the comparison of both release 1.3 abstracts with release 1.1's. Runs
+record 33 describes the release run.
+
+Views
+-----
+
+``make handoff-eco2`` writes ``build/eco2/handoff/`` and ``make
+handoff-1ghz`` writes ``build/1ghz/handoff/``, each with the same files as
+release 1.0. The grade's constraints carry the 1.000 ns clock.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``lemon_ipf_eco2``
+     - ``lemon_ipf_1ghz``
+     - Release 1.1
+   * - setup at SS, hold at FF
+     - +41.1 ps, +10.1 ps
+     - +43.6 ps at 1.000 ns, +13.4 ps
+     - +41.1 ps, +10.1 ps
+   * - clear path from ``ring_rst_n``, SS (bound 1.0 ns)
+     - 371.3 ps
+     - 372.5 ps
+     - no clear
+   * - static IR drop, VDD and VSS
+     - 1.39%, 1.41%
+     - 1.56%, 1.57%
+     - 1.39%, 1.41%
+   * - power at TT in the workload
+     - 49.96 mW
+     - 52.73 mW
+     - 49.96 mW
+   * - SLVT share of cells
+     - 0%
+     - 2.34%
+     - 0%
+   * - cell area
+     - 8,194.4 um2
+     - 8,189.1 um2
+     - 8,193.3 um2
+   * - placed cells without taps, fill and macros
+     - 53,189
+     - 52,961
+     - 53,176
+   * - ECO cells added, removed, resized, moved; nets rerouted
+     - 17, 4, 0, 0; 38
+     - -
+     - 352, 0, 0, 0; 935
+
+Known limits
+------------
+
+Those of release 1.1 hold for both layouts. The bench cannot show the
+``clear_n`` term of ``start`` in a zero-delay simulation (runs record 29).
+The input hold times of the models are bounds, as above.
+
+Erratum of releases 1.0, 1.1 and 1.2: when both resets are asserted with
+overlapping pulses and ``rst_n`` is released first, ``rst_n`` must rise at
+least 32 ns after ``ring_rst_n`` falls (the integration notes, section
+Release 1.3).
+
 Release 1.2
 ===========
 

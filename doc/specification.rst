@@ -1938,7 +1938,7 @@ For release 1.3 the grade was built again from synthesis rather than given
 the ECO 2 script. Its layout is a synthesis result anyway, ECO 2's script
 finds its cells by release 1.1's netlist names, and a fresh run lets
 placement, the clock tree and hold repair see the four request flops at
-1 GHz. The run took minutes (runs record 31). The grade's patch was
+1 GHz. The run took under two minutes (runs record 31). The grade's patch was
 regenerated on the ECO 1 and ECO 2 sources, because its hunk of
 ``u_ctrl_crossing`` rewrote the port lines that ECO 2 also changes.
 

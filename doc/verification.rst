@@ -214,6 +214,13 @@ runs them after the sign-off command.
        every one of the 16 chains shifts on its own clock and holds every
        scan flop
      - placed design
+   * - ``check-clear-path``
+     - the delay from ``ring_rst_n`` through the request clears of ECO 2 to
+       the first flop of each clk-domain request synchronizer, timed at SS
+       with OpenSTA's clear arcs enabled, at most 1.0 ns. It runs in
+       ``make own-checks-eco2`` and ``make own-checks-1ghz``, and its faulty
+       input is release 1.0's layout, which has no such clear.
+     - routed design and its SPEF
    * - ``check-selftest``
      - each check above fails on its faulty input in ``tests/cases``
      - nothing else
@@ -564,47 +571,44 @@ Known gaps of ECO 2:
 1 GHz grade
 ===========
 
-The 1 GHz grade (release 1.2) runs release 1.1's testbench and model, the
-locked files with the ECO 1 patches, unchanged on its own RTL, with
-``+period_ns=1.0``. Nothing in the bench was added for the grade. The
-grade's RTL differs from release 1.1's by exact register copies and by logic
-moved within a cycle, so the sign-off's equivalence check against the
-synthesis of release 1.1's RTL covers the change as a whole, and the bench
-covers it as function.
+The 1 GHz grade runs the testbench and model of its RTL unchanged, with
+``+period_ns=1.0``: release 1.1's in release 1.2, and from release 1.3 the
+locked files with the ECO 1 and ECO 2 patches. Nothing in the bench was
+added for the grade. The grade's RTL differs from the RTL below it by exact
+register copies and by logic moved within a cycle, so the sign-off's
+equivalence check against the synthesis of that RTL covers the change as a
+whole, and the bench covers it as function.
 
 .. list-table:: Results on the grade
    :header-rows: 1
-   :widths: 34 14 52
+   :widths: 34 22 44
 
    * - Check
-     - Result
-     - Figures
+     - Release 1.2 (runs record 26)
+     - Release 1.3 (runs record 31)
    * - sign-off bench at 1.000 ns
-     - fail, open
-     - 15 of 16 items; ``reset_both`` fails (runs record 26)
-   * - sign-off coverage, mutants, gatesim at 1.000 ns
+     - 15 of 16 items, ``reset_both`` fails
+     - 16 of 16 items, the ECO 2 cases included
+   * - coverage, lines and branches
+     - open (99.8%, 99.6% with the clock at 1.111 ns in a copy)
+     - 99.8%, 99.6%
+   * - mutants, main and control draw
+     - open (30 of 30, 20 of 20 at 1.111 ns in a copy)
+     - 30 of 30, 19 of 20 (the known survivor of open footprint 7)
+   * - gate simulation
      - open
-     - not judged while a run fails
-   * - bench, coverage and mutants with the clock at 1.111 ns
-     - pass
-     - 16 of 16 items, lines 99.8%, branches 99.6%, mutants 30 of 30 and
-       20 of 20; a copy of the grade's ``design.json``, not a sign-off of
-       the grade
+     - every run from three random starts and all ones, on both netlists
    * - sign-off equiv and rtl
-     - pass
-     - against release 1.1's synthesis and against the grade's RTL
+     - pass, against release 1.1's synthesis
+     - pass, against release 1.3's synthesis
    * - own checks on the grade's layout
-     - pass
-     - 7 of 7: SLVT 1.90%, grid 12.05%, no upper-layer shape, no unknown
-       control output, no macro clock violation, 16 chains shifting, feed
-       points equal to the grid script's
+     - 7 of 7
+     - 8 of 8, the clear path at 372.5 ps among them
    * - hand-off read-back
-     - fail
-     - every part passes but the Liberty models, up to 4.95 ps optimistic on
-       scan input hold arcs (3.0 ps allowed)
+     - fails, Liberty models up to 4.95 ps optimistic on scan input hold
+       arcs
+     - see runs record 33
 
-The failing run is a reset race, not a fault of the grade's changes: it fails
-the same way on release 1.1's RTL at 1.000 ns, in 12 of 200 seeds, and in
-none of 600 at 1.111 ns. Release 1.1's known surviving mutant (the clock-gate
-enable of open footprint 7's state) was set aside by the mutant check's rule
-in the 1.111 ns run.
+The failing run of release 1.2 was the reset race that ECO 2 fixes, not a
+fault of the grade's changes: it failed the same way on release 1.1's RTL at
+1.000 ns, in 12 of 200 seeds, and in none of 600 at 1.111 ns.

@@ -162,3 +162,48 @@ that figure.
      - 0
      - 0
      - 8,222 (1.1: 8,193, 1.0: 8,156)
+   * - 28 ECO 2 patch count and goals
+     - f820fb5
+     - netlist edit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 29 ECO 2 bench cases on release 1.1's RTL (fail) and on the fixed RTL (pass)
+     - 35090a2
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 30 ECO 2 on release 1.1's layout, SIGNOFF PASS
+     - 35090a2
+     - full sign-off
+     - +41.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 8,194
+   * - 31 1 GHz grade on release 1.3's RTL, SIGNOFF PASS
+     - 35090a2
+     - full sign-off
+     - +43.6
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 8,189
+   * - 32 hand-off models, scan input hold arcs
+     - 536c9d1
+     - hand-off read-back
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
