@@ -1015,9 +1015,12 @@ until then a station can still start a transfer at a1 or a2. With a short
 ``rst_n`` pulse the clk domain is out of reset long before that. Its request
 synchronizer has no reset, so it would complete the transfer, set
 ``ctrl_valid`` from the copy taken before the reset and start lookups after
-the sweep while ``ring_rst_n`` is still low. Releases 1.0 and 1.1 have this
-race (see the erratum in the integration notes). It shows whenever ``rst_n``
-is shorter than about 20 ns and ``ring_rst_n`` is held past e261.
+the sweep while ``ring_rst_n`` is still low. Releases 1.0 to 1.2 have this
+race (see the erratum in the integration notes). It shows whenever
+``ring_rst_n`` falls less than about 19 ns before ``rst_n`` rises and is held
+past e261 (runs record 29). With both pins falling together that is a
+``rst_n`` pulse shorter than about 13 to 21 ns at 1.111 ns, depending on the
+phases of the two clocks.
 
 From release 1.3 each station's control request is cleared at the ring pin.
 ``req`` of ``u_ctrl_crossing`` has an asynchronous clear from
@@ -1025,7 +1028,8 @@ From release 1.3 each station's control request is cleared at the ring pin.
 and ``start`` is gated by the same net, so no transfer can start from the
 pin's fall until the ring domain leaves reset. The clear is released on a
 ``ring_clk`` edge, and sign-off times its recovery and removal on the 8 ns
-clock. Nothing but the request flop itself stands in front of the clk-domain
+clock (+7.9 ns and +33.8 ps at worst in release 1.3's 900 MHz layout, runs
+record 30). Nothing but the request flop itself stands in front of the clk-domain
 synchronizer.
 
 The worst phases give this timeline, counted from the fall of

@@ -607,7 +607,8 @@ whole, and the bench covers it as function.
    * - hand-off read-back
      - fails, Liberty models up to 4.95 ps optimistic on scan input hold
        arcs
-     - see runs record 33
+     - passes, models within +0.71 ps (SS) and +0.39 ps (FF) of the netlist
+       (runs record 33)
 
 The failing run of release 1.2 was the reset race that ECO 2 fixes, not a
 fault of the grade's changes: it failed the same way on release 1.1's RTL at

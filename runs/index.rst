@@ -207,3 +207,12 @@ that figure.
      - -
      - -
      - -
+   * - 33 release 1.3: SIGNOFF PASS for 1.0, 1.1, ECO 2 and the 1 GHz grade with the release bars
+     - 7fba28d
+     - sign-off, own checks, hand-off of all four
+     - +41.1 (1 GHz: +43.6 at 1.000 ns, 1.0: +67.5)
+     - 0
+     - +10.1 (1 GHz: +13.4, 1.0: +9.3)
+     - 0
+     - 0
+     - 8,194 (1 GHz: 8,189, 1.1: 8,193, 1.0: 8,156)
