@@ -435,6 +435,58 @@ $(STAMPS)/1ghz-finish.done: $(STAMPS)/1ghz-finish.inputs
 
 1ghz-finish: $(STAMPS)/1ghz-finish.done
 
+# Second base
+# Release 1.3's function laid out again at 900 MHz from its own synthesis, which is also the
+# reference of ECO 2 (one stage feeds both), in release 1.0's outline, macros, pins and
+# grid, with spare cells and decap. The settings that differ from release 1.0's stand in
+# flow/base2.tcl, named to the layout scripts by LAYOUT_VARIANT, and the stages write under
+# build/base2, so releases 1.0 to 1.3 read nothing of it.
+BASE2 := $(BUILD)/base2
+BASE2_VARIANT := flow/base2.tcl
+BASE2_LAYOUT := $(BASE2)/layout
+BASE2_CONFIG := signoff/$(TOP)_base2.toml
+
+.PHONY: base2-floorplan base2-place base2-cts base2-route base2-eco base2-finish
+
+# Layout stages of the second base: stage, script, input, log, stage done before, setting
+# in the hash
+define base2_stage
+$$(eval $$(call stamp,base2-$(1),$(2) $$(SHARED_LAYOUT) $$(BASE2_VARIANT) $$(SDC) $$(PLATFORM_FILES) $(3),$$(TOOL_VERSIONS) $(6),$(5)))
+
+$$(STAMPS)/base2-$(1).done: $$(STAMPS)/base2-$(1).inputs
+	mkdir -p $$(BASE2_LAYOUT)
+	LAYOUT_VARIANT=$$(BASE2_VARIANT) $$(call layout_stage,$(2)) > $$(BASE2_LAYOUT)/$(4).log 2>&1 || { tail -30 $$(BASE2_LAYOUT)/$(4).log; exit 1; }
+	grep -h '^$(1):\|^spares:\|^Violations left' $$(BASE2_LAYOUT)/$(4).log | grep -v '^spares: group' || true
+	touch $$@
+
+base2-$(1): $$(STAMPS)/base2-$(1).done
+endef
+
+$(eval $(call base2_stage,floorplan,flow/floorplan.tcl,$(ECO2)/synth/$(TOP).v,2_floorplan,$(STAMPS)/eco2-synth.done,))
+$(eval $(call base2_stage,place,flow/place.tcl,$(BASE2_LAYOUT)/2_floorplan.odb,3_place,$(STAMPS)/base2-floorplan.done,))
+$(eval $(call base2_stage,cts,flow/cts.tcl,$(BASE2_LAYOUT)/3_place.odb,4_cts,$(STAMPS)/base2-place.done,$(THREADS)))
+$(eval $(call base2_stage,route,flow/route.tcl,$(BASE2_LAYOUT)/4_cts.odb,5_route,$(STAMPS)/base2-cts.done,$(ROUTE_THREADS)))
+$(eval $(call base2_stage,eco,flow/eco.tcl,$(BASE2_LAYOUT)/5_route.odb,5_eco,$(STAMPS)/base2-route.done,$(ROUTE_THREADS)))
+
+$(STAMPS)/base2-route.done $(STAMPS)/base2-eco.done: private override THREADS = $(ROUTE_THREADS)
+
+# The final views and the GDS, as for the base
+$(eval $(call stamp,base2-finish,flow/finish.tcl $(SHARED_LAYOUT) $(BASE2_VARIANT) $(SDC) $(PLATFORM_FILES) \
+	$(PLATFORM_DIR)/asap7.lyt $(BASE2_LAYOUT)/5_eco.odb,$(TOOL_VERSIONS),$(STAMPS)/base2-eco.done))
+
+$(STAMPS)/base2-finish.done: $(STAMPS)/base2-finish.inputs
+	LAYOUT_VARIANT=$(BASE2_VARIANT) $(call layout_stage,flow/finish.tcl) > $(BASE2_LAYOUT)/6_finish.log 2>&1 \
+		|| { tail -30 $(BASE2_LAYOUT)/6_finish.log; exit 1; }
+	grep -h '^finish:' $(BASE2_LAYOUT)/6_finish.log || true
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BASE2_LAYOUT)/final.def \
+		-rd in_files="$(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(BASE2_LAYOUT)/final.gds \
+		-rd tech_file=$(PLATFORM_DIR)/asap7.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(BASE2_LAYOUT)/6_gds.log 2>&1 \
+		|| { tail -20 $(BASE2_LAYOUT)/6_gds.log; exit 1; }
+	touch $@
+
+base2-finish: $(STAMPS)/base2-finish.done
+
 # Hold cells of the finished layout by the paths they fix
 hold-report: $(STAMPS)/finish.done
 	$(call layout_stage,flow/report_hold_cells.tcl) > $(LAYOUT)/hold_cells.log 2>&1 || { tail -20 $(LAYOUT)/hold_cells.log; exit 1; }
@@ -587,23 +639,37 @@ handoff-readback-1ghz:
 	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(GHZ_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_1ghz/timing \
 		READBACK_REFERENCE_SDC=constraints/1ghz/func.sdc READBACK_CLK_PERIOD_PS=1000
 
-# Release 1.3: releases 1.0 and 1.1 rebuilt, ECO 2 and the 1 GHz grade, each with the whole
-# sign-off at the release bars and the own checks, then each layout's hand-off views and
-# their read-back against its sign-off, and the abstracts of both release 1.3 layouts
-# against release 1.1's; every part runs whatever the others' verdicts
+# Hand-off views of the second base, read back against its own sign-off; make release then
+# compares its abstract with release 1.1's
+BASE2_HANDOFF := $(BASE2)/handoff
+
+handoff-base2: $(STAMPS)/base2-finish.done
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(BASE2_LAYOUT) HANDOFF=$(BASE2_HANDOFF) HANDOFF_AFTER= \
+		LAYOUT_VARIANT=$(BASE2_VARIANT)
+
+handoff-readback-base2:
+	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(BASE2_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_base2/timing
+
+# Release 2.0: releases 1.0 and 1.1 rebuilt, release 1.3's ECO 2 and 1 GHz grade rebuilt,
+# and the second base, each with the whole sign-off at the release bars and the own checks,
+# then each layout's hand-off views and their read-back against its sign-off, and the
+# abstracts of the release 1.3 layouts and the second base against release 1.1's; every
+# part runs whatever the others' verdicts
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
 	for step in handoff handoff-readback handoff-eco1 handoff-readback-eco1 handoff-eco2 handoff-readback-eco2 \
-		handoff-1ghz handoff-readback-1ghz check-abstract-eco2 check-abstract; do \
+		handoff-1ghz handoff-readback-1ghz handoff-base2 handoff-readback-base2 check-abstract-eco2 check-abstract \
+		check-abstract-base2; do \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "release: $$step FAILED"; }; \
 	done; \
 	exit $$status
 
-# The whole sign-off of release 1.0, of ECOs 1 and 2 and of the 1 GHz grade, each followed
-# by the own checks on its layout; every part runs whatever the others' verdicts
+# The whole sign-off of release 1.0, of ECOs 1 and 2, of the 1 GHz grade and of the second
+# base, each followed by the own checks on its layout; every part runs whatever the others'
+# verdicts
 signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-synth.done \
-		$(STAMPS)/eco2-layout.done $(STAMPS)/eco2-synth.done $(STAMPS)/1ghz-finish.done
+		$(STAMPS)/eco2-layout.done $(STAMPS)/eco2-synth.done $(STAMPS)/1ghz-finish.done $(STAMPS)/base2-finish.done
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -613,13 +679,16 @@ signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $
 	$(MAKE) --no-print-directory own-checks-eco2 || status=1; \
 	signoff run $(GHZ_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
+	signoff run $(BASE2_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-base2 || status=1; \
 	exit $$status
 
 # CI
 # The testbench, its mutants and the project lock run beside the flow. The placed design
 # then goes through equivalence, the early sign-off, the floorplan check and the own
-# checks that need no routing. A step that cannot run because the flow stopped counts
-# as failed.
+# checks that need no routing. The second base is then placed with its spares, and its
+# placed design goes through the early sign-off, the floorplan check and the scan shift.
+# A step that cannot run because the flow stopped counts as failed.
 ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
@@ -634,6 +703,19 @@ ci-bench-eco2: $(STAMPS)/eco2-source.done
 # The same on the grade's RTL at 1.000 ns
 ci-bench-1ghz: $(STAMPS)/1ghz-source.done
 	signoff run $(GHZ_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1ghz
+
+# The second base's placed design with its spares: the early sign-off, the floorplan and
+# scan check and the scan shift through every chain
+.PHONY: early-base2 check-floorplan-base2 check-scan-base2
+
+early-base2: $(STAMPS)/base2-place.done
+	signoff run $(BASE2_CONFIG) -j $(THREADS) --early $(BASE2_LAYOUT)/3_place.def --out $(BUILD)/signoff/early-base2
+
+check-floorplan-base2: $(STAMPS)/base2-place.done
+	LAYOUT_VARIANT=$(BASE2_VARIANT) $(call layout_stage,flow/check_floorplan.tcl)
+
+check-scan-base2: $(STAMPS)/base2-place.done
+	$(MAKE) --no-print-directory check-scan CHECKS=$(BASE2)/checks_placed SCAN_LAYOUT=$(BASE2_LAYOUT)/3_place.odb
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -652,6 +734,20 @@ ci:
 		check-selftest; do \
 		if [ $$flow = 0 ]; then \
 			failed=$$((failed + 1)); echo "ci: $$step FAILED (no placed design)"; \
+		elif $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "ci: $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+		fi; \
+	done; \
+	if $(MAKE) --no-print-directory base2-place; then \
+		passed=$$((passed + 1)); echo "ci: base2-place passed"; flow=1; \
+	else \
+		failed=$$((failed + 1)); echo "ci: base2-place FAILED"; flow=0; \
+	fi; \
+	for step in early-base2 check-floorplan-base2 check-scan-base2; do \
+		if [ $$flow = 0 ]; then \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED (no placed second base)"; \
 		elif $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); echo "ci: $$step passed"; \
 		else \
@@ -700,8 +796,9 @@ MACRO_MODELS := model/fakeram_256x64.v model/fakeregfile_128x64.v model/fakeregf
 CHECK_TIMEOUT := timeout --kill-after=30 1200
 
 .PHONY: check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
-	check-release-checksums check-abstract check-abstract-eco2 check-clear-path check-selftest own-checks own-checks-eco1 own-checks-eco2 \
-	own-checks-1ghz
+	check-release-checksums check-release-checksums-eco2 check-release-checksums-1ghz check-abstract check-abstract-eco2 \
+	check-abstract-base2 check-clear-path check-selftest own-checks own-checks-eco1 own-checks-eco2 own-checks-1ghz \
+	own-checks-base2
 
 check-slvt:
 	$(call layout_check,checks/slvt_share.tcl,$(SLVT_LAYOUT))
@@ -776,6 +873,13 @@ RELEASE_RECORD ?= runs/release-1.0.sha256
 check-release-checksums:
 	$(PYTHON) checks/layout_checksums.py $(RELEASE_DEF) $(RELEASE_GDS) $(RELEASE_RECORD)
 
+# Release 1.3's two layouts against their own records
+check-release-checksums-eco2:
+	$(PYTHON) checks/layout_checksums.py $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/final.gds runs/release-1.3-eco2.sha256
+
+check-release-checksums-1ghz:
+	$(PYTHON) checks/layout_checksums.py $(GHZ_LAYOUT)/final.def $(GHZ_LAYOUT)/final.gds runs/release-1.3-1ghz.sha256
+
 # The abstracts of the grade and of ECO 2 against release 1.1's: only the obstructions may differ
 ABSTRACT_REFERENCE ?= $(ECO1)/handoff/$(TOP).lef
 ABSTRACT ?= $(GHZ)/handoff/$(TOP).lef
@@ -785,6 +889,40 @@ check-abstract:
 
 check-abstract-eco2:
 	$(PYTHON) checks/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ECO2_HANDOFF)/$(TOP).lef
+
+check-abstract-base2:
+	$(PYTHON) checks/compare_abstracts.py $(ABSTRACT_REFERENCE) $(BASE2_HANDOFF)/$(TOP).lef
+
+# Spare cells of the second base
+# The check runs on the final layout, then on two faulty copies of it, and each copy must
+# fail on the rule that its fault breaks. The copies are removed once both have failed.
+SPARES_LAYOUT ?= $(BASE2_LAYOUT)/final.odb
+
+.PHONY: check-spares check-spares-base2
+
+check-spares:
+	$(call layout_check,checks/spares.tcl,$(SPARES_LAYOUT))
+
+check-spares-base2:
+	@mkdir -p $(CHECKS)
+	$(call layout_check,checks/spares.tcl,$(SPARES_LAYOUT)) > $(CHECKS)/spares.log 2>&1 \
+		|| { grep -h '^spares: violation' $(CHECKS)/spares.log | head -20; tail -5 $(CHECKS)/spares.log; exit 1; }
+	grep -h '^spares: kind\|^spares: farthest\|^FIGURE\|^spares: PASS' $(CHECKS)/spares.log
+	SPARES_FAULTS_DIR=$(CHECKS) $(call layout_check,tests/cases/spares_faults.tcl,$(SPARES_LAYOUT)) \
+		> $(CHECKS)/spares_faults.log 2>&1 || { tail -5 $(CHECKS)/spares_faults.log; exit 1; }
+	@$(call expect_fault,$(call layout_check,checks/spares.tcl,$(CHECKS)/spares_gate_output.odb),spares-gate-output)
+	@if grep -q '^spares: FAIL, .*of the gate rule' $(CHECKS)/selftest_spares-gate-output.log; then \
+		echo "selftest: spares-gate-output fails on the gate rule"; \
+	else \
+		echo "selftest: spares-gate-output fails, but not on the gate rule"; exit 1; \
+	fi
+	@$(call expect_fault,$(call layout_check,checks/spares.tcl,$(CHECKS)/spares_flop_data.odb),spares-flop-data)
+	@if grep -q '^spares: FAIL, .*of the flop rule' $(CHECKS)/selftest_spares-flop-data.log; then \
+		echo "selftest: spares-flop-data fails on the flop rule"; \
+	else \
+		echo "selftest: spares-flop-data fails, but not on the flop rule"; exit 1; \
+	fi
+	rm -f $(CHECKS)/spares_gate_output.odb $(CHECKS)/spares_flop_data.odb
 
 # Each check must run on its faulty input in tests/cases and report the fault there
 expect_fault = if $(1) > $(CHECKS)/selftest_$(2).log 2>&1; then \
@@ -842,7 +980,7 @@ own-checks-eco2: $(STAMPS)/eco2-layout.done $(STAMPS)/eco2-source.done
 		SCAN_LAYOUT=$(ECO2_LAYOUT)/final.odb GDS_FILE=$(ECO2_LAYOUT)/final.gds FEED_POINTS_CONFIGS=$(ECO2_CONFIG) \
 		RELEASE_DEF=$(ECO1_LAYOUT)/final.def RELEASE_GDS=$(ECO1_LAYOUT)/final.gds RELEASE_RECORD=runs/release-1.1.sha256 \
 		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
-			check-clear-path check-release-checksums"
+			check-clear-path check-release-checksums check-release-checksums-eco2"
 
 # The same checks on the grade's layout and RTL, with its feed points against its own grid
 own-checks-1ghz: $(STAMPS)/1ghz-finish.done $(STAMPS)/1ghz-source.done
@@ -852,7 +990,18 @@ own-checks-1ghz: $(STAMPS)/1ghz-finish.done $(STAMPS)/1ghz-source.done
 		FEED_POINTS_CONFIGS=$(GHZ_CONFIG) FEED_POINTS_FILE=$(GHZ_LAYOUT)/power_sources.toml \
 		CLEAR_PATH_LAYOUT=$(GHZ_LAYOUT)/final.odb CLEAR_PATH_SPEF=$(GHZ_LAYOUT)/final.spef \
 		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
-			check-clear-path"
+			check-clear-path check-release-checksums-1ghz"
+
+# The same checks on the second base's layout and release 1.3's RTL, with the clear path,
+# the feed points against its own grid script and the spare cells
+own-checks-base2: $(STAMPS)/base2-finish.done $(STAMPS)/eco2-source.done
+	@$(MAKE) --no-print-directory own-checks CHECKS=$(BASE2)/checks DESIGN_JSON=$(ECO2)/design.json \
+		BENCH_DIR=$(ECO2_SOURCE)/tb SLVT_LAYOUT=$(BASE2_LAYOUT)/final.odb GRID_LAYOUT=$(BASE2_LAYOUT)/final.odb \
+		SCAN_LAYOUT=$(BASE2_LAYOUT)/final.odb GDS_FILE=$(BASE2_LAYOUT)/final.gds \
+		FEED_POINTS_CONFIGS=$(BASE2_CONFIG) FEED_POINTS_FILE=$(BASE2_LAYOUT)/power_sources.toml \
+		CLEAR_PATH_LAYOUT=$(BASE2_LAYOUT)/final.odb CLEAR_PATH_SPEF=$(BASE2_LAYOUT)/final.spef \
+		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
+			check-clear-path check-spares-base2"
 
 # Known risks
 # Track use of M6 and M7 around the macro row, the retire line fan-out and the lower

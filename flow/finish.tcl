@@ -13,7 +13,7 @@ source $platform_dir/setRC.tcl
 # They are written before extraction, which drops the router's patches.
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
-set physical_only [concat $filler_cells $tap_master]
+set physical_only [concat $filler_cells $decap_cells $tap_master]
 write_verilog -remove_cells $physical_only $layout_dir/final.v
 
 # Checks
@@ -34,11 +34,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Placed cells without taps, fill and macros, by what made them
-set kinds [dict create logic 0 "clock tree" 0 "hold cells" 0 "repair buffers" 0 "port buffers" 0]
+# Placed cells without taps, fill, decap and macros, by what made them
+set kinds [dict create logic 0 "clock tree" 0 "hold cells" 0 "repair buffers" 0 "port buffers" 0 spares 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getName] in [concat $filler_cells $tap_master]} {
+    if {[$master isBlock] || [$master getName] in $physical_only} {
         continue
     }
     set name [$inst getName]
@@ -50,11 +50,13 @@ foreach inst [$block getInsts] {
         dict incr kinds "repair buffers"
     } elseif {[regexp {^(input|output)[0-9]} $name]} {
         dict incr kinds "port buffers"
+    } elseif {[string match spare_* $name]} {
+        dict incr kinds spares
     } else {
         dict incr kinds logic
     }
 }
-puts "finish: [tcl::mathop::+ {*}[dict values $kinds]] placed cells without taps, fill and macros:\
+puts "finish: [tcl::mathop::+ {*}[dict values $kinds]] placed cells without taps, fill, decap and macros:\
     [join [lmap {kind count} $kinds { string cat $count " " $kind }] {, }]"
 puts "finish: $cells cells, WNS [format %.1f [scene_slack max SS]] ps at SS,\
     TNS [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [scene_slack min FF]] ps at FF"

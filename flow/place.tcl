@@ -22,11 +22,19 @@ if {[llength [info procs variant_placement_groups]]} {
 # Placement for the chains
 global_placement -density $placement_density
 
+# A layout variant may add cells here that the chains must see, such as spare flops
+if {[llength [info procs variant_before_stitch]]} {
+    variant_before_stitch
+}
+
 # Chains
 stitch_scan_chains $scan_chains $scan_ring_chains
 
 # Every port meets a buffer of its own, the clocks aside
 buffer_ports -inputs -outputs
+if {[llength [info procs variant_after_port_buffers]]} {
+    variant_after_port_buffers
+}
 
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $placement_density

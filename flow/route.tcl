@@ -48,6 +48,11 @@ if {[check_antennas] > 0} {
     check_antennas
 }
 
+# A layout variant may place physical cells here that the router must see, such as decap
+if {[llength [info procs variant_before_detailed_route]]} {
+    variant_before_detailed_route
+}
+
 # Detailed route
 detailed_route -output_drc $layout_dir/5_2_route_drc.rpt -verbose 1 {*}$detailed_route_options
 write_db $layout_dir/5_2_route.odb

@@ -129,6 +129,8 @@ set hold_margin 10
 
 # Routing and finishing
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Decap cells placed as fill: none here, a layout variant may name them
+set decap_cells {}
 set routing_layer_adjustments {}
 set extraction_rules $kit_dir/rcx_patterns.rules
 
