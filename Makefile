@@ -30,7 +30,7 @@ export LAYOUT_VARIANT
 # build may be a link into the cache, whose folder may not exist on a new machine
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
-.PHONY: images-1ghz eco1-source eco1-synth eco1-layout handoff-eco2 handoff-readback-eco2 ci-bench-eco2 all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
+.PHONY: images-1ghz images-base2 eco1-source eco1-synth eco1-layout handoff-eco2 handoff-readback-eco2 ci-bench-eco2 all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
 	ci-bench-eco1 ci-bench-1ghz handoff-1ghz handoff-readback-1ghz cts route eco finish hold-report worst-paths handoff handoff-readback handoff-selftest handoff-eco1 handoff-readback-eco1 \
 	release signoff ci ci-bench tools-check clean FORCE
 
@@ -153,6 +153,15 @@ images-1ghz: $(STAMPS)/1ghz-finish.done
 		PICTURE_VIEW=floorplan openroad -threads $(THREADS) -exit flow/picture.tcl > $(GHZ_LAYOUT)/6_picture.log 2>&1 \
 		|| { tail -20 $(GHZ_LAYOUT)/6_picture.log; exit 1; }
 	convert $(GHZ_LAYOUT)/final_floorplan.png -colors 64 PNG8:doc/images/lemon_ipf_1ghz_floorplan.png
+
+# The second base's floorplan picture from its finished layout, each spare group circled:
+# clusters in yellow, pin channel groups in cyan, ring station groups in magenta
+images-base2: $(STAMPS)/base2-finish.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BASE2_LAYOUT)/final.def PICTURE_PNG=$(BASE2_LAYOUT)/final_floorplan.png \
+		PICTURE_VIEW=floorplan openroad -threads $(THREADS) -exit flow/picture.tcl > $(BASE2_LAYOUT)/6_picture.log 2>&1 \
+		|| { tail -20 $(BASE2_LAYOUT)/6_picture.log; exit 1; }
+	$(PYTHON) flow/mark_picture.py $(BASE2_LAYOUT)/final.def $(BASE2_LAYOUT)/final_floorplan.png $(BASE2_LAYOUT)/final_spares.png
+	convert $(BASE2_LAYOUT)/final_spares.png -colors 64 PNG8:doc/images/lemon_ipf_base2_floorplan.png
 
 # Later stages
 # Detailed routing has a thread count of its own, pinned so that runs repeat.
