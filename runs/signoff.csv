@@ -31,6 +31,22 @@ lemon_ipf_1ghz,setup_slack_ns,0.043559
 lemon_ipf_1ghz,synth_cells,44155
 lemon_ipf_1ghz,timed_endpoints,46226
 lemon_ipf_1ghz,wire_length_um,453967
+lemon_ipf_base2,bench_latency_cycles,11
+lemon_ipf_base2,bench_lookups_per_100_cycles,200
+lemon_ipf_base2,bench_prefetches_per_100_cycles,200
+lemon_ipf_base2,cell_area_um2,8241.37
+lemon_ipf_base2,core_area_um2,34991.8
+lemon_ipf_base2,die_area_um2,36726.9
+lemon_ipf_base2,excepted_endpoints,2160
+lemon_ipf_base2,exceptions,14
+lemon_ipf_base2,hold_slack_ns,0.00779
+lemon_ipf_base2,max_delays_ns,11.611
+lemon_ipf_base2,period_ns,1.111
+lemon_ipf_base2,power_mw,49.939
+lemon_ipf_base2,setup_slack_ns,0.072614
+lemon_ipf_base2,synth_cells,44155
+lemon_ipf_base2,timed_endpoints,45742
+lemon_ipf_base2,wire_length_um,445638
 lemon_ipf_eco1,bench_latency_cycles,11
 lemon_ipf_eco1,bench_lookups_per_100_cycles,200
 lemon_ipf_eco1,bench_prefetches_per_100_cycles,200
