@@ -216,3 +216,21 @@ that figure.
      - 0
      - 0
      - 8,194 (1 GHz: 8,189, 1.1: 8,193, 1.0: 8,156)
+   * - 34 second base: spare cells on a lattice of Manhattan tiles, decap as locked fill
+     - 7fd4d5b
+     - layout, spare check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 35 second base: development sign-off against release 1.3, CI
+     - 7fd4d5b
+     - sign-off, own checks, hand-off
+     - +72.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,241
