@@ -10,8 +10,9 @@ fixes, and D5 and D6 from a reading of the exact decisions that the
 specification now holds. D7 is a fault found while the RTL was integrated,
 and D8 one that the first full sign-off found. E1 to E4 come from the review of
 the plan of ECO 1 (release 1.1), S1 to S4 from the review of the plan of
-the 1 GHz grade (release 1.2), and X1 to X5 from the review of the plan of
-ECO 2 (release 1.3).
+the 1 GHz grade (release 1.2), X1 to X5 from the review of the plan of
+ECO 2 (release 1.3), and B1 to B5 from the review of the plan of the second
+base (release 2.0).
 Every fix is in the specification. The runs named ``+test=...`` are the
 testbench runs, and the ``check-...`` targets the own checks, of the
 verification plan. Sign-off checks are named by the command's check names.
@@ -345,3 +346,63 @@ verification plan. Sign-off checks are named by the command's check names.
        specification's timeline cites the measured value.
      - ``check-clear-path`` in ``make own-checks-eco2`` and ``make
        own-checks-1ghz``
+   * - B1
+     - About 580 flops of the read and write data sit in the six footprint
+       pin channels, above y = 91.92 um where the macro row starts. With no
+       spare in a channel, 15 ``clk`` registers of release 1.1's layout are
+       more than 30 um from every spare (``u_lookup.bank_wdata[62]`` at
+       40.3 um), so the spacing check fails on a correct build.
+     - serious
+     - A spare group of five cells in each pin channel, on its centre line
+       just above the macros' mid-height and outside the 1 um halos.
+       Clusters that would fall in the macro row stand at its foot.
+     - ``check-spares-base2`` spacing on the final layout, 21.95 um to a
+       gate and 24.89 um to a flop (runs record 34)
+   * - B2
+     - The spares could not have made either ECO of the block. ECO 2 needed
+       four ``ring_clk`` flops with an asynchronous clear and tie-high
+       cells, and the kit has no scan flop with a reset. ECO 1 added 346
+       cells besides its flops, 181 OR2 and 82 AND4, about 608 cells in
+       NAND2, NOR2 and inverters.
+     - serious
+     - A group beside each ring station with two DFFASRHQNx1 on
+       ``ring_clk``, set and clear tied inactive through a tie-high cell, and
+       a cluster mix weighted to NAND2 and NOR2. The specification states
+       the largest change that the spares serve (ECO 2's size) and names a
+       change of ECO 1's size an all-layer change.
+     - ``check-spares-base2``, list by kind (runs record 34); the first
+       metal-only ECO of the second base
+   * - B3
+     - The chains are stitched right after the first global placement.
+       Spare flops made later stay off every chain until the restitch at the
+       clock tree, so the floorplan and scan checks on the placed design
+       fail, and spare flops made earlier without a clock net stop the
+       stitch.
+     - minor
+     - Spares are made between the first global placement and the stitch,
+       with CLK on ``clk``, and the chains are rebalanced with them.
+     - ``check-floorplan-base2`` and ``check-scan-base2`` in CI on the
+       placed design, ``check-scan`` on the final layout (10,794 flops on
+       16 chains, runs record 34)
+   * - B4
+     - The kit's decap cells are of class CORE SPACER. The fill removal of
+       the ECO round deletes them and fills again with plain fill, which a
+       metal-only ECO must not do, and the netlist writer strips only fill
+       and tap masters, so decap would reach the hand-off netlist.
+     - minor
+     - Decap is placed LOCKED before detailed routing, added to the
+       physical-only cells and kept out of the cell count.
+     - 58,055 decap cells placed, 58,055 in the final DEF after the ECO
+       round and none in the hand-off netlist (runs record 34); sign-off
+       ``drc`` and ``lvs`` with them (runs record 35)
+   * - B5
+     - A chained spare flop drives a scan input and has live SE, SI and CLK,
+       so one rule of tied inputs and an unloaded output fails every good
+       flop, and setting flops aside checks nothing.
+     - minor
+     - Separate rules for gates and flops: D, and set and clear of the ring
+       spares, on a tie cell, the output only to scan inputs or
+       ``scan_out``, SE on ``scan_en``, CLK on its clock's tree. The check is
+       seen to fail on a connected gate output and on an untied flop D.
+     - ``check-spares-base2`` and its two faulty copies from
+       ``tests/cases/spares_faults.tcl`` (runs record 34)

@@ -581,6 +581,94 @@ its request synchronizer sampled at e3, more than two ``clk`` periods after
 request is there more than 8 ns before that. A ring reset alone and a clk
 reset alone need no rule.
 
+Release 2.0
+===========
+
+Release 2.0 is the second base (``lemon_ipf_base2``): release 1.3's function
+laid out again at 900 MHz from its own synthesis, with spare cells in the
+placement and decap in the fill, so that later changes of function can be
+metal-only ECOs (the specification, section Second base). It replaces
+``lemon_ipf_eco2`` of release 1.3, or release 1.1, at the chip. The RTL is
+release 1.3's, so the interface, the registers, the port budgets and the
+reset behaviour are those of release 1.3, and the erratum of releases 1.0 to
+1.2 above does not apply.
+
+The abstract has release 1.1's outline and its 464 pins, layers and places
+(``make check-abstract-base2``), and the supply straps and feed points are
+unchanged. Its obstructions (22 lines against 22) are not compared. The
+block therefore drops in without new routing to it, but every other view is
+new, and the chip must take all of them together from
+``build/base2/handoff/`` (``make handoff-base2``, read back by ``make
+handoff-readback-base2``).
+
+.. list-table:: Views of release 2.0
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``lemon_ipf.gds``, ``lemon_ipf.def``
+     - layout with the spare cells and the decap, M1 to M7 only
+   * - ``lemon_ipf.lef``
+     - abstract, release 1.1's outline and pins
+   * - ``lemon_ipf_SS.lib``, ``lemon_ipf_FF.lib``
+     - timing models of the new layout
+   * - ``lemon_ipf.v``
+     - routed netlist with the scan chains and the 606 spare cells, without
+       fill, taps or decap
+   * - ``lemon_ipf_SS.spef``, ``lemon_ipf_FF.spef``
+     - parasitics of the new layout
+   * - ``sdc/``
+     - constraints of ``func`` and ``shift`` at SS and FF, with reference
+       registers of the new netlist
+   * - ``lemon_ipf_pins.csv``
+     - pin list, equal to release 1.1's
+   * - ``platform/``, ``stack.tcl``
+     - the seven-layer set-up and the script that derives it
+
+The spare gates appear in the netlist with their inputs on tie cells and
+their outputs open. The 74 spare ``clk`` flops are on the chains with D tied
+low, so the chains hold 10,794 flops and a spare flop captures a constant.
+A chip-level pattern set must be generated from this netlist. The eight
+spare ``ring_clk`` flops are off the chains, like the other flops with an
+asynchronous reset. The decap cells are in the GDS and the DEF as fixed
+cells and, like fill and taps, not in the netlist, so a chip-level LVS that
+extracts devices must take them from the DEF.
+
+.. list-table:: Release 2.0 at the chip (runs record 35)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``lemon_ipf_base2``
+     - ``lemon_ipf_eco2``
+   * - ``clk`` period
+     - 1.111 ns
+     - 1.111 ns
+   * - mean clock arrival at the clk registers, SS
+     - 297.8 ps
+     - 294.6 ps
+   * - mean clock arrival at the ring_clk registers, SS
+     - 147.2 ps
+     - 148.1 ps
+   * - port skew at SS
+     - 21.3 ps (bar 55.6)
+     - 25.4 ps (bar 55.6)
+   * - power at TT in the workload
+     - 49.94 mW
+     - 49.96 mW
+   * - static IR drop, VDD and VSS
+     - 1.39%, 1.42%
+     - 1.39%, 1.41%
+   * - flops on the scan chains
+     - 10,794
+     - 10,720
+
+The clock arrivals moved by a few ps, so the chip's tree must be balanced to
+the new models' insertion delays. A later metal-only ECO of the second base
+keeps its cells, their places, its outline and its pins, and changes only the
+metal and via layers of the block.
+
 Known limits
 ============
 

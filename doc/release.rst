@@ -2,6 +2,100 @@
 Lemon-IPF release notes
 ============================
 
+Release 2.0
+===========
+
+Release 2.0 adds the second base, ``lemon_ipf_base2``: release 1.3's
+function laid out again at 900 MHz from its own synthesis, in release 1.1's
+outline, pins and power grid, with 606 spare cells in 44 groups designed into
+the placement and decap in the fill. It is the layout that later metal-only
+ECOs start from. The spares serve a change the size of ECO 2 (17 cells, four
+of them flops with a clear) in any unit, and a change the size of ECO 1 stays
+an all-layer change. The specification's section Second base describes the
+spares, their places, the decap and the reset pin buffers, and runs records
+34 and 35 the development of the layout and its sign-off.
+
+The function, the interface, the registers and the port budgets are those
+of release 1.3, so the erratum of releases 1.0 to 1.2 does not apply. The
+abstract equals release 1.1's in outline and pins, and the block replaces
+``lemon_ipf_eco2`` without new routing to it. Every other view is new.
+
+Release 2.0 is built from commit 7fd4d5b by ``make release`` (release
+2.0's run, runs record 36). The run builds releases 1.0 and 1.1 again with
+their recorded checksums, both release 1.3 layouts, now with recorded
+checksums of their own (``runs/release-1.3-eco2.sha256``,
+``runs/release-1.3-1ghz.sha256``), and the second base. It signs off the
+five configurations with the release bars, runs the own checks on the five
+layouts, writes and reads back the five sets of hand-off views, and compares
+the abstracts of both release 1.3 layouts and of the second base with
+release 1.1's.
+
+Views
+-----
+
+``make handoff-base2`` writes ``build/base2/handoff/`` with the same files
+as release 1.0. The netlist holds the spare cells and no fill, taps or
+decap. The GDS and the DEF hold the decap as fixed cells. The pin list is
+release 1.1's.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``lemon_ipf_base2`` (runs records 34 and 35)
+     - ``lemon_ipf_eco2`` (release 1.3)
+   * - setup at SS, hold at FF
+     - +72.6 ps, +7.8 ps
+     - +41.1 ps, +10.1 ps
+   * - port skew at SS, clock slew at TT
+     - 21.3 ps, 27.1 ps
+     - 25.4 ps, 25.9 ps
+   * - clear path from ``ring_rst_n``, SS (bound 1.0 ns)
+     - 322.3 ps
+     - 371.3 ps
+   * - static IR drop, VDD and VSS
+     - 1.39%, 1.42%
+     - 1.39%, 1.41%
+   * - power at TT in the workload
+     - 49.94 mW
+     - 49.96 mW
+   * - SLVT share of cells
+     - 0%
+     - 0%
+   * - cell area
+     - 8,241.4 um2
+     - 8,194.4 um2
+   * - placed cells without taps, fill, decap and macros
+     - 52,834
+     - 53,189
+   * - spare cells, farthest clk register from a spare gate and flop
+     - 606 in 44 groups, 21.95 um and 24.89 um
+     - none
+   * - decap cells
+     - 58,055, 14,092.7 um2 (88.5% of the fill area)
+     - none
+   * - flops on the scan chains
+     - 10,794, 74 spare flops among them
+     - 10,720
+
+Known limits
+------------
+
+Those of release 1.3's 900 MHz layout hold, except the early clock of the
+``skipped_slots`` flops, which the second base, timed on its own tree, does
+not need. The figures above are those of the development build, and release
+2.0's run (runs record 36) gives the release's own. The spare check shows that the
+spares are unused and within reach of every ``clk`` register, and only the
+first metal-only ECO will show that a real change fits them. The DRC deck
+finds markers in 15 rules that stock blocks also break (40,163 markers),
+one rule more than in release 1.3, and the markers of the two rules that are
+new lie on the spare DFFASRHQNx1 of ring station group ``ring2`` (the
+verification plan, section Second base).
+
 Release 1.3
 ===========
 

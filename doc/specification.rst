@@ -1974,3 +1974,348 @@ regenerated on the ECO 1 and ECO 2 sources, because its hunk of
    * - ``reset_both`` at 1.000 ns
      - fails
      - passes, with the cases of ``eco2/tb.patch``
+
+Second base
+===========
+
+The second base (``lemon_ipf_base2``, release 2.0) is release 1.3's function
+laid out again at 900 MHz, with spare cells designed into the placement and
+decap in the fill. Release 1.3's 900 MHz layout is release 1.0's routed
+layout with two netlist patches, and neither it nor the grade has a spare
+cell, so any further change of function would cost every mask. Later
+metal-only ECOs start from the second base instead.
+
+What was laid out again
+-----------------------
+
+The RTL, model and testbench are release 1.3's, the frozen files with the
+ECO 1 and ECO 2 patches as ``make eco2-source`` builds them, and the grade's
+patch is not applied. Nothing in them changed for the second base. The
+layout starts from the synthesis of that RTL at 900 MHz with the block's own
+constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``). One
+stage of the Makefile builds it for both the second base and ECO 2, whose
+equivalence reference it already was, so the sign-off proves the two
+layouts against the same netlist.
+
+Everything else that release 1.0's flow decided stays, made by the same
+scripts: the outline, the macro row in mirrored pairs, the register files at
+the centre, the pins in the fetch unit's order, the power grid with its feed
+points, the sixteen chains and the macro clock gates. The settings that
+differ are in ``flow/base2.tcl``, which the layout scripts read when
+``LAYOUT_VARIANT`` names it, and the stages write under ``build/base2``, so
+releases 1.0 to 1.3 still rebuild byte for byte. The sign-off configuration
+holds ports, pins, pin order and outline against release 1.1's final layout
+under ``[frozen]``, as the grade's does, and the abstract is compared with
+release 1.1's with the obstructions left out.
+
+What the spares serve
+---------------------
+
+The spares are sized for a change the size of ECO 2 (17 cells, four of them
+flops with an asynchronous clear) in any unit. ECO 2 itself would fit: each
+ring station group holds the DFFASRHQNx1, OA21, AND2 and tie-high cell that
+ECO 2 added in its station, and a cluster's BUFx4 can take the clear
+buffer. A change the size of ECO 1 (346 cells besides its six flops, 181 of
+them OR2 and 82 AND4) stays an all-layer change. Built from NAND2, NOR2 and
+inverters it takes about 608 cells, more than all 480 spare gates of the
+block, and most of them would be needed in the expansion unit alone.
+
+The spare flops are clock sinks, so they cost clock power and skew budget now
+in place of a clock reroute in a later ECO. They are 82 against the 10,720
+scan flops of release 1.3.
+
+.. list-table:: Spare cells by group
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cell
+     - Cluster
+     - Pin channel group
+     - Ring station group
+     - Total
+   * - INVx1
+     - 2
+     - 1
+     - 1
+     - 78
+   * - NAND2x1
+     - 4
+     - 1
+     - 1
+     - 146
+   * - NOR2x1
+     - 3
+     - 1
+     - 1
+     - 112
+   * - AOI22x1, OAI22x1, XOR2x1, BUFx4
+     - 1 each
+     -
+     -
+     - 34 each
+   * - AND2x2, OA21x2
+     -
+     -
+     - 1 each
+     - 4 each
+   * - SDFHx1 on ``clk``, on the chains
+     - 2
+     - 1
+     -
+     - 74
+   * - DFFASRHQNx1 on ``ring_clk``, off the chains
+     -
+     -
+     - 2
+     - 8
+   * - TIELOx1
+     - 1
+     - 1
+     -
+     - 40
+   * - TIEHIx1
+     -
+     -
+     - 1
+     - 4
+   * - cells in a group
+     - 16
+     - 5
+     - 8
+     -
+   * - groups, cells
+     - 34, 544
+     - 6, 30
+     - 4, 32
+     - 44, 606
+
+The 606 spares are 480 gates, 82 flops and 44 tie cells, 1.15% of the 52,834
+placed cells. The cluster mix leans to NAND2 and NOR2, from which most
+changes are built, and the ring station groups hold what ECO 2 needed,
+because the kit has no scan flop with a reset. Every spare is of the L
+flavour except the eight DFFASRHQNx1, which the repair inside the
+timing-driven placement resized to R. It may do so, because spare flops are
+not ``dont_touch``.
+
+Where the spares stand
+----------------------
+
+Every ``clk`` register must be within 30 um (Manhattan) of a spare gate and of
+a spare ``clk`` flop in the final layout. The groups stand in three kinds of
+place.
+
+* Clusters stand on a lattice of Manhattan tiles (squares turned by 45
+  degrees) of radius 22 um, with one row of lattice points along the foot of
+  the macro row, 2 um below its halo (y = 88.92 um). Points of a row are
+  44 um apart, and the rows are 22 um apart and offset by half a step. Each
+  ``clk`` register is counted in its tile, and the tiles are taken in the
+  order of their register count. A tile gets a cluster unless every register
+  in it is already within the reach of 24 um of a group made so far. A
+  lattice point on a macro or in the macro row moves to the nearest register
+  of its tile below the row, and never higher than the foot of the row,
+  because the pin channels are full of data registers. Registers that global
+  placement left on a macro are passed over, since legalization moves them
+  to the macro's edge.
+* Pin channel groups stand in each of the six footprint pin channels, on the
+  channel's centre line 2 um above the macros' mid-height (y = 114.92 um),
+  so that one group reaches both ends of the channel. About 580 flops of the
+  read and write data sit in these channels. Measured on release 1.1's
+  layout, 15 of them would be more than 30 um from every spare without a
+  group in the channel.
+* Ring station groups stand at the centre of the cells of each ring
+  station, or on the station cell nearest to it when the centre falls on a
+  macro.
+
+The reach stays 6 um inside the bar, which legalization and the spread of a
+group take up. A group is four columns wide (clusters and ring station
+groups) or one (pin channel groups). In the final layout the farthest
+``clk`` register (``u_lookup.u_bank0.rdata[138]``, under the macro row) is
+21.95 um from a spare gate and 24.89 um from a spare flop. A lattice of radius 24 um and reach 26 um gave 622
+cells, and 462 once the registers on the macros were passed over, but the
+farthest register was then 29.11 um from a spare flop, too close to the bar.
+Radius 22 um and reach 24 um give 606 cells and 24.89 um (runs record 34).
+
+.. image:: images/lemon_ipf_base2_floorplan.png
+   :alt: Floorplan of the second base with its spare groups circled
+
+The picture is drawn from the final DEF (``make images-base2``). Clusters are
+circled in yellow, pin channel groups in cyan and ring station groups in
+magenta.
+
+How they are made
+-----------------
+
+The spares are made by ``flow/base2.tcl`` inside the placement stage:
+
+#. After the first global placement, and before the chains are stitched,
+   the pin channel groups, the ring station groups and the clusters are
+   created at their targets. The ``clk`` spare flops have CLK on ``clk``
+   from the start, so the stitch takes them like any other flop.
+#. The chains are stitched and the ports buffered.
+#. After the timing-driven placement, which sees no reason to keep
+   unconnected cells in place, every spare returns to its target.
+#. Repair and detailed placement legalize the spares with the rest, before
+   the clock tree.
+
+.. list-table:: Connections of the spares
+   :header-rows: 1
+   :widths: 20 30 24 26
+
+   * - Spare
+     - Inputs
+     - Output
+     - Flags
+   * - gate
+     - every input on the group's tie net
+     - open
+     - ``dont_touch``
+   * - SDFHx1
+     - D on the group's TIELOx1, CLK on ``clk``, SE on ``scan_en``, SI from
+       its chain
+     - the next scan input of its chain, or a ``scan_out`` port
+     - free
+   * - DFFASRHQNx1
+     - D, SETN and RESETN on the group's TIEHIx1, CLK on ``ring_clk``
+     - open
+     - free
+   * - tie cell
+     -
+     - the group's tie net, which reaches only spare inputs
+     - ``dont_touch``, and its net too
+
+The gates are ``dont_touch`` so that repair, resizing and buffer removal leave
+them as they are placed. The flops must stay free, because the clock tree
+builder stops on a ``dont_touch`` sink. The chains were rebalanced with the
+74 ``clk`` spare flops, which give 10,794 flops on 16 chains. The ring spare
+flops stay off the chains, as every flop with an asynchronous reset does.
+
+Every spare is named ``spare_<group>_<kind>_<n>``, with the groups ``c0`` to
+``c33``, ``ch0`` to ``ch5`` and ``ring0`` to ``ring3``. The tie cells are
+``spare_<group>_tielo_0`` or ``spare_<group>_tiehi_0`` and drive the net
+``spare_<group>_tie``. The cell and its net must not share a name, because
+the sign-off's netlist reader refuses a cell and a net of one name, and a
+parasitics file maps instances and nets through one name table. A first
+sign-off run failed nine checks on that (runs record 34). Equivalence and
+the RTL check need no entry for the spares, since their outputs are open or
+reach only scan inputs.
+
+A metal-only ECO
+----------------
+
+A later change that fits the spares is a script on the routed database of
+the second base, like ECO 1 and ECO 2, except that it adds no cell. For each
+new gate the script takes a spare of the right kind in the nearest group,
+moves the inputs that it uses off the tie net onto their new drivers, and
+connects the output to the new load. A new ``clk`` register is a spare
+SDFHx1 whose D leaves the tie cell and whose QN gains the new loads while it
+still drives its chain, so the chains and the clock tree stay as they are.
+A new ``ring_clk`` register with a clear is a DFFASRHQNx1 of a ring station
+group whose RESETN moves from the tie-high cell to the clear. Only the nets
+whose pins changed lose their wires and are routed again. Cells, places,
+decap and the base layers stay, and only the metal and via masks change.
+
+Note that the clusters and pin channel groups have only a tie-low cell. An
+input that a change leaves unused must therefore be one that is not
+controlling at 0 (a NOR2 or an AOI22 pair, for example), or it must be joined
+to a used input, as when a NAND2 serves as an inverter.
+
+Decap
+-----
+
+The fill uses the kit's decap cells (DECAPx10 down to DECAPx1, R flavour)
+wherever one fits, and plain fill the rest. One fill pass with the decap
+cells listed first places both before detailed routing. The kit gives the
+decap cells the class CORE SPACER, the class of fill, so the fill removal of
+an ECO round would delete them and fill again with plain fill, which changes
+the base layers. They are therefore set LOCKED (FIXED in the DEF), and the
+netlist writer and the cell count leave them out with fill and taps.
+
+The second base has 58,055 decap cells of 14,092.7 um2, 88.5% of the fill
+area, beside 1,830.3 um2 of plain fill (runs record 34). All 58,055 are in
+the final DEF after the ECO round, none is in the hand-off netlist, and DRC
+and LVS passed with them (runs record 35).
+
+Reset pin buffers
+-----------------
+
+The buffer that the port buffering puts behind each reset pin (``rst_n`` and
+``ring_rst_n``) is ``dont_touch`` in the second base, and the placement stops
+if a reset pin drives anything but one buffer. In a first run the
+timing-driven placement and the repairs at the clock tree removed the buffer
+behind ``ring_rst_n``, so the pin met the reset synchronizer's flops directly
+and the sign-off's port buffer rule failed (runs record 34).
+
+Results
+-------
+
+The layout takes about a minute from floorplan to GDS (runs record 34). The
+flow's slack after the ECO round is +62.7 ps at SS and +8.8 ps of hold at FF,
+and the ECO round found nothing to mend. The sign-off of the development
+build passed every check (runs record 35).
+
+.. list-table:: Placed cells by kind, without taps, fill, decap and macros
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Kind
+     - Second base (runs record 34)
+     - Release 1.0 (runs record 18)
+   * - logic from synthesis, scan flops and clock gates included
+     - 43,867
+     - 44,712
+   * - clock tree buffers
+     - 981
+     - 1,020
+   * - hold cells
+     - 1,677
+     - 2,060
+   * - repair buffers and remapped gates
+     - 5,251
+     - 4,580
+   * - port buffers
+     - 452
+     - 452
+   * - spares
+     - 606
+     - none
+   * - all
+     - 52,834
+     - 52,824
+
+.. list-table:: The second base against release 1.3's 900 MHz layout
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Second base (runs records 34 and 35)
+     - ``lemon_ipf_eco2`` (runs record 33)
+   * - setup at SS, hold at FF
+     - +72.6 ps, +7.8 ps
+     - +41.1 ps, +10.1 ps
+   * - hold cells
+     - 1,677
+     - 2,069
+   * - placed cells without taps, fill, decap and macros
+     - 52,834, 606 spares among them
+     - 53,189
+   * - clock pins on the trees
+     - 10,826
+     - 10,744
+   * - power at TT in the workload
+     - 49.94 mW
+     - 49.96 mW
+   * - static IR drop, VDD and VSS
+     - 1.39%, 1.42%
+     - 1.39%, 1.41%
+   * - clear path, ``ring_rst_n`` to the clk-domain synchronizers, SS
+     - 322.3 ps (bound 1.0 ns)
+     - 371.3 ps
+
+The worst setup path of release 1.3 runs from a hit mask through ECO 1's
+masking gates into an expansion entry's offset, gates that were patched into
+a finished layout. In the second base placement and repair saw them from the
+start, and the worst path is now ``pf_ready[0]`` into the queue head
+(``head_line[0][0][37]``). The worst hold path at FF is a ring input,
+``ring_in_packet[15]`` into station 0's output register. The 82 spare flops
+are exactly the difference in clock pins, and the clock power in the workload
+did not rise (2.74 mW against 2.75 mW).

@@ -218,9 +218,15 @@ runs them after the sign-off command.
      - the delay from ``ring_rst_n`` through the request clears of ECO 2 to
        the first flop of each clk-domain request synchronizer, timed at SS
        with OpenSTA's clear arcs enabled, at most 1.0 ns. It runs in
-       ``make own-checks-eco2`` and ``make own-checks-1ghz``, and its faulty
-       input is release 1.0's layout, which has no such clear.
+       ``make own-checks-eco2``, ``make own-checks-1ghz`` and ``make
+       own-checks-base2``, and its faulty input is release 1.0's layout,
+       which has no such clear.
      - routed design and its SPEF
+   * - ``check-spares-base2``
+     - the spare cells of the second base by the rules of section Second
+       base below, then the same check on two faulty copies of the layout,
+       each of which must fail on its rule
+     - routed database (``.odb``)
    * - ``check-selftest``
      - each check above fails on its faulty input in ``tests/cases``
      - nothing else
@@ -613,3 +619,166 @@ whole, and the bench covers it as function.
 The failing run of release 1.2 was the reset race that ECO 2 fixes, not a
 fault of the grade's changes: it failed the same way on release 1.1's RTL at
 1.000 ns, in 12 of 200 seeds, and in none of 600 at 1.111 ns.
+
+Second base
+===========
+
+The second base runs release 1.3's testbench and model unchanged on release
+1.3's RTL, so the bench, coverage and mutants checks judge the same design as
+ECO 2's. Gate simulation runs every run on that RTL's synthesis and on the
+second base's final netlist. What is new is the layout, with its spares, its
+decap and its chains that hold the spare flops.
+
+``make own-checks-base2`` runs nine own checks on the final layout:
+``check-slvt``, ``check-grid``, ``check-gds``, ``check-reset-x``,
+``check-macro-clocks``, ``check-scan``, ``check-feed-points`` (against the
+feed points that its own grid script wrote), ``check-clear-path`` and
+``check-spares-base2``. The checksum checks have nothing to compare with,
+since the second base has no earlier release.
+
+Spare check
+-----------
+
+``check-spares-base2`` (``checks/spares.tcl``) reads the final database and
+lists every spare with its master, centre and placement status, and the
+count of each kind. It fails on a violation of any rule below, and when it
+finds no ``clk`` register, no spare gate, no spare ``clk`` flop or no spare
+``ring_clk`` flop. It needs the ``.odb``, because a DEF does not carry
+``dont_touch``.
+
+.. list-table:: Rules of the spare check
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Rule
+     - Cells
+     - Fails when
+   * - group
+     - every cell named ``spare_*``
+     - the name is not ``spare_<group>_<kind>_<n>``, or a group has no tie
+       cell
+   * - tie
+     - TIELO and TIEHI spares
+     - the tie net reaches a port or anything but a spare cell's input
+   * - gate
+     - every other spare but the flops
+     - an input is open or not on a tie cell's net, the output has a load,
+       or ``dont_touch`` is not set
+   * - flop
+     - SDFH spares
+     - D is not on a tie cell, CLK does not trace to ``clk``, SE does not
+       trace to ``scan_en`` without inversion, SI comes from neither a scan
+       flop nor a ``scan_in`` port, QN reaches no scan input or anything
+       but scan inputs and ``scan_out`` ports, or ``dont_touch`` is set
+   * - flop
+     - DFFASRHQN spares
+     - D, SETN or RESETN is not on a tie cell, SETN or RESETN is on a
+       tie-low cell, CLK does not trace to ``ring_clk``, QN reaches anything
+       but scan inputs and ``scan_out`` ports, or ``dont_touch`` is set
+   * - any rule
+     - every spare
+     - the placement status is not PLACED, LOCKED or FIXED
+   * - spacing
+     - every ``clk`` register that is not a spare
+     - it is farther (Manhattan, between cell centres) from the nearest
+       spare gate or the nearest SDFH spare than the bar of the
+       specification, section Second base
+
+``tests/cases/spares_faults.tcl`` writes two faulty copies of the final
+database, and ``check-spares-base2`` runs the check on each and requires it
+to fail on the rule that the fault breaks. In ``spares_gate_output.odb`` the
+output of ``spare_c0_nand2_0`` drives input A of ``spare_c0_nand2_1`` in
+place of its tie net. In ``spares_flop_data.odb`` the D input of
+``spare_c0_sdfh_0`` is on the D net of the nearest functional scan flop. The
+copies are removed once both have failed.
+
+CI places the second base after the main flow (``make base2-place``) and
+runs three steps on its placed design: ``early-base2`` (``signoff run
+--early`` on the placed DEF), ``check-floorplan-base2`` (the floorplan and
+scan check with the second base's settings) and ``check-scan-base2`` (the
+scan shift through every chain, the spare flops included). Each counts as
+failed when the placement stops.
+
+Results of the second base
+--------------------------
+
+The sign-off of the development build (runs record 35) ended in
+``SIGNOFF PASS`` with 29 checks passed, and the own checks passed 9 of 9 on
+the same layout (runs record 34). Release 2.0's run (runs record 36) repeats
+both from a clean checkout. CI ran the steps above on a clean clone and
+passed 18 of 18 (runs record 35).
+
+.. list-table:: Results on the second base
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Check
+     - Result
+     - Figures
+   * - sign-off bench
+     - pass
+     - 12 of 12 runs, 200 lookups and 200 prefetches per 100 cycles,
+       latency 11 (workload) and 12 (largest)
+   * - sign-off coverage and mutants
+     - pass
+     - lines 99.79% (965 of 967), branches 99.62% (265 of 266); 30 of 30
+       and 19 of 20, the known survivor of open footprint 7
+   * - sign-off gatesim
+     - pass
+     - the 12 runs on the synthesized and the final netlist, each from three
+       random starts and all ones
+   * - sign-off equiv
+     - pass
+     - 135 outputs and 10,797 register next states equal to release 1.3's
+       synthesis, with no entry for the spares
+   * - sign-off frozen
+     - pass
+     - ports, pins, pin order and outline as in release 1.1
+   * - sign-off drc, lvs
+     - pass
+     - decap included; no marker judged, 40,163 markers in 15 rules that
+       stock blocks also break; 0 opens of 53,926 nets, 0 shorts
+   * - ``check-spares-base2``
+     - pass
+     - 606 cells in 44 groups, 480 gates, 74 ``clk`` flops, 8 ``ring_clk``
+       flops, 44 ties, no violation; spacing 21.95 um to a gate and
+       24.89 um to a flop
+   * - ``check-spares-base2``, faulty copies
+     - pass
+     - the gate copy fails with 2 violations of the gate rule (the loaded
+       output and the untied input), the flop copy with 1 of the flop rule
+   * - ``check-scan``
+     - pass
+     - 10,794 flops on 16 chains, the 74 spare flops among them
+   * - ``check-clear-path``
+     - pass
+     - 322.3 ps of at most 1,000 ps
+   * - ``check-slvt``, ``check-grid``, ``check-gds``
+     - pass
+     - 0.00% SLVT, at most 12.05% of M6 and M7, no shape above M7
+   * - ``check-feed-points``
+     - pass
+     - 90 points on VDD and 90 on VSS equal to the configuration's
+   * - ``check-reset-x``, ``check-macro-clocks``
+     - pass
+     - no unknown control output, no macro clock edge with its enable low
+   * - ``check-abstract-base2``
+     - pass
+     - outline and 464 pins equal release 1.1's, obstructions (22 lines
+       against 22) not compared
+
+Known gaps of the second base:
+
+* The spare check proves that the spares are unused and within reach. That
+  they are enough for a given change is shown only by the first metal-only
+  ECO that uses them.
+* The DRC deck found markers in 15 rules that stock blocks also break,
+  against 14 in release 1.3's 900 MHz layout, and the sign-off does not judge
+  them. The rules that are new there (LIG.SDT.S.8 twice and V1.S.4 four
+  times) all lie on the two spare DFFASRHQNx1 of group ``ring2``, which
+  stand side by side, and on the cell next to them. The other three groups
+  place their flops the same way, and the deck ran on 76 of the die's 378
+  windows.
+* The lines and the branch of the expansion unit that release 1.0 never
+  reached are still not reached (lines 372 and 373 and the ``else`` at line
+  369 of the patched copy).
