@@ -12,8 +12,9 @@ back into the table. Control registers and counters sit on a register ring
 with its own clock.
 
 The block is closed flat on ASAP7 with routing on M1 to M7 only, at 900 MHz
-(`lemon_ipf`, and its ECOs `lemon_ipf_eco1` and `lemon_ipf_eco2`), and as
-the 1 GHz grade `lemon_ipf_1ghz` in the same outline and pins. The design is described in `doc/specification.rst`, its
+(`lemon_ipf`, and its ECOs `lemon_ipf_eco1` and `lemon_ipf_eco2`), as
+the 1 GHz grade `lemon_ipf_1ghz`, and as the second base `lemon_ipf_base2`
+with spare cells for metal-only ECOs, all in the same outline and pins. The design is described in `doc/specification.rst`, its
 ports and registers in `doc/interface.rst`, what chip integration needs in
 `doc/integration.rst`, and the release in `doc/release.rst`.
 
@@ -36,7 +37,26 @@ The shaded box under the prefetch pins is the region that holds the queue
 head flops. Release 1.3's 900 MHz layout is release 1.1's with four flops
 replaced and 13 cells added, which the first picture would not show either.
 
+![Floorplan of the second base with its spare groups circled](doc/images/lemon_ipf_base2_floorplan.png)
+
+The second base of release 2.0, drawn the same way from its final DEF
+(`make images-base2`), with each spare group circled: the 34 clusters of
+`clk` logic in yellow, the six groups in the footprint pin channels in cyan
+and the four groups of reset flops beside the ring stations in magenta. The
+decap cells in the fill are not drawn.
+
 ## Releases
+
+Release 2.0 adds the second base, `lemon_ipf_base2`: release 1.3's function
+laid out again at 900 MHz from its own synthesis, in release 1.1's outline,
+pins and grid, with 606 spare cells (1.15% of the placed cells) and 58,055
+decap cells in the fill. Every `clk` register is within 21.95 um of a spare
+gate and 24.89 um of a spare flop, against a bar of 30 um
+(`make check-spares-base2`). The spares serve a change the size of ECO 2 in
+any unit; a change the size of ECO 1 stays an all-layer change. Later
+metal-only ECOs start from this layout (the specification, section Second
+base). Release 2.0 also records the checksums of release 1.3's two layouts,
+which its release run checks like those of releases 1.0 and 1.1.
 
 Release 1.3 fixes a reset race of the control crossings (ECO 2). With both
 resets overlapping and `rst_n` released first, the clk domain could leave
@@ -78,22 +98,31 @@ netlist patch of release 1.0's routed layout.
 | 1.1 (`lemon_ipf_eco1`) | 404838f | `make release`, runs record 24 | `SIGNOFF PASS`, 30 passed | 6 of 6 on its layout | passed |
 | 1.0 (`lemon_ipf`) | ca59402 | `make release`, runs record 21 | `SIGNOFF PASS`, 28 passed | 7 of 7 | passed |
 
-`make release` builds all four layouts from one clean checkout. It rebuilds
+`make release` builds all five layouts from one clean checkout. It rebuilds
 release 1.0 and checks its DEF and its GDS (without the dates of writing)
 against `runs/release-1.0.sha256`, applies ECO 1 and checks release 1.1
-against `runs/release-1.1.sha256`, applies ECO 2 to release 1.1, builds the
-grade, signs off the four configurations with the release bars, runs the own
-checks on the four layouts, writes and reads back the four sets of hand-off
-views and compares the abstracts of both release 1.3 layouts with release
+against `runs/release-1.1.sha256`, applies ECO 2 to release 1.1 and builds
+the grade, checking both against `runs/release-1.3-eco2.sha256` and
+`runs/release-1.3-1ghz.sha256`, and builds the second base. It signs off the
+five configurations with the release bars, runs the own checks on the five
+layouts, writes and reads back the five sets of hand-off views and compares
+the abstracts of both release 1.3 layouts and of the second base with release
 1.1's. ECO 2's sign-off configuration keeps ports, pins, pin order, outline,
 placement and the clock tree of release 1.1 under `[frozen]`, with the four
 replaced flops excepted by name, and judges goals on the cells added,
 removed, resized and moved and the nets rerouted (runs records 28 and 30).
 
-Closed: every target of the specification in all four layouts, with the die
-area of the frozen outline and the ECOs' goals judged as goals, and the case
-of both resets in any order and overlap in both release 1.3 layouts. Nothing
-stands in `signoff/pending`. Open, as listed weaknesses: releases 1.0, 1.1 and
+Closed: every target of the specification in all five layouts, with the die
+area of the frozen outline and the ECOs' goals judged as goals, the case of
+both resets in any order and overlap in both release 1.3 layouts and in the
+second base, and the spares' reach in the second base. Nothing stands in
+`signoff/pending`. Open, as listed weaknesses: only the first metal-only ECO
+will show that a real change fits the spares; the eight spare reset flops
+came out in RVT, because the repair inside placement resized them (they are
+left free for the tree builder); the second base's hold at FF (+7.8 ps) is
+2.3 ps below release 1.3's; two DRC rules that stock blocks break show
+markers only on the abutting spare reset flops of one ring group (runs record
+35); releases 1.0, 1.1 and
 1.2 carry the reset race, and their erratum (the integration notes, section
 Release 1.3) is a rule for the chip, not a fix; the bench cannot show the
 `clear_n` term of the crossing's `start` in a zero-delay simulation (runs
@@ -105,7 +134,8 @@ only, so every figure that passes through a macro is an estimate; one set of
 RC rules serves the slow and the fast corner; the DRC deck samples 76 of the
 die's 378 windows, and its markers in 14 rules that stock blocks also break
 (38,712 in release 1.0, 39,387 in releases 1.1 and 1.3 at 900 MHz, 39,632
-in the 1 GHz layout) are not judged; the
+in the 1 GHz layout; 15 rules and 40,163 markers in the second base) are not
+judged; the
 kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins
 and extracted no device; the macros have no layout and are black boxes with
 their LEF pins in DRC and LVS; power comes from the testbench's workload; two
@@ -130,35 +160,36 @@ release` on commit 7fba28d), those of release 1.1 from its release run
 21. The 1 GHz layout's setup target is at 1.000 ns; every other limit is the
 same for all four.
 
-| Target | Limit | 1.3, 900 MHz | 1.3, 1 GHz | Release 1.1 | Release 1.0 | Run |
-| --- | --- | --- | --- | --- | --- | --- |
-| Setup at SS, 900 MHz (1 GHz layout: 1 GHz), OCV, 30 ps uncertainty | >= 0 | +41.1 ps | +43.6 ps at 1.000 ns | +41.1 ps | +67.5 ps | sign-off slack |
-| Hold at FF (SS, TT), 8 ps uncertainty | >= 0 | +10.1 ps (+28.0, +17.8 ps) | +13.4 ps (+40.5, +21.5 ps) | +10.1 ps (+28.0, +17.8 ps) | +9.3 ps (+27.0, +16.7 ps) | sign-off slack |
-| Shift mode at 100 MHz, both clocks | >= 0 | +479.6 ps, hold +10.1 ps | +494.3 ps, hold +13.4 ps | +479.6 ps (the reset pins' 500 ps bound), hold +10.1 ps | +479.6 ps, +9.3 ps | sign-off slack |
-| Ring clock 125 MHz, asynchronous | bounded crossings | 540 crossings, all listed | 550 crossings, all listed | 540 crossings, all listed | 538 crossings, all listed | sign-off crossings |
-| Both resets, any overlap and order | lookups wait for the ring's copies | met, clear path 371.3 ps of 1,000 | met, clear path 372.5 ps of 1,000 | met only with the erratum's rule | met only with the erratum's rule | bench reset_both, check-clear-path |
-| Port budgets (450, 550, 500, 4000 ps), port skew | as specified | met; port skew 25.4 ps of 55.6 | met; port skew 17.3 ps of 50.0 | met; 25.4 ps of 55.6 | met; 25.3 ps | sign-off sdc, clocks |
-| Clock slew at TT | <= 60 ps | 25.9 ps | 25.5 ps | 25.9 ps | 25.9 ps | sign-off clocks |
-| SLVT share of cells | <= 35% | 0% | 2.34% | 0% | 0% | check-slvt |
-| Utilization at the floorplan, outline | 48%, about 2:1 | the outline of 1.0 | the outline of 1.0 | the outline of 1.0 | 48.4%, 2.02:1 | floorplan, record 14 |
-| Die area of the frozen outline | <= 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | sign-off goals |
-| Static IR drop per rail | <= 2.5% | 1.39% VDD, 1.41% VSS | 1.56% VDD, 1.57% VSS | 1.39%, 1.41% | 1.39%, 1.41% | sign-off ir |
-| Grid share of M6 and M7 tracks | <= 30% each | at most 12.05% | at most 12.05% | at most 12.05% | 12.05% M6, 7.81% M7 | check-grid |
-| No shape on M8, M9, V7, V8 | none | none | none | none | none | check-gds |
-| Routing, DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | same | same | sign-off |
-| Lookups, prefetches per 100 cycles | >= 198 | 200, 200 | 200, 200 | 200, 200 | 200, 200 | bench |
-| Latency, predicted target to prefetch | <= 12 cycles | 11 (workload), 12 worst run | 11, 12 | 11, 12 | 11, 12 | bench |
-| Size, placed cells without taps, fill and macros | about 50,000 | 53,189 | 52,961 | 53,176 | 52,824 | sign-off placement |
-| Coverage of lines and branches | >= 90% | 99.79%, 99.62% | 99.80%, 99.64% | 99.79%, 99.61% | 99.79%, 99.61% | sign-off coverage |
-| Mutants caught | >= 85% (control 70%) | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| Scan shift through 16 chains | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | check-scan |
-| No control output unknown after reset | none | none | none | none | none | check-reset-x |
-| Macro clock pin idle while its enable is low | always | no violation | no violation | no violation | no violation | check-macro-clocks |
-| Hand-off views read back | every view | passed, every part | passed, every part | all parts passed | all parts passed | handoff-readback |
-| Abstract against release 1.1's | only obstructions differ | outline and 464 pins equal (obstructions, 22 lines, not compared) | outline and 464 pins equal (obstructions, 26 lines against 22, not compared) | - | - | check-abstract-eco2, check-abstract |
-| ECO cells added, removed, resized, moved | ECO 1: <= 400, 0, -, 0; ECO 2: <= 40, 4, 0, 0 | 17, 4, 0, 0 | - | 352, 0, 0, 0 | - | sign-off goals, records 23, 30 |
-| ECO nets rerouted | ECO 1: <= 1,850; ECO 2: <= 120 | 38 | - | 935 | - | sign-off goals, records 23, 30 |
-| Power (typical corner, workload) | none | 49.96 mW | 52.73 mW | 50.0 mW | 49.9 mW | sign-off power |
+| Target | Limit | 2.0, second base | 1.3, 900 MHz | 1.3, 1 GHz | Release 1.1 | Release 1.0 | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Setup at SS, 900 MHz (1 GHz layout: 1 GHz), OCV, 30 ps uncertainty | >= 0 | +72.6 ps | +41.1 ps | +43.6 ps at 1.000 ns | +41.1 ps | +67.5 ps | sign-off slack |
+| Hold at FF (SS, TT), 8 ps uncertainty | >= 0 | +7.8 ps (+29.7, +14.1 ps) | +10.1 ps (+28.0, +17.8 ps) | +13.4 ps (+40.5, +21.5 ps) | +10.1 ps (+28.0, +17.8 ps) | +9.3 ps (+27.0, +16.7 ps) | sign-off slack |
+| Shift mode at 100 MHz, both clocks | >= 0 | +495.1 ps, hold +7.8 ps | +479.6 ps, hold +10.1 ps | +494.3 ps, hold +13.4 ps | +479.6 ps (the reset pins' 500 ps bound), hold +10.1 ps | +479.6 ps, +9.3 ps | sign-off slack |
+| Ring clock 125 MHz, asynchronous | bounded crossings | 540 crossings, all listed | 540 crossings, all listed | 550 crossings, all listed | 540 crossings, all listed | 538 crossings, all listed | sign-off crossings |
+| Both resets, any overlap and order | lookups wait for the ring's copies | met, clear path 322.3 ps of 1,000 | met, clear path 371.3 ps of 1,000 | met, clear path 372.5 ps of 1,000 | met only with the erratum's rule | met only with the erratum's rule | bench reset_both, check-clear-path |
+| Port budgets (450, 550, 500, 4000 ps), port skew | as specified | met; port skew 21.3 ps of 55.6 | met; port skew 25.4 ps of 55.6 | met; port skew 17.3 ps of 50.0 | met; 25.4 ps of 55.6 | met; 25.3 ps | sign-off sdc, clocks |
+| Clock slew at TT | <= 60 ps | 27.1 ps | 25.9 ps | 25.5 ps | 25.9 ps | 25.9 ps | sign-off clocks |
+| SLVT share of cells | <= 35% | 0% | 0% | 2.34% | 0% | 0% | check-slvt |
+| Utilization at the floorplan, outline | 48%, about 2:1 | the outline of 1.0 | the outline of 1.0 | the outline of 1.0 | the outline of 1.0 | 48.4%, 2.02:1 | floorplan, record 14 |
+| Die area of the frozen outline | <= 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | sign-off goals |
+| Static IR drop per rail | <= 2.5% | 1.39% VDD, 1.42% VSS | 1.39% VDD, 1.41% VSS | 1.56% VDD, 1.57% VSS | 1.39%, 1.41% | 1.39%, 1.41% | sign-off ir |
+| Grid share of M6 and M7 tracks | <= 30% each | at most 12.05% | at most 12.05% | at most 12.05% | at most 12.05% | 12.05% M6, 7.81% M7 | check-grid |
+| No shape on M8, M9, V7, V8 | none | none | none | none | none | none | check-gds |
+| Routing, DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | same | same | sign-off |
+| Lookups, prefetches per 100 cycles | >= 198 | 200, 200 | 200, 200 | 200, 200 | 200, 200 | 200, 200 | bench |
+| Latency, predicted target to prefetch | <= 12 cycles | 11, 12 | 11 (workload), 12 worst run | 11, 12 | 11, 12 | 11, 12 | bench |
+| Size, placed cells without taps, fill and macros | about 50,000 | 52,834, 606 of them spares | 53,189 | 52,961 | 53,176 | 52,824 | sign-off placement |
+| Coverage of lines and branches | >= 90% | 99.79%, 99.62% | 99.79%, 99.62% | 99.80%, 99.64% | 99.79%, 99.61% | 99.79%, 99.61% | sign-off coverage |
+| Mutants caught | >= 85% (control 70%) | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| Scan shift through 16 chains | every chain | 16 of 16, 74 spare flops on them | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | check-scan |
+| No control output unknown after reset | none | none | none | none | none | none | check-reset-x |
+| Macro clock pin idle while its enable is low | always | no violation | no violation | no violation | no violation | no violation | check-macro-clocks |
+| Hand-off views read back | every view | passed, every part | passed, every part | passed, every part | all parts passed | all parts passed | handoff-readback |
+| Abstract against release 1.1's | only obstructions differ | outline and 464 pins equal (obstructions, 22 lines against 22, not compared) | outline and 464 pins equal (obstructions, 22 lines, not compared) | outline and 464 pins equal (obstructions, 26 lines against 22, not compared) | - | - | check-abstract-eco2, check-abstract |
+| ECO cells added, removed, resized, moved | ECO 1: <= 400, 0, -, 0; ECO 2: <= 40, 4, 0, 0 | - | 17, 4, 0, 0 | - | 352, 0, 0, 0 | - | sign-off goals, records 23, 30 |
+| ECO nets rerouted | ECO 1: <= 1,850; ECO 2: <= 120 | - | 38 | - | 935 | - | sign-off goals, records 23, 30 |
+| Spare cells: farthest `clk` register from a spare gate, from a spare flop | <= 30 um | 21.95 um, 24.89 um | - | - | - | - | check-spares-base2 |
+| Power (typical corner, workload) | none | 49.94 mW | 49.96 mW | 52.73 mW | 50.0 mW | 49.9 mW | sign-off power |
 
 ## Building and testing
 
@@ -172,22 +203,26 @@ on the RTL of the 1 GHz grade at 1.000 ns, the flow
 through placement with its gate checks, equivalence of the placed netlist
 with the RTL, the early sign-off check of the placed design, the floorplan
 and scan check, the feed points of both sign-off configurations and the own
-checks that need no routing, and ends with a line `N passed, N failed`.
+checks that need no routing, then the second base through placement with its
+spares and, on that placed design, the early sign-off, the floorplan and scan
+check and the scan shift. It ends with a line `N passed, N failed`.
 
 Other targets: `make place`, `make cts route eco finish` (release 1.0 to
 GDS), `make eco1-layout` (ECO 1 on the routed release 1.0, to GDS), `make
 eco2-layout` (ECO 2 on the routed release 1.1, to GDS), `make 1ghz-finish`
-(the 1 GHz grade from synthesis to GDS), `make signoff` (the whole sign-off
-of all four configurations, each followed by the own checks on its layout),
-`make release` (the same with the release bars, then the four sets of
-hand-off views and their read-back, and the abstracts of both release 1.3
-layouts against release 1.1's), `make own-checks`, `make own-checks-eco1`,
-`make own-checks-eco2`, `make own-checks-1ghz` and `make check-selftest`
+(the 1 GHz grade from synthesis to GDS), `make base2-finish` (the second
+base from synthesis to GDS), `make signoff` (the whole sign-off of all five
+configurations, each followed by the own checks on its layout), `make
+release` (the same with the release bars, then the five sets of hand-off
+views and their read-back, and the abstracts of both release 1.3 layouts and
+of the second base against release 1.1's), `make own-checks`, `make
+own-checks-eco1`, `make own-checks-eco2`, `make own-checks-1ghz`, `make
+own-checks-base2`, `make check-spares-base2` and `make check-selftest`
 (the project's own checks and
 their failing cases), `make handoff-selftest` (each read-back part on a
 faulty view), `make hold-report`, `make worst-paths` and `make risks`
-(reports on the finished layout), and `make images` (the committed
-pictures). `build/` may be a link to a cache folder; every result in it is
+(reports on the finished layout), and `make images`, `make images-1ghz` and
+`make images-base2` (the committed pictures). `build/` may be a link to a cache folder; every result in it is
 rebuilt from the committed files, and a stage runs again only when the
 content of its inputs changes.
 
@@ -196,4 +231,4 @@ OpenROAD, OpenSTA and ImageMagick for pictures, the extraction of the hand-off
 parasitics and the read-back, and the synthesis, layout, simulation and
 equivalence tools that `tools/README.rst` lists with their versions and the
 steps they run. Run records are in `runs/`. Open items would stand in
-`signoff/pending`; release 1.3 has none.
+`signoff/pending`; release 2.0 has none.
