@@ -88,7 +88,7 @@ Known limits
 Those of release 1.3's 900 MHz layout hold, except the early clock of the
 ``skipped_slots`` flops, which the second base, timed on its own tree, does
 not need. The figures above are those of the development build, and release
-2.0's run (runs record 36) gives the release's own. The spare check shows that the
+2.0's run (runs record 36) gave the same on a byte-equal layout. The spare check shows that the
 spares are unused and within reach of every ``clk`` register, and only the
 first metal-only ECO will show that a real change fits them. The DRC deck
 finds markers in 15 rules that stock blocks also break (40,163 markers),

@@ -704,8 +704,9 @@ Results of the second base
 
 The sign-off of the development build (runs record 35) ended in
 ``SIGNOFF PASS`` with 29 checks passed, and the own checks passed 9 of 9 on
-the same layout (runs record 34). Release 2.0's run (runs record 36) repeats
-both from a clean checkout. CI ran the steps above on a clean clone and
+the same layout (runs record 34). Release 2.0's run (runs record 36) repeated
+both from a clean checkout, with the same figures and ``SIGNOFF PASS`` with
+30 checks passed, the record check among them. CI ran the steps above on a clean clone and
 passed 18 of 18 (runs record 35).
 
 .. list-table:: Results on the second base

@@ -234,3 +234,12 @@ that figure.
      - 0
      - 0
      - 8,241
+   * - 36 release 2.0: SIGNOFF PASS for 1.0, 1.1, both 1.3 layouts and the second base with the release bars
+     - 7fd4d5b
+     - sign-off, own checks, hand-off of all five
+     - +72.6 (1.3 at 900 MHz: +41.1, 1 GHz: +43.6 at 1.000 ns, 1.0: +67.5)
+     - 0
+     - +7.8 (1.3 at 900 MHz: +10.1, 1 GHz: +13.4, 1.0: +9.3)
+     - 0
+     - 0
+     - 8,241 (1.3 at 900 MHz: 8,194, 1 GHz: 8,189)

@@ -90,6 +90,11 @@ netlist patch of release 1.0's routed layout.
 
 | Release | Commit | Run | Sign-off | Own checks | Hand-off read-back |
 | --- | --- | --- | --- | --- | --- |
+| 2.0, second base (`lemon_ipf_base2`) | 7fd4d5b | `make release`, runs record 36 | `SIGNOFF PASS`, 30 passed | 9 of 9 on its layout, spares' spacing 21.95 and 24.89 um, clear path 322.3 ps | passed; abstract's outline and pins equal release 1.1's |
+| 2.0, release 1.3 at 900 MHz rebuilt | 7fd4d5b | the same run | `SIGNOFF PASS`, 30 passed | 10 of 10, checksums of 1.3 and of 1.1 on the start layout equal | passed; abstract equal |
+| 2.0, release 1.3 at 1 GHz rebuilt | 7fd4d5b | the same run | `SIGNOFF PASS`, 30 passed | 9 of 9, checksums of 1.3 equal | passed; abstract equal |
+| 2.0, release 1.1 rebuilt | 7fd4d5b | the same run | `SIGNOFF PASS`, 30 passed | 7 of 7, checksums of 1.1 equal | passed |
+| 2.0, release 1.0 rebuilt | 7fd4d5b | the same run | `SIGNOFF PASS`, 29 passed | 9 of 9, checksums of 1.0 equal | passed |
 | 1.3, 900 MHz (`lemon_ipf_eco2`) | 7fba28d | `make release`, runs record 33 | `SIGNOFF PASS`, 30 passed, `[frozen]` and goals judged | 9 of 9 on its layout, clear path 371.3 ps, checksums of 1.1 equal on the start layout | passed; abstract's outline and pins equal release 1.1's |
 | 1.3, 1 GHz (`lemon_ipf_1ghz`) | 7fba28d | the same run | `SIGNOFF PASS`, 30 passed | 8 of 8 on its layout, clear path 372.5 ps | passed; abstract's outline and pins equal release 1.1's |
 | 1.3, release 1.1 rebuilt | 7fba28d | the same run | `SIGNOFF PASS`, 30 passed | 7 of 7, checksums of 1.1 equal | passed |
@@ -154,11 +159,14 @@ every clock edge, so each macro clock pin now has a clock gate (runs record
 
 ## Targets and results
 
-Figures of release 1.3 come from its release run (runs record 33, `make
-release` on commit 7fba28d), those of release 1.1 from its release run
-(runs record 24, commit 404838f), and those of release 1.0 from runs record
-21. The 1 GHz layout's setup target is at 1.000 ns; every other limit is the
-same for all four.
+Figures of the second base come from release 2.0's run (runs record 36,
+`make release` on commit 7fd4d5b), which gave the same figures as the
+development sign-off of runs record 35 on a byte-equal layout. Figures of
+release 1.3 come from its release run (runs record 33, `make release` on
+commit 7fba28d), which release 2.0's run repeated on byte-equal layouts,
+those of release 1.1 from its release run (runs record 24, commit 404838f),
+and those of release 1.0 from runs record 21. The 1 GHz layout's setup target is at 1.000 ns; every other limit is the
+same for all five.
 
 | Target | Limit | 2.0, second base | 1.3, 900 MHz | 1.3, 1 GHz | Release 1.1 | Release 1.0 | Run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
