@@ -30,7 +30,7 @@ export LAYOUT_VARIANT
 # build may be a link into the cache, whose folder may not exist on a new machine
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
-.PHONY: images-1ghz images-base2 eco1-source eco1-synth eco1-layout handoff-eco2 handoff-readback-eco2 ci-bench-eco2 all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
+.PHONY: images-1ghz images-base2 images-eco3 eco1-source eco1-synth eco1-layout handoff-eco2 handoff-readback-eco2 ci-bench-eco2 all platform synth floorplan place ci-flow equivalence early check-floorplan bench picture images \
 	ci-bench-eco1 ci-bench-1ghz handoff-1ghz handoff-readback-1ghz cts route eco finish hold-report worst-paths handoff handoff-readback handoff-selftest handoff-eco1 handoff-readback-eco1 \
 	release signoff ci ci-bench tools-check clean FORCE
 
@@ -162,6 +162,16 @@ images-base2: $(STAMPS)/base2-finish.done
 		|| { tail -20 $(BASE2_LAYOUT)/6_picture.log; exit 1; }
 	$(PYTHON) flow/mark_picture.py $(BASE2_LAYOUT)/final.def $(BASE2_LAYOUT)/final_floorplan.png $(BASE2_LAYOUT)/final_spares.png
 	convert $(BASE2_LAYOUT)/final_spares.png -colors 64 PNG8:doc/images/lemon_ipf_base2_floorplan.png
+
+# ECO 3's floorplan picture, drawn the same way, with every spare that the ECO uses as a red
+# dot
+images-eco3: $(STAMPS)/eco3-layout.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO3_LAYOUT)/final.def PICTURE_PNG=$(ECO3_LAYOUT)/final_floorplan.png \
+		PICTURE_VIEW=floorplan openroad -threads $(THREADS) -exit flow/picture.tcl > $(ECO3_LAYOUT)/6_picture.log 2>&1 \
+		|| { tail -20 $(ECO3_LAYOUT)/6_picture.log; exit 1; }
+	$(PYTHON) flow/mark_picture.py --used $(SPARE_MAP) $(ECO3_LAYOUT)/final.def $(ECO3_LAYOUT)/final_floorplan.png \
+		$(ECO3_LAYOUT)/final_spares.png
+	convert $(ECO3_LAYOUT)/final_spares.png -colors 64 PNG8:doc/images/lemon_ipf_eco3_floorplan.png
 
 # Later stages
 # Detailed routing has a thread count of its own, pinned so that runs repeat.
@@ -496,6 +506,81 @@ $(STAMPS)/base2-finish.done: $(STAMPS)/base2-finish.inputs
 
 base2-finish: $(STAMPS)/base2-finish.done
 
+# ECO 3
+# A write-back disable bit in station 3's CTRL, as a metal-only change of the second
+# base's routed layout that rewires its spares. The patches in eco3/ are applied after ECO
+# 1's and ECO 2's to a copy of the frozen sources under build/eco3/source, and
+# build/eco3/design.json names the patched files. The synthesis of the patched RTL is the
+# reference of the ECO's equivalence check only; the layout is the second base's, patched.
+ECO3 := $(BUILD)/eco3
+ECO3_SOURCE := $(ECO3)/source
+ECO3_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco3/*.patch))
+ECO3_RTL_PATCHES := $(filter %/rtl.patch,$(ECO3_PATCHES))
+ECO3_RTL := $(patsubst %,$(ECO3_SOURCE)/%,$(RTL))
+ECO3_CONFIG := signoff/$(TOP)_eco3.toml
+
+.PHONY: eco3-source eco3-synth ci-bench-eco3
+
+$(eval $(call stamp,eco3-source,$(ECO3_PATCHES) design.json $(RTL) $(wildcard tb/*.sv model/*),,))
+
+$(STAMPS)/eco3-source.done: $(STAMPS)/eco3-source.inputs
+	rm -rf $(ECO3_SOURCE)
+	mkdir -p $(ECO3_SOURCE)
+	cp -r rtl tb model $(ECO3_SOURCE)/
+	for patch in $(ECO3_PATCHES); do patch -p1 -s -d $(ECO3_SOURCE) < $$patch; done
+	python3 -c 'import json, sys; \
+		design = json.load(open("design.json")); \
+		moved = lambda path: sys.argv[1] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
+		design["files"] = [moved(path) for path in design["files"]]; \
+		design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+		design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]] + [sys.argv[1] + "/tb"]; \
+		design["model"] = moved(design["model"]); \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO3_SOURCE) $(ECO3)/design.json
+	touch $@
+
+eco3-source: $(STAMPS)/eco3-source.done
+
+# Synthesis of the patched RTL at 900 MHz: the reference of the ECO's equivalence check
+$(eval $(call stamp,eco3-synth,$(ECO3_RTL_PATCHES) $(RTL) tools/synth.tcl $(SDC) $(PLATFORM_FILES),\
+	$(TOP) EXPANSION_ENTRIES=$(EXPANSION_ENTRIES) $(SYNTH_VT) $(TOOL_VERSIONS),$(STAMPS)/platform.done $(STAMPS)/eco3-source.done))
+
+$(STAMPS)/eco3-synth.done: private RTL = $(ECO3_RTL)
+$(STAMPS)/eco3-synth.done: $(STAMPS)/eco3-synth.inputs
+	rm -rf $(ECO3)/synth
+	mkdir -p $(ECO3)/synth
+	$(call synthesize,$(ECO3)/synth) > $(ECO3)/synth/synth.log 2>&1 || { tail -20 $(ECO3)/synth/synth.log; exit 1; }
+	cat $(ECO3)/synth/reports/cells.txt
+	touch $@
+
+eco3-synth: $(STAMPS)/eco3-synth.done
+
+# The patch on the second base's final database, then the GDS of its DEF as for the base.
+# The second base's settings hold (LAYOUT_VARIANT), and the patch writes only under
+# build/eco3/layout.
+ECO3_LAYOUT := $(ECO3)/layout
+
+$(eval $(call stamp,eco3-layout,flow/eco3.tcl $(SHARED_LAYOUT) $(BASE2_VARIANT) $(SDC) $(PLATFORM_FILES) \
+	$(PLATFORM_DIR)/asap7.lyt $(BASE2_LAYOUT)/final.odb $(BASE2_LAYOUT)/final.spef,$(TOOL_VERSIONS) $(ROUTE_THREADS),\
+	$(STAMPS)/base2-finish.done))
+
+.PHONY: eco3-layout
+
+$(STAMPS)/eco3-layout.done: private override THREADS = $(ROUTE_THREADS)
+$(STAMPS)/eco3-layout.done: $(STAMPS)/eco3-layout.inputs
+	rm -rf $(ECO3_LAYOUT)
+	mkdir -p $(ECO3_LAYOUT)
+	LAYOUT_VARIANT=$(BASE2_VARIANT) $(call layout_stage,flow/eco3.tcl) > $(ECO3_LAYOUT)/eco3.log 2>&1 \
+		|| { tail -30 $(ECO3_LAYOUT)/eco3.log; exit 1; }
+	grep -h '^eco3:' $(ECO3_LAYOUT)/eco3.log | grep -v '^eco3: spare '
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO3_LAYOUT)/final.def \
+		-rd in_files="$(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(ECO3_LAYOUT)/final.gds \
+		-rd tech_file=$(PLATFORM_DIR)/asap7.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(ECO3_LAYOUT)/gds.log 2>&1 \
+		|| { tail -20 $(ECO3_LAYOUT)/gds.log; exit 1; }
+	touch $@
+
+eco3-layout: $(STAMPS)/eco3-layout.done
+
 # Hold cells of the finished layout by the paths they fix
 hold-report: $(STAMPS)/finish.done
 	$(call layout_stage,flow/report_hold_cells.tcl) > $(LAYOUT)/hold_cells.log 2>&1 || { tail -20 $(LAYOUT)/hold_cells.log; exit 1; }
@@ -659,6 +744,17 @@ handoff-base2: $(STAMPS)/base2-finish.done
 handoff-readback-base2:
 	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(BASE2_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_base2/timing
 
+# Hand-off views of ECO 3's layout, read back against its own sign-off; make release then
+# compares its abstract with release 1.1's
+ECO3_HANDOFF := $(ECO3)/handoff
+
+handoff-eco3: $(STAMPS)/eco3-layout.done
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO3_LAYOUT) HANDOFF=$(ECO3_HANDOFF) HANDOFF_AFTER= \
+		LAYOUT_VARIANT=$(BASE2_VARIANT)
+
+handoff-readback-eco3:
+	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(ECO3_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_eco3/timing
+
 # Release 2.0: releases 1.0 and 1.1 rebuilt, release 1.3's ECO 2 and 1 GHz grade rebuilt,
 # and the second base, each with the whole sign-off at the release bars and the own checks,
 # then each layout's hand-off views and their read-back against its sign-off, and the
@@ -668,8 +764,8 @@ release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
 	for step in handoff handoff-readback handoff-eco1 handoff-readback-eco1 handoff-eco2 handoff-readback-eco2 \
-		handoff-1ghz handoff-readback-1ghz handoff-base2 handoff-readback-base2 check-abstract-eco2 check-abstract \
-		check-abstract-base2; do \
+		handoff-1ghz handoff-readback-1ghz handoff-base2 handoff-readback-base2 handoff-eco3 handoff-readback-eco3 \
+		check-abstract-eco2 check-abstract check-abstract-base2 check-abstract-eco3; do \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "release: $$step FAILED"; }; \
 	done; \
 	exit $$status
@@ -678,7 +774,8 @@ release:
 # base, each followed by the own checks on its layout; every part runs whatever the others'
 # verdicts
 signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-synth.done \
-		$(STAMPS)/eco2-layout.done $(STAMPS)/eco2-synth.done $(STAMPS)/1ghz-finish.done $(STAMPS)/base2-finish.done
+		$(STAMPS)/eco2-layout.done $(STAMPS)/eco2-synth.done $(STAMPS)/1ghz-finish.done $(STAMPS)/base2-finish.done \
+		$(STAMPS)/eco3-layout.done $(STAMPS)/eco3-synth.done
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -690,6 +787,8 @@ signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $
 	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
 	signoff run $(BASE2_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-base2 || status=1; \
+	signoff run $(ECO3_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco3 || status=1; \
 	exit $$status
 
 # CI
@@ -708,6 +807,10 @@ ci-bench-eco1: $(STAMPS)/eco1-source.done
 # The same on the fixed RTL of ECO 2
 ci-bench-eco2: $(STAMPS)/eco2-source.done
 	signoff run $(ECO2_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco2
+
+# The same on release 2.1's RTL with ECO 3's write-back disable bit
+ci-bench-eco3: $(STAMPS)/eco3-source.done
+	signoff run $(ECO3_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco3
 
 # The same on the grade's RTL at 1.000 ns
 ci-bench-1ghz: $(STAMPS)/1ghz-source.done
@@ -734,6 +837,7 @@ ci:
 	$(MAKE) --no-print-directory ci-bench-eco1 > $(BUILD)/ci/bench_eco1.log 2>&1 & bench_eco1_job=$$!; \
 	$(MAKE) --no-print-directory ci-bench-eco2 > $(BUILD)/ci/bench_eco2.log 2>&1 & bench_eco2_job=$$!; \
 	$(MAKE) --no-print-directory ci-bench-1ghz > $(BUILD)/ci/bench_1ghz.log 2>&1 & bench_1ghz_job=$$!; \
+	$(MAKE) --no-print-directory ci-bench-eco3 > $(BUILD)/ci/bench_eco3.log 2>&1 & bench_eco3_job=$$!; \
 	if $(MAKE) --no-print-directory ci-flow; then \
 		passed=$$((passed + 1)); echo "ci: ci-flow passed"; flow=1; \
 	else \
@@ -783,6 +887,11 @@ ci:
 	else \
 		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_1ghz.log; echo "ci: bench of the 1 GHz grade FAILED"; \
 	fi; \
+	if wait $$bench_eco3_job; then \
+		passed=$$((passed + 1)); tail -3 $(BUILD)/ci/bench_eco3.log; echo "ci: bench of ECO 3 passed"; \
+	else \
+		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_eco3.log; echo "ci: bench of ECO 3 FAILED"; \
+	fi; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary; \
 	[ $$failed = 0 ]
 
@@ -807,7 +916,7 @@ CHECK_TIMEOUT := timeout --kill-after=30 1200
 .PHONY: check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
 	check-release-checksums check-release-checksums-eco2 check-release-checksums-1ghz check-abstract check-abstract-eco2 \
 	check-abstract-base2 check-clear-path check-selftest own-checks own-checks-eco1 own-checks-eco2 own-checks-1ghz \
-	own-checks-base2
+	own-checks-base2 check-release-checksums-base2 check-abstract-eco3 own-checks-eco3
 
 check-slvt:
 	$(call layout_check,checks/slvt_share.tcl,$(SLVT_LAYOUT))
@@ -889,6 +998,10 @@ check-release-checksums-eco2:
 check-release-checksums-1ghz:
 	$(PYTHON) checks/layout_checksums.py $(GHZ_LAYOUT)/final.def $(GHZ_LAYOUT)/final.gds runs/release-1.3-1ghz.sha256
 
+# The second base against release 2.0's record, in its own checks and as ECO 3's start
+check-release-checksums-base2:
+	$(PYTHON) checks/layout_checksums.py $(BASE2_LAYOUT)/final.def $(BASE2_LAYOUT)/final.gds runs/release-2.0-base2.sha256
+
 # The abstracts of the grade and of ECO 2 against release 1.1's: only the obstructions may differ
 ABSTRACT_REFERENCE ?= $(ECO1)/handoff/$(TOP).lef
 ABSTRACT ?= $(GHZ)/handoff/$(TOP).lef
@@ -901,6 +1014,9 @@ check-abstract-eco2:
 
 check-abstract-base2:
 	$(PYTHON) checks/compare_abstracts.py $(ABSTRACT_REFERENCE) $(BASE2_HANDOFF)/$(TOP).lef
+
+check-abstract-eco3:
+	$(PYTHON) checks/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ECO3_HANDOFF)/$(TOP).lef
 
 # Spare cells of the second base
 # The check runs on the final layout, then on two faulty copies of it, and each copy must
@@ -953,6 +1069,35 @@ check-selftest: $(CHECKS)/cells.v
 	@$(call expect_fault,$(PYTHON) checks/layout_checksums.py tests/cases/layout_checksums_bad.def tests/cases/layout_checksums_bad.gds $(RELEASE_RECORD),release-checksums)
 	@$(call expect_fault,CHECK_SPEF= $(call layout_check,checks/clear_path.tcl,$(SCAN_LAYOUT)),clear-path)
 	@$(call expect_fault,$(call macro_clock_run,$(RTL:rtl/ipf_sram_1r1w_64x64.sv=tests/cases/macro_clock_bad_regfile.sv),$(CHECKS)/selftest_macro_clocks_sim.log),macro-clocks)
+
+# Spare cells of ECO 3's layout
+# The used spares must be exactly those of the ECO's spare map, each used gate with its
+# free inputs on a value that leaves them without effect, and every other spare as in the
+# second base. A faulty copy with one more spare connected must fail.
+SPARE_MAP := $(ECO3_LAYOUT)/spare_map.txt
+
+.PHONY: check-spares-eco3
+
+check-spares-eco3:
+	@mkdir -p $(CHECKS)
+	SPARE_MAP=$(SPARE_MAP) $(call layout_check,checks/spares.tcl,$(ECO3_LAYOUT)/final.odb) > $(CHECKS)/spares.log 2>&1 \
+		|| { grep -h '^spares: violation' $(CHECKS)/spares.log | head -20; tail -5 $(CHECKS)/spares.log; exit 1; }
+	grep -h '^spares: used\|^spares: kind\|^spares: farthest\|^FIGURE\|^spares: PASS' $(CHECKS)/spares.log
+	SPARE_MAP=$(SPARE_MAP) SPARES_FAULTS_DIR=$(CHECKS) $(call layout_check,tests/cases/spares_faults.tcl,$(ECO3_LAYOUT)/final.odb) \
+		> $(CHECKS)/spares_faults.log 2>&1 || { tail -5 $(CHECKS)/spares_faults.log; exit 1; }
+	@$(call expect_fault,SPARE_MAP=$(SPARE_MAP) $(call layout_check,checks/spares.tcl,$(CHECKS)/spares_gate_output.odb),spares-gate-output)
+	@if grep -q '^spares: FAIL, .*of the gate rule' $(CHECKS)/selftest_spares-gate-output.log; then \
+		echo "selftest: spares-gate-output fails on the gate rule, a spare connected that the map does not name"; \
+	else \
+		echo "selftest: spares-gate-output fails, but not on the gate rule"; exit 1; \
+	fi
+	@$(call expect_fault,SPARE_MAP=$(SPARE_MAP) $(call layout_check,checks/spares.tcl,$(CHECKS)/spares_flop_data.odb),spares-flop-data)
+	@if grep -q '^spares: FAIL, .*of the flop rule' $(CHECKS)/selftest_spares-flop-data.log; then \
+		echo "selftest: spares-flop-data fails on the flop rule"; \
+	else \
+		echo "selftest: spares-flop-data fails, but not on the flop rule"; exit 1; \
+	fi
+	rm -f $(CHECKS)/spares_gate_output.odb $(CHECKS)/spares_flop_data.odb
 
 OWN_CHECKS ?= check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
 	check-release-checksums check-selftest
@@ -1010,7 +1155,46 @@ own-checks-base2: $(STAMPS)/base2-finish.done $(STAMPS)/eco2-source.done
 		FEED_POINTS_CONFIGS=$(BASE2_CONFIG) FEED_POINTS_FILE=$(BASE2_LAYOUT)/power_sources.toml \
 		CLEAR_PATH_LAYOUT=$(BASE2_LAYOUT)/final.odb CLEAR_PATH_SPEF=$(BASE2_LAYOUT)/final.spef \
 		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
-			check-clear-path check-spares-base2"
+			check-clear-path check-release-checksums-base2 check-spares-base2"
+
+# Write-back disable cycle
+# The runs that set and clear station 3's CTRL[1], on the patched sources with a checker bound
+# into the design that holds the bit's exact clk cycle and the counter balance at every quiet
+# cycle. It reaches inside the design, which the testbench must not, so it runs here and not in
+# the sign-off bench. The training_loop run must also reach a set that meets a closing footprint,
+# a grant, a write-back in flight and a full buffer, and a clear that meets a closing footprint.
+WRITEBACK_CYCLE_TESTS := training_loop reset_clk reset_ring ring_regs
+ECO3_BENCH_FILES = $(patsubst %,$(ECO3_SOURCE)/%,$(filter-out tb/lemon_ipf_tb.sv,$(BENCH_FILES)))
+
+.PHONY: check-writeback-cycle
+
+check-writeback-cycle: $(STAMPS)/eco3-source.done
+	@mkdir -p $(CHECKS)
+	@failed=""; \
+	for test in $(WRITEBACK_CYCLE_TESTS); do \
+		log=$(CHECKS)/writeback_cycle_$$test.log; \
+		$(CHECK_TIMEOUT) $(call simulate,lemon_ipf_tb,-I $(ECO3_SOURCE)/tb checks/icg_model.v $(ECO3_RTL) $(ECO3_BENCH_FILES) \
+			checks/writeback_cycle_check.sv $(ECO3_SOURCE)/tb/lemon_ipf_tb.sv,+test=$$test +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1 || true; \
+		echo "$$test: $$(grep -h '^BENCH' $$log | tail -1 | cut -c1-200)"; \
+		grep -h '^writeback cycle check' $$log || true; \
+		grep -q '^BENCH PASS' $$log && grep -q '^writeback cycle check: .* 0 errors' $$log || failed="$$failed $$test"; \
+	done; \
+	reached=$$(awk '/^writeback cycle check: at a set/ { print ($$7 > 0 && $$12 > 0 && $$16 > 0 && $$22 > 0) } \
+		/^writeback cycle check: at a clear/ { print ($$7 > 0) }' $(CHECKS)/writeback_cycle_training_loop.log | tr -d '\n'); \
+	[ "$$reached" = 11 ] || failed="$$failed training_loop-cases"; \
+	echo "FIGURE writeback_cycle_failures $$(echo $$failed | wc -w)"; \
+	if [ -z "$$failed" ]; then echo "writeback-cycle: PASS"; else echo "writeback-cycle: FAIL ($$failed )"; exit 1; fi
+
+# The same checks on ECO 3's layout and release 2.1's RTL, with the second base's checksums on
+# the start layout and the spare check with the ECO's spare map
+own-checks-eco3: $(STAMPS)/eco3-layout.done $(STAMPS)/eco3-source.done
+	@$(MAKE) --no-print-directory own-checks CHECKS=$(ECO3)/checks DESIGN_JSON=$(ECO3)/design.json \
+		BENCH_DIR=$(ECO3_SOURCE)/tb SLVT_LAYOUT=$(ECO3_LAYOUT)/final.odb GRID_LAYOUT=$(ECO3_LAYOUT)/final.odb \
+		SCAN_LAYOUT=$(ECO3_LAYOUT)/final.odb GDS_FILE=$(ECO3_LAYOUT)/final.gds \
+		FEED_POINTS_CONFIGS=$(ECO3_CONFIG) FEED_POINTS_FILE=$(BASE2_LAYOUT)/power_sources.toml \
+		CLEAR_PATH_LAYOUT=$(ECO3_LAYOUT)/final.odb CLEAR_PATH_SPEF=$(ECO3_LAYOUT)/final.spef \
+		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
+			check-clear-path check-release-checksums-base2 check-spares-eco3 check-writeback-cycle"
 
 # Known risks
 # Track use of M6 and M7 around the macro row, the retire line fan-out and the lower

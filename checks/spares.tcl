@@ -13,6 +13,11 @@ proc violation {rule inst text} {
     puts "spares: violation of the $rule rule, [$inst getName]: $text"
 }
 
+proc map_violation {text} {
+    lappend ::violations map
+    puts "spares: violation of the map rule, $text"
+}
+
 proc is_supply {iterm} {
     expr {[[$iterm getMTerm] getSigType] in {POWER GROUND}}
 }
@@ -108,6 +113,51 @@ proc scan_loads {net depth} {
     return [list $reached $others]
 }
 
+# Logic of a spare gate master, as an expression over its input pins
+proc gate_function {master} {
+    set functions {
+        INV   {!$A}
+        BUF   {$A}
+        AND2  {$A && $B}
+        NAND2 {!($A && $B)}
+        NOR2  {!($A || $B)}
+        XOR2  {$A ^ $B}
+        OA21  {($A1 || $A2) && $B}
+        AOI22 {!($A1 && $A2 || $B1 && $B2)}
+        OAI22 {!(($A1 || $A2) && ($B1 || $B2))}
+    }
+    if {[regexp {^([A-Z0-9]+?)x} $master -> base] && [dict exists $functions $base]} {
+        return [dict get $functions $base]
+    }
+    return ""
+}
+
+proc gate_output {function values} {
+    dict with values {}
+    expr $function
+}
+
+# Free inputs that can still change the output while the tied inputs hold their values
+proc reaching {function tied free} {
+    set reached {}
+    for {set code 0} {$code < (1 << [llength $free])} {incr code} {
+        set values $tied
+        set bit 0
+        foreach pin $free {
+            dict set values $pin [expr {($code >> $bit) & 1}]
+            incr bit
+        }
+        set output [gate_output $function $values]
+        foreach pin $free {
+            set flipped [dict replace $values $pin [expr {![dict get $values $pin]}]]
+            if {$pin ni $reached && [gate_output $function $flipped] != $output} {
+                lappend reached $pin
+            }
+        }
+    }
+    return $reached
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -155,6 +205,50 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     }
 }
 
+# Spare map
+# After a metal-only ECO, SPARE_MAP names the ECO's mapping file, with one line per spare
+# that it used: name, master, function, x and y, distance. The spares named there are judged
+# as used, and the spacing is taken over the spares left.
+set mapped [dict create]
+set map ""
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    set map $::env(SPARE_MAP)
+    if {[catch {open $map} channel]} {
+        puts "spares: FAIL, cannot read the spare map $map"
+        exit 2
+    }
+    set by_name [dict create]
+    foreach inst $spares {
+        dict set by_name [$inst getName] $inst
+    }
+    set decimal {^[0-9]+(\.[0-9]+)?$}
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set fields [regexp -all -inline {\S+} $line]
+        if {![llength $fields] || [string index [lindex $fields 0] 0] eq "#"} {
+            continue
+        }
+        lassign $fields name master function x y distance
+        set actual [expr {[dict exists $by_name $name] ? [[[dict get $by_name $name] getMaster] getName] : ""}]
+        if {[llength $fields] != 6 || ![regexp $decimal $x] || ![regexp $decimal $y] || ![regexp $decimal $distance]} {
+            map_violation "line $number '[string trim $line]' is not <spare> <master> <function> <x um> <y um> <distance um>"
+        } elseif {![dict exists $by_name $name]} {
+            map_violation "line $number names $name, which is no spare cell of the layout"
+        } elseif {[dict exists $mapped $name]} {
+            map_violation "line $number names $name a second time"
+        } elseif {$master ne $actual} {
+            map_violation "line $number gives $name as $master, but the cell is $actual"
+        } elseif {[regexp {^(TIELO|TIEHI)} $master]} {
+            map_violation "line $number names the tie cell $name, which is not a spare to use"
+        } else {
+            dict set mapped $name $function
+            puts "spares: used $name $master $function"
+        }
+    }
+    close $channel
+}
+
 # Rules
 set gates {}
 set clk_flops {}
@@ -179,14 +273,19 @@ foreach inst $spares {
 
     } elseif {[regexp {^(SDF|DFF)} $master]} {
         set rule flop
+        set used [dict exists $mapped [$inst getName]]
         if {[regexp {^SDFH} $master]} {
             set clock clk
             set tied {D}
-            lappend clk_flops $inst
+            if {!$used} {
+                lappend clk_flops $inst
+            }
         } elseif {[regexp {^DFFASRHQN} $master]} {
             set clock ring_clk
             set tied {D SETN RESETN}
-            lappend ring_flops $inst
+            if {!$used} {
+                lappend ring_flops $inst
+            }
         } else {
             violation flop $inst "no rule for a spare flop of master $master"
             continue
@@ -197,7 +296,12 @@ foreach inst $spares {
             set iterm [$inst findITerm $pin]
             set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
             set tie [tie_of $net]
-            if {$tie eq ""} {
+            if {$used && $pin eq "D"} {
+                if {$net eq "NULL" || $tie ne ""} {
+                    violation map $inst "mapped, but D is [expr {$net eq "NULL" ? "open" : "on net [$net getName] of a $tie cell"}],\
+                        so the flop is not in use"
+                }
+            } elseif {$tie eq ""} {
                 violation flop $inst "$pin on [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}], not on a tie cell"
             } elseif {$pin in {SETN RESETN} && $tie ne "TIEHI"} {
                 violation flop $inst "$pin on net [$net getName] of a $tie cell, which holds it active"
@@ -212,8 +316,11 @@ foreach inst $spares {
 
         set net [output_net $inst]
         lassign [expr {$net eq "NULL" ? {0 {}} : [scan_loads $net 0]}] reached others
-        foreach other $others {
-            violation flop $inst "QN reaches $other, not a scan input or scan_out port"
+        # A used flop may drive functional loads, but a clk flop must stay on its chain.
+        if {!$used} {
+            foreach other $others {
+                violation flop $inst "QN reaches $other, not a scan input or scan_out port"
+            }
         }
 
         if {$clock eq "clk"} {
@@ -233,8 +340,65 @@ foreach inst $spares {
                 violation flop $inst "SI is not driven by a scan flop or a scan_in port"
             }
         }
-        if {[$inst isDoNotTouch]} {
+        if {!$used && [$inst isDoNotTouch]} {
             violation flop $inst "dont_touch is set, so the clock tree builder and repair cannot use it"
+        }
+
+    } elseif {[dict exists $mapped [$inst getName]]} {
+        # The unused inputs of a used gate stay on ties, at values that let every used input
+        # reach the output. A tie that holds a term with no used input at its neutral value
+        # is therefore accepted, such as B1 on TIELO in an AOI22 that uses A1 and A2.
+        set rule gate
+        set tied [dict create]
+        set free {}
+        set open 0
+        foreach iterm [signal_inputs $inst] {
+            set pin [[$iterm getMTerm] getName]
+            set tie [tie_of [$iterm getNet]]
+            if {[$iterm getNet] eq "NULL"} {
+                violation gate $inst "input $pin open"
+                set open 1
+            } elseif {$tie eq ""} {
+                lappend free $pin
+            } else {
+                dict set tied $pin [expr {$tie eq "TIEHI"}]
+            }
+        }
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                incr loads [llength [[$iterm getNet] getBTerms]]
+                incr loads [llength [net_loads [$iterm getNet]]]
+            }
+        }
+
+        set function [gate_function $master]
+        if {!$loads && ![llength $free]} {
+            violation map $inst "mapped, but its inputs are on ties and its output drives nothing, so the gate is not in use"
+        } elseif {$function eq ""} {
+            violation gate $inst "no logic known for a used gate of master $master"
+        } elseif {!$open && ![llength $free]} {
+            violation gate $inst "every input on a tie, so the output is constant [gate_output $function $tied]"
+        } elseif {!$open} {
+            set reached [reaching $function $tied $free]
+            set blocked [lmap pin $free { expr {$pin in $reached ? [continue] : $pin} }]
+            set controlling {}
+            if {[llength $blocked]} {
+                dict for {pin value} $tied {
+                    set flipped [dict replace $tied $pin [expr {!$value}]]
+                    if {[llength [reaching $function $flipped $free]] > [llength $reached]} {
+                        lappend controlling $pin
+                    }
+                }
+                if {![llength $controlling]} {
+                    violation gate $inst "inputs [join [dict keys $tied] {, }] on ties block [join $blocked {, }]"
+                }
+            }
+            foreach pin $controlling {
+                set net [[$inst findITerm $pin] getNet]
+                violation gate $inst "input $pin on net [$net getName] of a [tie_of $net] cell, a controlling value\
+                    that blocks [join $blocked {, }]"
+            }
         }
 
     } else {
@@ -272,7 +436,7 @@ foreach inst $spares {
 
 # Spacing
 # Every register of the clk domain that is not a spare, against the nearest spare gate and
-# the nearest clk spare flop
+# the nearest clk spare flop that the map leaves unused
 set gate_points [lmap inst $gates { centre $inst }]
 set flop_points [lmap inst $clk_flops { centre $inst }]
 
@@ -352,6 +516,9 @@ puts "FIGURE spare_cells [llength $spares]"
 puts "FIGURE spare_gates [llength $gates]"
 puts "FIGURE spare_flops [llength $clk_flops]"
 puts "FIGURE spare_ring_flops [llength $ring_flops]"
+if {$map ne ""} {
+    puts "FIGURE spare_used [dict size $mapped]"
+}
 if {$gate_spacing ne ""} {
     puts "FIGURE spare_gate_spacing_um [format %.2f $gate_spacing]"
 }
@@ -360,15 +527,25 @@ if {$flop_spacing ne ""} {
 }
 puts "FIGURE spare_rule_violations [llength $violations]"
 
-foreach rule {gate flop tie group} {
+if {$map ne "" && ![dict size $mapped]} {
+    lappend failures "no used spare in the map $map"
+}
+foreach rule {gate flop tie group map} {
     set count [llength [lsearch -all -exact $violations $rule]]
     if {$count} {
         lappend failures "$count [expr {$count == 1 ? "violation" : "violations"}] of the $rule rule"
     }
 }
+set inputs [expr {$map eq "" ? $layout : "$layout, $map"}]
 if {[llength $failures]} {
-    puts "spares: FAIL, [join $failures {, }] ($layout)"
+    puts "spares: FAIL, [join $failures {, }] ($inputs)"
     exit 1
+}
+if {$map ne ""} {
+    puts "spares: PASS, [dict size $mapped] spares used as mapped, [llength $gates] gates, [llength $clk_flops] clk flops and\
+        [llength $ring_flops] ring_clk flops left, spacing [format %.2f $gate_spacing] and [format %.2f $flop_spacing] um\
+        of at most $limit_um um ($inputs)"
+    exit 0
 }
 puts "spares: PASS, [llength $gates] gates, [llength $clk_flops] clk flops and [llength $ring_flops] ring_clk flops,\
     spacing [format %.2f $gate_spacing] and [format %.2f $flop_spacing] um of at most $limit_um um ($layout)"

@@ -16,7 +16,17 @@ def main():
     parser.add_argument("output", metavar="OUT")
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--resolution", type=float, default=0.27, help="um per pixel of the picture")
+    parser.add_argument("--used", metavar="MAP", help="spare map of an ECO: each spare it names gets a red dot")
     arguments = parser.parse_args()
+
+    used_names = set()
+    if arguments.used:
+        with open(arguments.used) as source:
+            used_names = {line.split()[0] for line in source if line.strip() and not line.startswith("#")}
+        if not used_names:
+            print(f"mark: FAIL, {arguments.used} names no spare")
+            sys.exit(1)
+    used = []
 
     units = None
     die = None
@@ -36,9 +46,14 @@ def main():
                 break
             elif in_components:
                 match = component.match(line)
+                if match and match.group(1) in used_names:
+                    used.append((int(match.group(4)), int(match.group(5))))
                 if match and match.group(1).startswith(arguments.prefix):
                     group = match.group(1)[len(arguments.prefix):].split("_")[0]
                     groups.setdefault(group, []).append((int(match.group(4)), int(match.group(5))))
+    if used_names and len(used) != len(used_names):
+        print(f"mark: FAIL, {len(used_names) - len(used)} spares of {arguments.used} not found in {arguments.def_file}")
+        sys.exit(1)
     if units is None or die is None or not groups:
         print(f"mark: FAIL, {arguments.def_file} has no units, die area or cells named {arguments.prefix}*")
         sys.exit(1)
@@ -59,8 +74,17 @@ def main():
         row = top + (die[3] - y) / scale
         colour = COLOURS.get(re.sub(r"\d+$", "", group), "white")
         draws += ["-stroke", colour, "-draw", f"circle {column:.1f},{row:.1f} {column + 6:.1f},{row:.1f}"]
+    dots = []
+    for x, y in used:
+        column = left + (x - die[0]) / scale
+        row = top + (die[3] - y) / scale
+        dots += ["-draw", f"circle {column:.1f},{row:.1f} {column + 2.5:.1f},{row:.1f}"]
+    if dots:
+        draws += ["-fill", "red", "-stroke", "red", "-strokewidth", "1", *dots]
     subprocess.run(["convert", arguments.picture, "-fill", "none", "-strokewidth", "2", *draws, arguments.output],
                    check=True)
+    if used:
+        print(f"mark: {len(used)} used spares dotted on {arguments.output}")
     print(f"mark: {len(groups)} groups circled on {arguments.output}")
 
 

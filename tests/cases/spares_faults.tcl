@@ -18,44 +18,85 @@ proc pin_net {inst pin} {
 }
 
 # The database refuses edits of dont_touch cells and nets, so the flags are lifted for the
-# edit and set again before the copy is written.
-proc touch {objects flag} {
-    foreach object $objects {
+# edit and put back as they were before the copy is written. An ECO layout may have cleared
+# them on what it rewired.
+proc lift {objects} {
+    lmap object $objects {
+        set flag [$object isDoNotTouch]
+        $object setDoNotTouch 0
+        set flag
+    }
+}
+
+proc restore {objects flags} {
+    foreach object $objects flag $flags {
         $object setDoNotTouch $flag
     }
 }
 
+# Spares used by an ECO
+# On an ECO layout the faults go on the first spares that its map leaves unused.
+set used {}
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    set channel [open $::env(SPARE_MAP)]
+    foreach line [split [read $channel] \n] {
+        set name [lindex [regexp -all -inline {\S+} $line] 0]
+        if {$name ne "" && [string index $name 0] ne "#"} {
+            lappend used $name
+        }
+    }
+    close $channel
+}
+
+proc unused_spares {pattern} {
+    set names [lmap inst [$::block getInsts] {
+        set name [$inst getName]
+        expr {[regexp $pattern $name] && $name ni $::used ? $name : [continue]}
+    }]
+    lsort -dictionary $names
+}
+
 # Gate output in use
-# The first NAND2 of the first cluster drives the A input of the second, which leaves its tie.
-set driver [$block findInst spare_c0_nand2_0]
-set load [$block findInst spare_c0_nand2_1]
-if {$driver eq "NULL" || $load eq "NULL"} {
-    error "spares-faults: no spare_c0_nand2_0 and spare_c0_nand2_1 in $layout"
+# The first unused NAND2 of a cluster, spare_c0_nand2_0 on the base layout, drives the A
+# input of the next one in the same cluster, which leaves its tie.
+set driver NULL
+foreach name [unused_spares {^spare_c[0-9]+_nand2_[0-9]+$}] {
+    regexp {^(spare_c[0-9]+)_} $name -> group
+    if {$driver ne "NULL" && [string match ${cluster}_* $name]} {
+        set load [$block findInst $name]
+        break
+    }
+    set driver [$block findInst $name]
+    set cluster $group
+}
+if {![info exists load]} {
+    error "spares-faults: no cluster with two unused NAND2 spares in $layout"
 }
 set tie_net [pin_net $load A]
-touch [list $driver $load $tie_net] 0
+set flags [lift [list $driver $load $tie_net]]
 set net [odb::dbNet_create $block spare_fault_gate_output]
 [$driver findITerm Y] connect $net
 [$load findITerm A] disconnect
 [$load findITerm A] connect $net
-touch [list $driver $load $tie_net] 1
+restore [list $driver $load $tie_net] $flags
 write_db $folder/spares_gate_output.odb
 puts "spares-faults: [$driver getName]/Y drives [$load getName]/A in $folder/spares_gate_output.odb"
 
-touch [list $driver $load $tie_net] 0
+set flags [lift [list $driver $load $tie_net]]
 [$load findITerm A] disconnect
 [$load findITerm A] connect $tie_net
 [$driver findITerm Y] disconnect
 odb::dbNet_destroy $net
-touch [list $driver $load $tie_net] 1
+restore [list $driver $load $tie_net] $flags
 
 # Flop data on a functional net
-# The first spare flop of the first cluster takes the D net of the nearest functional
-# scan flop.
-set flop [$block findInst spare_c0_sdfh_0]
-if {$flop eq "NULL"} {
-    error "spares-faults: no spare_c0_sdfh_0 in $layout"
+# The first unused spare flop of the clusters, spare_c0_sdfh_0 on the base layout, takes the
+# D net of the nearest functional scan flop.
+set name [lindex [unused_spares {^spare_c[0-9]+_sdfh_[0-9]+$}] 0]
+if {$name eq ""} {
+    error "spares-faults: no unused spare SDFH flop in $layout"
 }
+set flop [$block findInst $name]
 lassign [$flop getLocation] x y
 set best ""
 foreach inst [$block getInsts] {
@@ -78,9 +119,9 @@ if {$best eq ""} {
 }
 set net [pin_net $register D]
 set tie_net [pin_net $flop D]
-touch [list $tie_net] 0
+set flags [lift [list $tie_net]]
 [$flop findITerm D] disconnect
 [$flop findITerm D] connect $net
-touch [list $tie_net] 1
+restore [list $tie_net] $flags
 write_db $folder/spares_flop_data.odb
 puts "spares-faults: [$flop getName]/D on net [$net getName] of [$register getName] in $folder/spares_flop_data.odb"
