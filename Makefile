@@ -1164,16 +1164,20 @@ own-checks-base2: $(STAMPS)/base2-finish.done $(STAMPS)/eco2-source.done
 # the sign-off bench. The training_loop run must also reach a set that meets a closing footprint,
 # a grant, a write-back in flight and a full buffer, and a clear that meets a closing footprint.
 WRITEBACK_CYCLE_TESTS := training_loop reset_clk reset_ring ring_regs
-ECO3_BENCH_FILES = $(patsubst %,$(ECO3_SOURCE)/%,$(filter-out tb/lemon_ipf_tb.sv,$(BENCH_FILES)))
+# The patched sources as build/eco3/design.json names them, so that the check runs the same
+# files from the own checks, whose sub-make reads another design file
+eco3_design_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	print(" ".join(path for path in (design["files"] if sys.argv[2] == "rtl" else design["bench"]["files"]) \
+	if not path.endswith("/lemon_ipf_tb.sv")))' $(ECO3)/design.json $(1))
 
 .PHONY: check-writeback-cycle
 
-check-writeback-cycle: $(STAMPS)/eco3-source.done
+check-writeback-cycle:
 	@mkdir -p $(CHECKS)
 	@failed=""; \
 	for test in $(WRITEBACK_CYCLE_TESTS); do \
 		log=$(CHECKS)/writeback_cycle_$$test.log; \
-		$(CHECK_TIMEOUT) $(call simulate,lemon_ipf_tb,-I $(ECO3_SOURCE)/tb checks/icg_model.v $(ECO3_RTL) $(ECO3_BENCH_FILES) \
+		$(CHECK_TIMEOUT) $(call simulate,lemon_ipf_tb,-I $(ECO3_SOURCE)/tb checks/icg_model.v $(call eco3_design_files,rtl) $(call eco3_design_files,bench) \
 			checks/writeback_cycle_check.sv $(ECO3_SOURCE)/tb/lemon_ipf_tb.sv,+test=$$test +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1 || true; \
 		echo "$$test: $$(grep -h '^BENCH' $$log | tail -1 | cut -c1-200)"; \
 		grep -h '^writeback cycle check' $$log || true; \
