@@ -79,3 +79,19 @@ lemon_ipf_eco2,setup_slack_ns,0.041125
 lemon_ipf_eco2,synth_cells,44155
 lemon_ipf_eco2,timed_endpoints,45594
 lemon_ipf_eco2,wire_length_um,436415
+lemon_ipf_eco3,bench_latency_cycles,11
+lemon_ipf_eco3,bench_lookups_per_100_cycles,200
+lemon_ipf_eco3,bench_prefetches_per_100_cycles,200
+lemon_ipf_eco3,cell_area_um2,8241.37
+lemon_ipf_eco3,core_area_um2,34991.8
+lemon_ipf_eco3,die_area_um2,36726.9
+lemon_ipf_eco3,excepted_endpoints,2164
+lemon_ipf_eco3,exceptions,14
+lemon_ipf_eco3,hold_slack_ns,0.007598
+lemon_ipf_eco3,max_delays_ns,11.611
+lemon_ipf_eco3,period_ns,1.111
+lemon_ipf_eco3,power_mw,49.9393
+lemon_ipf_eco3,setup_slack_ns,0.072325
+lemon_ipf_eco3,synth_cells,44434
+lemon_ipf_eco3,timed_endpoints,45748
+lemon_ipf_eco3,wire_length_um,446310
