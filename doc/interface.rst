@@ -386,7 +386,8 @@ Registers
      - ``CTRL``
      - RW
      - ``0x0000_0001``
-     - ``[0]`` ``training_enable``
+     - ``[0]`` ``training_enable``, ``[1]`` ``writeback_disable`` (from
+       release 2.1)
    * - s
      - ``0x01``
      - ``ID``
@@ -433,6 +434,50 @@ keeps expanding with the copy it holds until the next transfers, which bring
 k = 0 within 16 ring cycles after the ring domain's e5. A reset of the clk
 domain alone keeps ``CTRL``, and the value is copied again before lookups
 restart.
+
+Write-back disable
+^^^^^^^^^^^^^^^^^^
+
+Station 3's ``writeback_disable`` (reset value 0) stops training's writes
+into the footprint table while training itself goes on. Software sets it to
+profile a program phase, or to run a short process between two phases of a
+long one, without changing what the table has learnt. ``training_enable =
+0`` does not serve there, because it stops training at the retire pins, so
+the open footprints go stale and the counters stop.
+
+While the bit is in use, footprints open, are marked and close as before,
+and each closing footprint counts in ``footprints_closed``. It does not
+enter the write-back buffer and counts in ``writeback_drops`` instead.
+Footprints that were buffered before stay in the buffer, and no table read
+for a write-back is requested, so they are written after the bit clears. A
+write-back whose read was granted before completes and counts in
+``writebacks``. ``forced_grants`` counts no grant while the bit is in use.
+Lookups, expansion, the filter, the queue, the sweep and the other counters
+do not change. Dropping at the buffer's input matters: with the buffer's
+own overflow rule the short process's last four footprints would stay and
+be written after it, and the long process's would be dropped.
+
+The bit crosses to the clk domain with ``training_enable``, in station 3's
+control crossing. Let E be the ``clk`` edge at which the destination copy
+takes a new value. The value is in use from edge E+1 on:
+
+- a footprint that closes in the cycle from E to E+1 is the first one that
+  is dropped (or, when the bit clears, the first one buffered again), and
+  is counted at E+1;
+- ``trn_req`` registered at E+1 and later is low while the bit stays set;
+- a request registered at E is still granted or refused in the cycle from
+  E to E+1 as before, forced or not. If it is granted it completes and
+  counts in ``writebacks``, and in ``forced_grants`` if forced. That grant is
+  the last one before the bit clears again.
+
+At every quiet point ``footprints_closed`` equals ``writebacks`` plus
+``writeback_drops`` plus the footprints still buffered (at most 4). After
+the exact-total procedure below the buffer holds none unless the bit is set.
+
+A reset of the ring domain alone returns ``CTRL`` to ``0x1``, so write-backs
+start again within 16 ring cycles after the ring domain's e5. A reset of the
+clk domain alone keeps ``CTRL``, and the bit is copied again before training
+restarts.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -493,7 +538,7 @@ restart.
    * - 3
      - ``0x10``
      - ``footprints_closed``
-     - closed footprints entering the write-back buffer
+     - closed footprints, whether they enter the write-back buffer or not
    * - 3
      - ``0x11``
      - ``writebacks``
@@ -501,7 +546,8 @@ restart.
    * - 3
      - ``0x12``
      - ``writeback_drops``
-     - buffered footprints dropped
+     - footprints dropped, by the buffer's overflow or at its input while
+       ``writeback_disable`` is in use
    * - 3
      - ``0x13``
      - ``forced_grants``
@@ -585,6 +631,26 @@ Where requests meet
        Releases 1.0 to 1.2 need ``rst_n`` to rise at least 32 ns after
        ``ring_rst_n`` falls for this (see the integration notes, section
        Release 1.3).
+   * - ``writeback_disable`` set while the write-back buffer is full
+     - The four buffered footprints stay, and no read for them starts from
+       E+1 on. Footprints that close meanwhile count in
+       ``footprints_closed`` and ``writeback_drops``, never by overflow. The
+       four are written after the bit clears, oldest first.
+   * - ``writeback_disable`` set while a write-back is in flight
+     - A write-back whose read was granted at or before the cycle from E to
+       E+1 completes and counts in ``writebacks``.
+   * - ``writeback_disable`` and a forced grant
+     - A request registered at E with force is still forced and counted in
+       ``forced_grants``. No request is registered from E+1 on, so none is
+       forced while the bit is in use. The wait count of the oldest
+       footprint holds, and counts on once the bit clears.
+   * - ``writeback_disable`` set and a ring-domain reset
+     - The reset returns the bit to 0, and write-backs start again within 16
+       ring cycles after the ring domain's e5.
+   * - ``writeback_disable`` set and a clk-domain reset
+     - The reset empties the buffer, as before. The ring keeps the bit, and
+       the clk domain receives it with the first copy, before training
+       restarts, so no footprint is buffered in between.
    * - A ring read of a counter while it counts
      - The read returns a snapshot of all four counters taken in one ``clk``
        cycle, at most 16 ring cycles old, never a mix of two counts.
@@ -606,3 +672,13 @@ expansion to the trigger region, where release 1.0 answered and read back
 ``0x1`` and expanded every slot. Two bits cannot keep both 0 and 3 meaning
 every slot, so software must write 0 to bits ``[2:1]`` to keep the behaviour
 of release 1.0. Software that writes ``0x1`` or ``0x0`` sees no change.
+
+Incompatibilities of release 2.1
+================================
+
+Station 3 now implements ``CTRL[1]``. Software of release 2.0 that writes
+ones to every ``CTRL`` bit of station 3 (``0xFFFF_FFFF``, for example) now
+sets ``writeback_disable`` and stops write-backs, and is answered with a
+WRITE_ACK of ``0x0000_0003``, where release 2.0 answered ``0x0000_0001``.
+Software must write 0 to bit ``[1]`` to keep the behaviour of release 2.0.
+Software that writes ``0x1`` or ``0x0`` sees no change.

@@ -1001,6 +1001,14 @@ e260 is ignored and one valid in the cycle ending at e261 is taken.
        ring domain has left reset and every station's copy has landed.
      - As for ``ring_rst_n`` alone.
 
+Station 3's ``writeback_disable`` (``CTRL[1]``, from release 2.1) follows
+these rows as every ``CTRL`` bit does. A reset of the ring domain alone
+returns it to 0, and write-backs start again within 16 ring cycles after the
+ring domain's e5. A reset of the clk domain alone keeps it in the ring
+domain. The clk domain's copy is 0 while it is in reset, but training waits
+for ``ctrl_valid``, so the bit is copied again before any footprint can
+close, and footprints that close after the reset are dropped again.
+
 "Both" covers any overlap of the two pulses: either pin may fall first and
 either may rise first, at any phase of the two clocks, with any widths at or
 above the least ones. Every copy that sets ``ctrl_valid`` then started after
