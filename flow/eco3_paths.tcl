@@ -11,7 +11,8 @@ set corners [list $corner]
 read_corner_libraries
 read_db $layout.odb
 set ::clock_tree_built 1
-read_spef $layout.spef
+# The sign-off's own extraction of the corner, where given, else the flow's
+read_spef [expr {[info exists ::env(PATHS_SPEF_DIR)] ? "$::env(PATHS_SPEF_DIR)/$corner.spef" : "$layout.spef"}]
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 puts "paths: func mode at $corner, worst [expr {$path_delay eq "max" ? "setup" : "hold"}]\
