@@ -11,8 +11,9 @@ specification now holds. D7 is a fault found while the RTL was integrated,
 and D8 one that the first full sign-off found. E1 to E4 come from the review of
 the plan of ECO 1 (release 1.1), S1 to S4 from the review of the plan of
 the 1 GHz grade (release 1.2), X1 to X5 from the review of the plan of
-ECO 2 (release 1.3), and B1 to B5 from the review of the plan of the second
-base (release 2.0).
+ECO 2 (release 1.3), B1 to B5 from the review of the plan of the second
+base (release 2.0), and W1 to W8 from the review of the plan of ECO 3
+(release 2.1).
 Every fix is in the specification. The runs named ``+test=...`` are the
 testbench runs, and the ``check-...`` targets the own checks, of the
 verification plan. Sign-off checks are named by the command's check names.
@@ -406,3 +407,82 @@ verification plan. Sign-off checks are named by the command's check names.
        seen to fail on a connected gate output and on an untied flop D.
      - ``check-spares-base2`` and its two faulty copies from
        ``tests/cases/spares_faults.tcl`` (runs record 34)
+   * - W1
+     - The patch could not be taken from the patched RTL's synthesis. It
+       builds each ``CTRL`` bit, its hold and its destination copy from AO32
+       cells and the read-back from OA331 and OA332 trees, and no spare is
+       such a cell. ECO 2's 17-cell change moved 4,206 cells between
+       masters, and register names changed too.
+     - serious
+     - The patch is written by hand in the spares' masters against the second
+       base's nets, found from named registers by driver and load queries,
+       and counted by kind and group. The patched RTL's synthesis is the
+       equivalence reference only.
+     - sign-off ``equiv`` and ``[frozen]`` of ``lemon_ipf_eco3``, the spare
+       map (runs records 37 and 38)
+   * - W2
+     - The cheapest design writes the wrong footprints after a phase. Pushed
+       into the full buffer, the long program's footprints are dropped by
+       the overflow rule and the short program's stay and are written when
+       the bit clears. A flush instead drops up to four in a cycle, more
+       than the 2-bit ``inc_wb_drops`` can count.
+     - serious
+     - While the bit is in use a closing footprint does not enter the
+       buffer and counts in ``footprints_closed`` and ``writeback_drops``.
+       Footprints buffered before stay, no write-back read starts, and they
+       are written after the bit clears.
+     - ``+test=training_loop``, the second program's phase judged at the
+       ports, with the counter balance at every quiet point
+   * - W3
+     - A GDS base-layer check over "every layer below M1" passes a Vt swap of
+       a spare, since the SDT, LVT and SLVT layers are numbered above M1, its
+       fault case cannot show that, and where it works it repeats the
+       sign-off's ``[frozen]`` base layers.
+     - serious
+     - No own base-layer check. The runs record lists the GDS layers and
+       datatypes that differ by XOR over every layer, and the integration
+       notes name the masks to make again.
+     - ``flow/gds_xor.py``, 12 of 37 layers differ, V1 and M2 to M7 with
+       their vias (runs record 38)
+   * - W4
+     - The cycle from which the bit is in use was open, so a request
+       registered at the landing edge could still be granted and forced.
+     - minor
+     - The interface states the cycle (from E+1 on, the request registered
+       at E keeps its grant), and a checker bound into the RTL asserts it,
+       since the bench must not reach inside the design.
+     - ``make check-writeback-cycle`` in the own checks of ECO 3; a forced
+       grant at the landing edge was never reached
+   * - W5
+     - Spare gates and tie nets are ``dont_touch``, and the database refuses
+       to rewire them.
+     - minor
+     - The script clears the flag only on the spares and nets that it
+       rewires, and the spare check does not require it on used spares.
+     - ``make eco3-layout``, ``check-spares-eco3``
+   * - W6
+     - An unused input of a used gate left on its group's tie can be a
+       controlling value (a ring group's NOR2 on tie-high is constant 0).
+     - minor
+     - The script takes a spare only from a group whose tie leaves the
+       gate's free inputs without effect, and the spare check fails a used
+       gate whose tied input forces its output or its term.
+     - ``check-spares-eco3``; the one free input of the patch, a NOR2 of
+       cluster c14 on its tie-low
+   * - W7
+     - The new bit's net to training is about 170 um, and a spare flop's
+       output alone breaks the 320 ps slew limit at SS.
+     - minor
+     - Two spare BUFx4 cells, nearest to the thirds of the way, with the
+       slack of every new path at SS and FF in the record.
+     - sign-off ``electrical`` and ``slack``, +77.2 ps and +30.4 ps through
+       the patch (runs record 38)
+   * - W8
+     - Release 2.0 software that writes ones to every ``CTRL`` bit of
+       station 3 stops write-backs, and ECO 3 uses both ``ring_clk`` spare
+       flops of station 3.
+     - minor
+     - An incompatibility entry in the interface, and the specification
+       says that station 3 has no ``ring_clk`` spare flop left.
+     - ``+test=ring_regs`` and ``+test=training_loop``; the interface,
+       section Incompatibilities of release 2.1

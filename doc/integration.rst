@@ -669,6 +669,73 @@ the new models' insertion delays. A later metal-only ECO of the second base
 keeps its cells, their places, its outline and its pins, and changes only the
 metal and via layers of the block.
 
+Release 2.1
+===========
+
+Release 2.1 is ECO 3 (``lemon_ipf_eco3``): the second base with station 3's
+``writeback_disable`` (``CTRL[1]``), made by rewiring 34 of its spare cells
+(the specification, section ECO 3). It replaces release 2.0 at the chip.
+Every cell, place, pin and the outline are release 2.0's, and the block's
+abstract has release 1.1's outline and pins (``make check-abstract-eco3``).
+The interface gains the bit and its cases (the interface, sections
+Write-back disable and Where requests meet), and one incompatibility: a
+write of ones to every ``CTRL`` bit of station 3 now stops write-backs (the
+interface, section Incompatibilities of release 2.1).
+
+Only metal and via masks change. The XOR of release 2.0's GDS and release
+2.1's differs on 12 layers (runs record 38), so these masks must be made
+again, and every other mask of release 2.0 can be kept:
+
+.. list-table:: Masks of release 2.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Masks
+     - GDS layers
+   * - made again
+     - V1 (21/0), M2 (20/0), V2 (25/0), M3 (30/0), V3 (35/0), M4 (40/0),
+       V4 (45/0), M5 (50/0), V5 (55/0), M6 (60/0), V6 (65/0), M7 (70/0)
+   * - kept from release 2.0
+     - every layer below V1, M1 (19/0) and V0 (18/0) among them, the
+       implant layers SDT (88/0) and LVT (98/0), and the pin, label,
+       boundary and die area layers
+
+The views must still all be taken together from ``build/eco3/handoff/``
+(``make handoff-eco3``, read back by ``make handoff-readback-eco3``), since
+the netlist, the parasitics and the models change with the new wires. In the
+netlist, the used spares keep their names (``spare_ring3_dffasrhqn_1`` holds
+``CTRL[1]``, for example), and runs record 37 maps each to its function.
+The spare ``clk`` flop that holds the clk copy stays on its scan chain, so the
+chains hold 10,794 flops as in release 2.0, and a chip-level pattern set
+must be generated from the new netlist, since that flop now captures a
+function.
+
+.. list-table:: Release 2.1 at the chip (runs record 38)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``lemon_ipf_eco3``
+     - ``lemon_ipf_base2``
+   * - setup at SS, hold at FF
+     - +72.3 ps, +7.6 ps
+     - +72.6 ps, +7.8 ps
+   * - mean clock arrival at the clk registers, SS
+     - 297.8 ps
+     - 297.8 ps
+   * - mean clock arrival at the ring_clk registers, SS
+     - 147.2 ps
+     - 147.2 ps
+   * - port skew at SS
+     - 21.3 ps (bar 55.6)
+     - 21.3 ps (bar 55.6)
+   * - power at TT in the workload
+     - 49.94 mW
+     - 49.94 mW
+   * - static IR drop, VDD and VSS
+     - 1.39%, 1.42%
+     - 1.39%, 1.42%
+
 Known limits
 ============
 

@@ -2,6 +2,89 @@
 Lemon-IPF release notes
 ============================
 
+Release 2.1
+===========
+
+Release 2.1 adds ECO 3, ``lemon_ipf_eco3``: station 3's ``CTRL[1]``
+``writeback_disable``, which keeps training running but stops its writes
+into the footprint table, so that software can profile a program phase or
+run a short process between two phases of a long one without changing what
+the table holds. It is the first metal-only ECO of the second base. The
+patch rewires 34 of the 606 spare cells (three flops and 31 gates) and
+routes only the 63 nets whose pins changed. No cell is added, removed, moved
+or resized, and only V1 and M2 to M7 with their vias change. The
+specification's section ECO 3 describes the patch and the spares that are
+left, and runs records 37 and 38 the patch, its spare map, the sign-off, the
+paths through the patch and the mask comparison.
+
+The interface gains the bit, the exact clk cycle from which it is in use and
+its outcomes against a full buffer, a write-back in flight, a forced grant
+and each reset. Software of release 2.0 that writes ones to every ``CTRL``
+bit of station 3 now stops write-backs (the interface, section
+Incompatibilities of release 2.1). Everything else is release 2.0's.
+
+Release 2.1 is built from commit 75e60e2 by ``make release`` (release 2.1's
+run, runs record 39). The run builds releases 1.0, 1.1, both release 1.3
+layouts and the second base again and checks each against its recorded
+checksums, builds ECO 3 on the second base, signs off the six
+configurations with the release bars, runs the own checks on the six
+layouts, writes and reads back the six sets of hand-off views, and compares
+four abstracts with release 1.1's.
+
+Views
+-----
+
+``make handoff-eco3`` writes ``build/eco3/handoff/`` with the same files as
+release 2.0. The used spares keep their names in the netlist, and the spare
+map of runs record 37 gives each one's function.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``lemon_ipf_eco3`` (runs record 38)
+     - ``lemon_ipf_base2`` (release 2.0)
+   * - setup at SS, hold at FF
+     - +72.3 ps, +7.6 ps
+     - +72.6 ps, +7.8 ps
+   * - tightest path through the patch, setup at SS and hold at FF
+     - +77.2 ps, +30.4 ps
+     - 
+   * - static IR drop, VDD and VSS
+     - 1.39%, 1.42%
+     - 1.39%, 1.42%
+   * - power at TT in the workload
+     - 49.94 mW
+     - 49.94 mW
+   * - cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 63
+     -
+   * - spares used, spares left
+     - 34; 449 gates, 73 ``clk`` and 6 ``ring_clk`` flops
+     - none; 480 gates, 74 and 8 flops
+   * - farthest clk register from a spare gate and flop
+     - 21.95 um and 24.89 um
+     - 21.95 um and 24.89 um
+   * - masks that change
+     - V1, M2 to M7 and their vias (12)
+     -
+
+Known limits
+------------
+
+Those of release 2.0 hold. Station 3 has no ``ring_clk`` spare flop left, and
+station 2's ring group no spare gate, so a later change of a ring register
+there borrows from another group or is an all-layer change. The exact cycle
+from which the bit is in use is held by a checker bound into the RTL
+(``make check-writeback-cycle``), not by the sign-off bench, which must not
+reach inside the design, and a forced grant in the landing cycle was never
+reached there. The bench's model does not arbitrate training against
+lookups, so the full-buffer case keeps lookups away from write-backs.
+
 Release 2.0
 ===========
 

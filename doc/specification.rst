@@ -2327,3 +2327,135 @@ start, and the worst path is now ``pf_ready[0]`` into the queue head
 ``ring_in_packet[15]`` into station 0's output register. The 82 spare flops
 are exactly the difference in clock pins, and the clock power in the workload
 did not rise (2.74 mW against 2.75 mW).
+
+ECO 3: write-back disable
+=========================
+
+ECO 3 (release 2.1, ``lemon_ipf_eco3``) adds station 3's ``CTRL[1]``
+``writeback_disable``. While it is set, training follows the retire stream
+as before, but no closed footprint enters the write-back buffer and no
+write-back read is requested, so the footprint table keeps what it has
+learnt while lookups and prefetches go on. Software uses it to profile a
+program phase, or to run a short process between two phases of a long one.
+The interface gives the exact cycle from which the bit is in use and its
+outcome against a full buffer, a write-back in flight, a forced grant and
+each reset (the interface, sections Write-back disable and Where requests
+meet).
+
+ECO 3 is the first metal-only change of the second base. Every cell of the
+second base stays where it is, and the patch rewires 34 of its spare cells
+and routes only the nets whose pins changed.
+
+What changed in the RTL
+-----------------------
+
+``eco3/rtl.patch`` is applied after the ECO 1 and ECO 2 patches to a copy
+under ``build/eco3``. Station 3 is instantiated with ``CTRL_BITS = 2`` and
+``CTRL_DEFAULT = 2'b01``, so the station's own logic reads, writes and
+echoes both bits, and its control crossing carries both to the clk domain.
+``ipf_training`` gains the input ``writeback_disable``:
+
+- the pushes into the buffer become ``keep_0`` and ``keep_1``, the pushes
+  gated by the bit, in every use (tail, entry writes, count and the next
+  request's candidate);
+- ``trn_req`` takes ``next_req`` gated by the bit;
+- ``inc_closed`` still counts every closing footprint, and ``inc_wb_drops``
+  takes the same count while the bit is set and the overflow count
+  otherwise. The buffer takes no footprint while the bit is set, so it
+  cannot overflow then.
+
+Dropping at the buffer's input, and not flushing the buffer, keeps the
+footprints of the long program that were buffered before the bit was set
+and writes them afterwards. A flush could also drop up to four footprints in
+one cycle, more than the 2-bit ``inc_wb_drops`` can count.
+
+The patch in the layout
+-----------------------
+
+A fresh synthesis of the patched RTL cannot serve as the patch. It builds
+the new bits from AO32 cells, which no spare is, and renames and
+restructures thousands of cells. That synthesis (``build/eco3/synth``) is
+the reference of the equivalence check only. ``flow/eco3.tcl`` writes the
+patch by hand in the spares' masters against the second base's final
+database, whose DEF the own checks compare with release 2.0's checksums. It
+finds each net from a named register through drivers and loads: the load
+terms of ``CTRL[0]``, ``hold[0]`` and ``dst_data[0]`` from their AO32s, the
+write decode of station 3 from the load term, the pushes and their sum from
+the registers of ``inc_closed``, and the D nets of ``trn_req`` and
+``inc_wb_drops``. The script stops if a driver is not of the master it
+expects.
+
+Each new register keeps its true value, so that its QN gives the complement
+and the equivalence check matches it to the RTL's register. ``CTRL[1]`` and
+its hold register are the two DFFASRHQNx1 spares of station 3's ring group,
+with set and clear left on their tie-high cell. The clk copy is a spare
+SDFHx1 of cluster c3, whose D leaves its tie and whose QN keeps driving its
+chain. The copy's QN runs about 170 um to training through two spare BUFx4
+cells (c13 and c14), since the flop's own output would break the slew
+limit over that span. At training an inverter makes the bit's true value.
+The answer register of station 3 takes ``CTRL[1]`` on a READ and the packet's
+bit 1 on a WRITE_ACK through seven gates beside station 3's decode.
+
+Each function takes the nearest unused spare of its master to the centre of
+the cells that it connects, among the groups whose tie leaves the gate's
+free inputs without effect. Only the last gate of the drop counter has a
+free input, which a cluster's tie-low leaves without effect on a NOR2. The
+repeaters stand nearest to the thirds of the line from the copy to
+training. The script writes the spare map (``build/eco3/layout/spare_map.txt``,
+spare, function, centre and distance), which runs record 37 lists, clears
+``dont_touch`` only on the spares and tie nets that it rewires, and routes
+the 63 nets whose pins changed, globally and then in detail, with fill and
+locked decap in place. There is no timing repair, buffering or resizing.
+
+.. list-table:: Spares used and left, by group
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Group
+     - Used
+     - Left
+   * - ring3 (station 3)
+     - both DFFASRHQNx1, INV, NAND2
+     - NOR2, AND2, OA21, tie-high
+   * - ring2 (station 2)
+     - NOR2, NAND2, OA21, AND2, INV
+     - both DFFASRHQNx1, tie-high
+   * - c3
+     - SDFHx1, AOI22, OAI22, 2 INV, 4 NAND2, NOR2
+     - 2 NOR2, XOR2, BUFx4, SDFHx1, tie-low
+   * - c5
+     - 4 NAND2, 3 NOR2, 2 INV, AOI22, OAI22, XOR2
+     - BUFx4, 2 SDFHx1, tie-low
+   * - c13, c14
+     - BUFx4 each, and a NOR2 of c14
+     - the rest of both groups
+   * - all
+     - 34 of 606: 31 gates and 3 flops
+     - 449 gates, 73 ``clk`` flops and 6 ``ring_clk`` flops
+
+Station 3 has no ``ring_clk`` spare flop left, so a later change of a ring
+register of station 3, such as another ``CTRL`` bit, is not an ECO 2-sized
+metal-only change any more: it must borrow a DFFASRHQNx1 of another
+station's group or be an all-layer change. Station 2's ring group has no
+gate left, and the nearest gates for it are those of c3, c20 and c25. The
+spacing of the spares that are left is unchanged, 21.95 um from a ``clk``
+register to a spare gate and 24.89 um to a spare flop.
+
+What [frozen] held, and results
+-------------------------------
+
+The configuration keeps ports, pins, pin order, outline, base layers and the
+clock tree against the second base's final DEF, with the goals of no cell
+added, removed, resized or moved and at most 100 nets rerouted. The
+development sign-off (runs record 38) found 0 cells in each class and 63
+nets rerouted, and proved the ECO netlist equal to the patched RTL's
+synthesis, register by register. The worst paths of the block are those of
+the second base, at +72.3 ps of setup at SS and +7.6 ps of hold at FF, and
+the tightest new path, from the clk copy through the repeaters into the
+buffer's address register, has +77.2 ps. Every new path meets hold by at
+least 30.4 ps at FF. Power (49.94 mW) and static IR drop (1.39% and 1.42%)
+are those of the second base.
+
+Only metal and via masks change: the XOR of the two GDS files differs on V1
+and M2 to M7 with their vias, 12 layers, and on nothing below M2 but V1 (runs
+record 38). The integration notes list the masks to make again.

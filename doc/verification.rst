@@ -783,3 +783,153 @@ Known gaps of the second base:
 * The lines and the branch of the expansion unit that release 1.0 never
   reached are still not reached (lines 372 and 373 and the ``else`` at line
   369 of the patched copy).
+
+ECO 3
+=====
+
+ECO 3 runs the bench and model of release 1.3 with ``eco3/tb.patch`` and
+``eco3/model.patch`` on the patched RTL, under ``build/eco3/source``. The
+model gets the bit: a footprint that closes while it is set counts as closed
+and dropped and leaves the table alone, and station 3's ``CTRL`` reads back
+both bits. At every quiet point of every run the bench checks that
+``footprints_closed`` equals ``writebacks`` plus ``writeback_drops`` plus the
+footprints the model still expects in the buffer, from the counters read
+over the ring.
+
+.. list-table:: Cases of ECO 3
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``+test=training_loop``
+     - The bit set and cleared while a footprint closes every other cycle,
+       every closed key then looked up at the ports. Set while a write-back
+       is in flight (it completes) and while the buffer is full (the
+       buffered footprints stay, ``writebacks`` and ``forced_grants`` stop,
+       and exactly those are written after the clear). A second program's
+       phase between two phases of a first, with the buffer drained before
+       it and the bit set during it: afterwards the first program hits with
+       the same prefetch count and the second misses, judged at the ports. A
+       write of all ones to station 3's ``CTRL`` stops write-backs.
+   * - ``+test=reset_clk``
+     - Two resets of the clk domain alone in mid-traffic with the bit set:
+       the bit is kept and every footprint after the sweep is dropped. A READ
+       and a WRITE of station 3's ``CTRL`` in the first ring cycle after each
+       reset, in both orders.
+   * - ``+test=reset_ring``
+     - Two resets of the ring domain alone with the bit set: the bit returns
+       to 0 and write-backs resume within 16 ring cycles after e5. The same
+       READ and WRITE after each reset.
+   * - ``+test=ring_regs``
+     - READ and WRITE_ACK of both bits for all four values, bits 31 to 2
+       random in the written data and read back as 0. The expected read-back
+       of release 2.0's all-ones write to station 3 is now ``0x3``.
+
+Write-back cycle check
+----------------------
+
+The interface gives the exact clk cycle from which the bit is in use. The
+sign-off bench must not reach inside the design, and its runs also drive the
+flat netlists, so the cycle is held by ``checks/writeback_cycle_check.sv``, a
+checker bound into the RTL that ``make check-writeback-cycle`` runs with the
+four runs above. It fails on a request registered from E+1 on while the bit
+is in use, a buffer count that rises then, a footprint buffered or counted
+against the rule at E+1, and a counter balance that does not hold at a quiet
+cycle, and it must also see, at a set, a closing footprint, a grant, a
+write-back in flight and a full buffer, and at a clear a closing footprint.
+It runs in ``make own-checks-eco3``.
+
+It was seen to fail on RTL copies with one fault each, outside the
+repository: ``trn_req`` not gated, drops not counted, the buffer entries not
+gated and the bit applied one cycle late. The sign-off bench failed on the
+first three and passed the last, which only the checker sees.
+
+Spare check of the ECO
+----------------------
+
+``make check-spares-eco3`` runs ``checks/spares.tcl`` on the ECO's final
+database with ``SPARE_MAP`` naming the spare map. Every line of the map must
+name a spare of the given master, and every mapped spare must be in use: a
+gate with an input off its tie or an output with a load, a flop with D off
+its tie. A used gate whose input is still on a tie fails the gate rule when
+that value forces its output or its term. A used DFFASRHQNx1 keeps set and
+clear on a tie-high cell and its clock on ``ring_clk``, and a used SDFHx1
+keeps its clock, scan enable and chain, while its QN may drive new loads.
+Every spare that the map does not name is judged by the second base's rules,
+and the spacing is taken over those spares. The two faulty copies of
+``tests/cases/spares_faults.tcl`` are made on spares that the map does not
+name, and the check must fail on the gate rule and on the flop rule with the
+map given. It also failed, in trials, on a map with a malformed line, on a
+map naming an unused spare and on used gates with a controlling tie.
+
+The own checks of the ECO (``make own-checks-eco3``) are the second base's,
+the second base's checksums in place of the spare check of the base, the
+spare check above and the write-back cycle check. The base-layer comparison
+is the sign-off's ``[frozen]`` check and no own check repeats it. The GDS
+layers that change are listed in runs record 38 from ``flow/gds_xor.py``.
+CI runs the lock, design, bench, coverage and mutants checks of
+``lemon_ipf_eco3`` (``make ci-bench-eco3``).
+
+Results of ECO 3
+----------------
+
+.. list-table:: Results on ECO 3 (runs record 38)
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Check
+     - Result
+     - Figures
+   * - sign-off bench
+     - pass
+     - 12 of 12 runs, 200 lookups and 200 prefetches per 100 cycles,
+       latency 11 (workload) and 12 (largest)
+   * - sign-off coverage and mutants
+     - pass
+     - lines 99.79% (965 of 967), branches 99.63% (267 of 268); 30 of 30,
+       and 20 of 20 control mutants with one set aside
+   * - sign-off gatesim
+     - pass
+     - the 12 runs on the patched RTL's synthesis and on the ECO netlist,
+       each from three random starts and all ones
+   * - sign-off equiv
+     - pass
+     - 135 outputs and 10,800 register next states equal to the patched
+       RTL's synthesis
+   * - sign-off frozen
+     - pass
+     - ports, pins, pin order, outline, base layers and clock tree as in the
+       second base; 0 cells added, removed, resized or moved, 63 nets
+       rerouted
+   * - sign-off drc, lvs
+     - pass
+     - 40,177 markers in 15 rules that stock blocks also break, none judged;
+       0 opens of 53,959 nets, 0 shorts
+   * - ``check-spares-eco3``
+     - pass
+     - 34 used as mapped; 449 gates, 73 ``clk`` and 6 ``ring_clk`` flops
+       left; spacing 21.95 and 24.89 um; both faulty copies fail
+   * - ``check-writeback-cycle``
+     - pass
+     - 0 errors in four runs; at a set a closing footprint, a grant, a
+       write-back in flight and a full buffer were reached, a forced grant
+       never
+   * - other own checks
+     - pass
+     - 9 of 9, the second base's checksums among them
+   * - CI
+     - pass
+     - 19 of 19 in 9.8 minutes on a clean clone
+
+The first sign-off of the ECO layout ran release 2.0's bench, which writes
+all ones to station 3's ``CTRL`` and expected ``0x1`` back. It failed
+``ring_regs`` on the patched RTL and on the ECO netlist alike, and passed
+every other check. The bench was then updated as above.
+
+Not covered: a forced grant in the landing cycle, which no run reached; the
+exact cycle on the ECO netlist, which the checker does not see, since it is
+bound to the RTL's names (the equivalence check proves the netlist equal to
+the RTL's synthesis instead); and lookups meeting write-backs in the
+full-buffer case, because the model does not arbitrate training against
+lookups.
