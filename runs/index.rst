@@ -243,3 +243,21 @@ that figure.
      - 0
      - 0
      - 8,241 (1.3 at 900 MHz: 8,194, 1 GHz: 8,189)
+   * - 37 ECO 3: patch in 34 spares, spare map, three layout runs
+     - ca38a5e
+     - layout
+     - +62.1 (flow)
+     - 0
+     - +8.8 (flow)
+     - 0
+     - 0
+     - -
+   * - 38 ECO 3: development sign-off, paths through the patch, masks
+     - 75e60e2
+     - sign-off, own checks, hand-off, CI
+     - +72.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 8,241
