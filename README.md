@@ -13,8 +13,9 @@ with its own clock.
 
 The block is closed flat on ASAP7 with routing on M1 to M7 only, at 900 MHz
 (`lemon_ipf`, and its ECOs `lemon_ipf_eco1` and `lemon_ipf_eco2`), as
-the 1 GHz grade `lemon_ipf_1ghz`, and as the second base `lemon_ipf_base2`
-with spare cells for metal-only ECOs, all in the same outline and pins. The design is described in `doc/specification.rst`, its
+the 1 GHz grade `lemon_ipf_1ghz`, as the second base `lemon_ipf_base2`
+with spare cells for metal-only ECOs, and as its first metal-only ECO
+`lemon_ipf_eco3`, all in the same outline and pins. The design is described in `doc/specification.rst`, its
 ports and registers in `doc/interface.rst`, what chip integration needs in
 `doc/integration.rst`, and the release in `doc/release.rst`.
 
@@ -45,7 +46,28 @@ The second base of release 2.0, drawn the same way from its final DEF
 and the four groups of reset flops beside the ring stations in magenta. The
 decap cells in the fill are not drawn.
 
+![Floorplan of ECO 3 with the spares that it uses](doc/images/lemon_ipf_eco3_floorplan.png)
+
+ECO 3 of release 2.1, drawn the same way from its final DEF (`make
+images-eco3`). The 34 spares that it rewires are red dots: the ring station
+groups of stations 2 and 3 and cluster c3 beside station 3 at the west, the
+two repeaters of the bit's long net in clusters c13 and c14, and cluster c5
+beside the training unit. Every cell stands where it stood in the second
+base.
+
 ## Releases
+
+Release 2.1 adds ECO 3, `lemon_ipf_eco3`: station 3's `CTRL[1]`,
+`writeback_disable`, which keeps training running but stops its writes into
+the footprint table, so that software can profile a program phase or run a
+short process between two phases of a long one (the interface, section
+Write-back disable). It is the first metal-only ECO of the second base
+(`flow/eco3.tcl`): 34 of the 606 spares are rewired (three flops and 31
+gates, each the nearest unused spare of its master), and only the 63 nets
+whose pins changed are routed again. No cell is added, removed, resized or
+moved, and only V1 and M2 to M7 with their vias change (runs record 38).
+Software of release 2.0 that writes ones to every `CTRL` bit of station 3 now
+stops write-backs. Station 3 has no `ring_clk` spare flop left.
 
 Release 2.0 adds the second base, `lemon_ipf_base2`: release 1.3's function
 laid out again at 900 MHz from its own synthesis, in release 1.1's outline,
@@ -90,6 +112,7 @@ netlist patch of release 1.0's routed layout.
 
 | Release | Commit | Run | Sign-off | Own checks | Hand-off read-back |
 | --- | --- | --- | --- | --- | --- |
+| 2.1, ECO 3 (`lemon_ipf_eco3`) | 75e60e2 | development build, runs record 38; release 2.1's `make release` runs on this commit | `SIGNOFF PASS`, 29 passed, `[frozen]` base layers and goals judged | 11 of 11 on its layout, the spare check with the ECO's map and the second base's checksums among them | passed |
 | 2.0, second base (`lemon_ipf_base2`) | 7fd4d5b | `make release`, runs record 36 | `SIGNOFF PASS`, 30 passed | 9 of 9 on its layout, spares' spacing 21.95 and 24.89 um, clear path 322.3 ps | passed; abstract's outline and pins equal release 1.1's |
 | 2.0, release 1.3 at 900 MHz rebuilt | 7fd4d5b | the same run | `SIGNOFF PASS`, 30 passed | 10 of 10, checksums of 1.3 and of 1.1 on the start layout equal | passed; abstract equal |
 | 2.0, release 1.3 at 1 GHz rebuilt | 7fd4d5b | the same run | `SIGNOFF PASS`, 30 passed | 9 of 9, checksums of 1.3 equal | passed; abstract equal |
@@ -103,26 +126,36 @@ netlist patch of release 1.0's routed layout.
 | 1.1 (`lemon_ipf_eco1`) | 404838f | `make release`, runs record 24 | `SIGNOFF PASS`, 30 passed | 6 of 6 on its layout | passed |
 | 1.0 (`lemon_ipf`) | ca59402 | `make release`, runs record 21 | `SIGNOFF PASS`, 28 passed | 7 of 7 | passed |
 
-`make release` builds all five layouts from one clean checkout. It rebuilds
+`make release` builds all six layouts from one clean checkout. It rebuilds
 release 1.0 and checks its DEF and its GDS (without the dates of writing)
 against `runs/release-1.0.sha256`, applies ECO 1 and checks release 1.1
 against `runs/release-1.1.sha256`, applies ECO 2 to release 1.1 and builds
 the grade, checking both against `runs/release-1.3-eco2.sha256` and
-`runs/release-1.3-1ghz.sha256`, and builds the second base. It signs off the
-five configurations with the release bars, runs the own checks on the five
-layouts, writes and reads back the five sets of hand-off views and compares
-the abstracts of both release 1.3 layouts and of the second base with release
-1.1's. ECO 2's sign-off configuration keeps ports, pins, pin order, outline,
+`runs/release-1.3-1ghz.sha256`, builds the second base and checks it
+against `runs/release-2.0-base2.sha256`, and applies ECO 3 to it. It signs
+off the six configurations with the release bars, runs the own checks on the
+six layouts, writes and reads back the six sets of hand-off views and
+compares the abstracts of both release 1.3 layouts, of the second base and of
+ECO 3 with release 1.1's. ECO 3's configuration keeps ports, pins, pin
+order, outline, base layers and the clock tree of the second base under
+`[frozen]`, with goals of no cell added, removed, resized or moved and at
+most 100 nets rerouted. ECO 2's sign-off configuration keeps ports, pins, pin order, outline,
 placement and the clock tree of release 1.1 under `[frozen]`, with the four
 replaced flops excepted by name, and judges goals on the cells added,
 removed, resized and moved and the nets rerouted (runs records 28 and 30).
 
-Closed: every target of the specification in all five layouts, with the die
+Closed: every target of the specification in all six layouts (ECO 3's in
+its development build, until release 2.1's run), the write-back disable bit
+as a metal-only change that fits the spares, with the die
 area of the frozen outline and the ECOs' goals judged as goals, the case of
 both resets in any order and overlap in both release 1.3 layouts and in the
 second base, and the spares' reach in the second base. Nothing stands in
-`signoff/pending`. Open, as listed weaknesses: only the first metal-only ECO
-will show that a real change fits the spares; the eight spare reset flops
+`signoff/pending`. Open, as listed weaknesses: station 3 has no `ring_clk` spare flop left,
+and station 2's ring group no spare gate; the exact cycle of the write-back
+disable bit is held by a checker bound into the RTL, not by the sign-off
+bench, and a forced grant at the landing edge was never reached; the bench's
+model does not arbitrate training against lookups, so its full-buffer case
+keeps lookups away; the eight spare reset flops
 came out in RVT, because the repair inside placement resized them (they are
 left free for the tree builder); the second base's hold at FF (+7.8 ps) is
 2.3 ps below release 1.3's; two DRC rules that stock blocks break show
@@ -139,7 +172,7 @@ only, so every figure that passes through a macro is an estimate; one set of
 RC rules serves the slow and the fast corner; the DRC deck samples 76 of the
 die's 378 windows, and its markers in 14 rules that stock blocks also break
 (38,712 in release 1.0, 39,387 in releases 1.1 and 1.3 at 900 MHz, 39,632
-in the 1 GHz layout; 15 rules and 40,163 markers in the second base) are not
+in the 1 GHz layout; 15 rules and 40,163 markers in the second base, 40,177 in ECO 3) are not
 judged; the
 kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins
 and extracted no device; the macros have no layout and are black boxes with
@@ -159,45 +192,48 @@ every clock edge, so each macro clock pin now has a clock gate (runs record
 
 ## Targets and results
 
-Figures of the second base come from release 2.0's run (runs record 36,
+Figures of ECO 3 come from its development sign-off (runs record 38, on the
+layout of commit 75e60e2, the release 2.1 commit). Figures of the second base come from release 2.0's run (runs record 36,
 `make release` on commit 7fd4d5b), which gave the same figures as the
 development sign-off of runs record 35 on a byte-equal layout. Figures of
 release 1.3 come from its release run (runs record 33, `make release` on
 commit 7fba28d), which release 2.0's run repeated on byte-equal layouts,
 those of release 1.1 from its release run (runs record 24, commit 404838f),
 and those of release 1.0 from runs record 21. The 1 GHz layout's setup target is at 1.000 ns; every other limit is the
-same for all five.
+same for all six.
 
-| Target | Limit | 2.0, second base | 1.3, 900 MHz | 1.3, 1 GHz | Release 1.1 | Release 1.0 | Run |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| Setup at SS, 900 MHz (1 GHz layout: 1 GHz), OCV, 30 ps uncertainty | >= 0 | +72.6 ps | +41.1 ps | +43.6 ps at 1.000 ns | +41.1 ps | +67.5 ps | sign-off slack |
-| Hold at FF (SS, TT), 8 ps uncertainty | >= 0 | +7.8 ps (+29.7, +14.1 ps) | +10.1 ps (+28.0, +17.8 ps) | +13.4 ps (+40.5, +21.5 ps) | +10.1 ps (+28.0, +17.8 ps) | +9.3 ps (+27.0, +16.7 ps) | sign-off slack |
-| Shift mode at 100 MHz, both clocks | >= 0 | +495.1 ps, hold +7.8 ps | +479.6 ps, hold +10.1 ps | +494.3 ps, hold +13.4 ps | +479.6 ps (the reset pins' 500 ps bound), hold +10.1 ps | +479.6 ps, +9.3 ps | sign-off slack |
-| Ring clock 125 MHz, asynchronous | bounded crossings | 540 crossings, all listed | 540 crossings, all listed | 550 crossings, all listed | 540 crossings, all listed | 538 crossings, all listed | sign-off crossings |
-| Both resets, any overlap and order | lookups wait for the ring's copies | met, clear path 322.3 ps of 1,000 | met, clear path 371.3 ps of 1,000 | met, clear path 372.5 ps of 1,000 | met only with the erratum's rule | met only with the erratum's rule | bench reset_both, check-clear-path |
-| Port budgets (450, 550, 500, 4000 ps), port skew | as specified | met; port skew 21.3 ps of 55.6 | met; port skew 25.4 ps of 55.6 | met; port skew 17.3 ps of 50.0 | met; 25.4 ps of 55.6 | met; 25.3 ps | sign-off sdc, clocks |
-| Clock slew at TT | <= 60 ps | 27.1 ps | 25.9 ps | 25.5 ps | 25.9 ps | 25.9 ps | sign-off clocks |
-| SLVT share of cells | <= 35% | 0% | 0% | 2.34% | 0% | 0% | check-slvt |
-| Utilization at the floorplan, outline | 48%, about 2:1 | the outline of 1.0 | the outline of 1.0 | the outline of 1.0 | the outline of 1.0 | 48.4%, 2.02:1 | floorplan, record 14 |
-| Die area of the frozen outline | <= 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | sign-off goals |
-| Static IR drop per rail | <= 2.5% | 1.39% VDD, 1.42% VSS | 1.39% VDD, 1.41% VSS | 1.56% VDD, 1.57% VSS | 1.39%, 1.41% | 1.39%, 1.41% | sign-off ir |
-| Grid share of M6 and M7 tracks | <= 30% each | at most 12.05% | at most 12.05% | at most 12.05% | at most 12.05% | 12.05% M6, 7.81% M7 | check-grid |
-| No shape on M8, M9, V7, V8 | none | none | none | none | none | none | check-gds |
-| Routing, DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | same | same | sign-off |
-| Lookups, prefetches per 100 cycles | >= 198 | 200, 200 | 200, 200 | 200, 200 | 200, 200 | 200, 200 | bench |
-| Latency, predicted target to prefetch | <= 12 cycles | 11, 12 | 11 (workload), 12 worst run | 11, 12 | 11, 12 | 11, 12 | bench |
-| Size, placed cells without taps, fill and macros | about 50,000 | 52,834, 606 of them spares | 53,189 | 52,961 | 53,176 | 52,824 | sign-off placement |
-| Coverage of lines and branches | >= 90% | 99.79%, 99.62% | 99.79%, 99.62% | 99.80%, 99.64% | 99.79%, 99.61% | 99.79%, 99.61% | sign-off coverage |
-| Mutants caught | >= 85% (control 70%) | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| Scan shift through 16 chains | every chain | 16 of 16, 74 spare flops on them | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | check-scan |
-| No control output unknown after reset | none | none | none | none | none | none | check-reset-x |
-| Macro clock pin idle while its enable is low | always | no violation | no violation | no violation | no violation | no violation | check-macro-clocks |
-| Hand-off views read back | every view | passed, every part | passed, every part | passed, every part | all parts passed | all parts passed | handoff-readback |
-| Abstract against release 1.1's | only obstructions differ | outline and 464 pins equal (obstructions, 22 lines against 22, not compared) | outline and 464 pins equal (obstructions, 22 lines, not compared) | outline and 464 pins equal (obstructions, 26 lines against 22, not compared) | - | - | check-abstract-eco2, check-abstract |
-| ECO cells added, removed, resized, moved | ECO 1: <= 400, 0, -, 0; ECO 2: <= 40, 4, 0, 0 | - | 17, 4, 0, 0 | - | 352, 0, 0, 0 | - | sign-off goals, records 23, 30 |
-| ECO nets rerouted | ECO 1: <= 1,850; ECO 2: <= 120 | - | 38 | - | 935 | - | sign-off goals, records 23, 30 |
-| Spare cells: farthest `clk` register from a spare gate, from a spare flop | <= 30 um | 21.95 um, 24.89 um | - | - | - | - | check-spares-base2 |
-| Power (typical corner, workload) | none | 49.94 mW | 49.96 mW | 52.73 mW | 50.0 mW | 49.9 mW | sign-off power |
+| Target | Limit | 2.1, ECO 3 | 2.0, second base | 1.3, 900 MHz | 1.3, 1 GHz | Release 1.1 | Release 1.0 | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Setup at SS, 900 MHz (1 GHz layout: 1 GHz), OCV, 30 ps uncertainty | >= 0 | +72.3 ps | +72.6 ps | +41.1 ps | +43.6 ps at 1.000 ns | +41.1 ps | +67.5 ps | sign-off slack |
+| Hold at FF (SS, TT), 8 ps uncertainty | >= 0 | +7.6 ps (+28.7, +14.1 ps) | +7.8 ps (+29.7, +14.1 ps) | +10.1 ps (+28.0, +17.8 ps) | +13.4 ps (+40.5, +21.5 ps) | +10.1 ps (+28.0, +17.8 ps) | +9.3 ps (+27.0, +16.7 ps) | sign-off slack |
+| Shift mode at 100 MHz, both clocks | >= 0 | +494.8 ps, hold +7.6 ps | +495.1 ps, hold +7.8 ps | +479.6 ps, hold +10.1 ps | +494.3 ps, hold +13.4 ps | +479.6 ps (the reset pins' 500 ps bound), hold +10.1 ps | +479.6 ps, +9.3 ps | sign-off slack |
+| Ring clock 125 MHz, asynchronous | bounded crossings | 541 crossings, all listed | 540 crossings, all listed | 540 crossings, all listed | 550 crossings, all listed | 540 crossings, all listed | 538 crossings, all listed | sign-off crossings |
+| Both resets, any overlap and order | lookups wait for the ring's copies | met, clear path 322.6 ps of 1,000 | met, clear path 322.3 ps of 1,000 | met, clear path 371.3 ps of 1,000 | met, clear path 372.5 ps of 1,000 | met only with the erratum's rule | met only with the erratum's rule | bench reset_both, check-clear-path |
+| Port budgets (450, 550, 500, 4000 ps), port skew | as specified | met; port skew 21.3 ps of 55.6 | met; port skew 21.3 ps of 55.6 | met; port skew 25.4 ps of 55.6 | met; port skew 17.3 ps of 50.0 | met; 25.4 ps of 55.6 | met; 25.3 ps | sign-off sdc, clocks |
+| Clock slew at TT | <= 60 ps | 27.1 ps | 27.1 ps | 25.9 ps | 25.5 ps | 25.9 ps | 25.9 ps | sign-off clocks |
+| SLVT share of cells | <= 35% | 0% | 0% | 0% | 2.34% | 0% | 0% | check-slvt |
+| Utilization at the floorplan, outline | 48%, about 2:1 | the outline of 1.0 | the outline of 1.0 | the outline of 1.0 | the outline of 1.0 | the outline of 1.0 | 48.4%, 2.02:1 | floorplan, record 14 |
+| Die area of the frozen outline | <= 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | 36,727 um2 | sign-off goals |
+| Static IR drop per rail | <= 2.5% | 1.39% VDD, 1.42% VSS | 1.39% VDD, 1.42% VSS | 1.39% VDD, 1.41% VSS | 1.56% VDD, 1.57% VSS | 1.39%, 1.41% | 1.39%, 1.41% | sign-off ir |
+| Grid share of M6 and M7 tracks | <= 30% each | at most 12.05% | at most 12.05% | at most 12.05% | at most 12.05% | at most 12.05% | 12.05% M6, 7.81% M7 | check-grid |
+| No shape on M8, M9, V7, V8 | none | none | none | none | none | none | none | check-gds |
+| Routing, DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | same | same | sign-off |
+| Lookups, prefetches per 100 cycles | >= 198 | 200, 200 | 200, 200 | 200, 200 | 200, 200 | 200, 200 | 200, 200 | bench |
+| Latency, predicted target to prefetch | <= 12 cycles | 11, 12 | 11, 12 | 11 (workload), 12 worst run | 11, 12 | 11, 12 | 11, 12 | bench |
+| Size, placed cells without taps, fill and macros | about 50,000 | 52,834, 34 of the spares in use | 52,834, 606 of them spares | 53,189 | 52,961 | 53,176 | 52,824 | sign-off placement |
+| Coverage of lines and branches | >= 90% | 99.79%, 99.63% | 99.79%, 99.62% | 99.79%, 99.62% | 99.80%, 99.64% | 99.79%, 99.61% | 99.79%, 99.61% | sign-off coverage |
+| Mutants caught | >= 85% (control 70%) | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| Scan shift through 16 chains | every chain | 16 of 16, the copy's spare flop on its chain | 16 of 16, 74 spare flops on them | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | check-scan |
+| No control output unknown after reset | none | none | none | none | none | none | none | check-reset-x |
+| Macro clock pin idle while its enable is low | always | no violation | no violation | no violation | no violation | no violation | no violation | check-macro-clocks |
+| Hand-off views read back | every view | passed, every part | passed, every part | passed, every part | passed, every part | all parts passed | all parts passed | handoff-readback |
+| Abstract against release 1.1's | only obstructions differ | checked in release 2.1's run | outline and 464 pins equal (obstructions, 22 lines against 22, not compared) | outline and 464 pins equal (obstructions, 22 lines, not compared) | outline and 464 pins equal (obstructions, 26 lines against 22, not compared) | - | - | check-abstract-eco2, check-abstract, check-abstract-eco3 |
+| ECO cells added, removed, resized, moved | ECO 1: <= 400, 0, -, 0; ECO 2: <= 40, 4, 0, 0; ECO 3: 0, 0, 0, 0 | 0, 0, 0, 0 | - | 17, 4, 0, 0 | - | 352, 0, 0, 0 | - | sign-off goals, records 23, 30, 38 |
+| ECO nets rerouted | ECO 1: <= 1,850; ECO 2: <= 120; ECO 3: <= 100 | 63 | - | 38 | - | 935 | - | sign-off goals, records 23, 30, 38 |
+| Spare cells: farthest `clk` register from a spare gate, from a spare flop | <= 30 um | 21.95 um, 24.89 um (spares left) | 21.95 um, 24.89 um | - | - | - | - | check-spares-base2, check-spares-eco3 |
+| Power (typical corner, workload) | none | 49.94 mW | 49.94 mW | 49.96 mW | 52.73 mW | 50.0 mW | 49.9 mW | sign-off power |
+| Write-back disable in use from the edge after the copy takes it | as the interface states | met, 0 errors in four runs | - | - | - | - | - | check-writeback-cycle |
+| Masks that a metal-only ECO changes | metal and via only | V1, M2 to M7 and their vias (12 of 37 GDS layers) | - | - | - | - | - | sign-off frozen, record 38 |
 
 ## Building and testing
 
@@ -207,7 +243,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
 checks on the RTL of release 1.0, on the patched RTL of ECO 1 and ECO 2 and
-on the RTL of the 1 GHz grade at 1.000 ns, the flow
+on the RTL of the 1 GHz grade at 1.000 ns and on release 2.1's RTL with
+ECO 3, the flow
 through placement with its gate checks, equivalence of the placed netlist
 with the RTL, the early sign-off check of the placed design, the floorplan
 and scan check, the feed points of both sign-off configurations and the own
@@ -219,18 +256,20 @@ Other targets: `make place`, `make cts route eco finish` (release 1.0 to
 GDS), `make eco1-layout` (ECO 1 on the routed release 1.0, to GDS), `make
 eco2-layout` (ECO 2 on the routed release 1.1, to GDS), `make 1ghz-finish`
 (the 1 GHz grade from synthesis to GDS), `make base2-finish` (the second
-base from synthesis to GDS), `make signoff` (the whole sign-off of all five
-configurations, each followed by the own checks on its layout), `make
-release` (the same with the release bars, then the five sets of hand-off
-views and their read-back, and the abstracts of both release 1.3 layouts and
-of the second base against release 1.1's), `make own-checks`, `make
-own-checks-eco1`, `make own-checks-eco2`, `make own-checks-1ghz`, `make
-own-checks-base2`, `make check-spares-base2` and `make check-selftest`
+base from synthesis to GDS), `make eco3-layout` (ECO 3 on the second base,
+to GDS), `make signoff` (the whole sign-off of all six configurations, each
+followed by the own checks on its layout), `make release` (the same with
+the release bars, then the six sets of hand-off views and their read-back,
+and the abstracts of both release 1.3 layouts, the second base and ECO 3
+against release 1.1's), `make own-checks`, `make own-checks-eco1`, `make
+own-checks-eco2`, `make own-checks-1ghz`, `make own-checks-base2`, `make
+own-checks-eco3`, `make check-spares-base2`, `make check-spares-eco3`, `make
+check-writeback-cycle` and `make check-selftest`
 (the project's own checks and
 their failing cases), `make handoff-selftest` (each read-back part on a
 faulty view), `make hold-report`, `make worst-paths` and `make risks`
-(reports on the finished layout), and `make images`, `make images-1ghz` and
-`make images-base2` (the committed pictures). `build/` may be a link to a cache folder; every result in it is
+(reports on the finished layout), and `make images`, `make images-1ghz`,
+`make images-base2` and `make images-eco3` (the committed pictures). `build/` may be a link to a cache folder; every result in it is
 rebuilt from the committed files, and a stage runs again only when the
 content of its inputs changes.
 
@@ -239,4 +278,4 @@ OpenROAD, OpenSTA and ImageMagick for pictures, the extraction of the hand-off
 parasitics and the read-back, and the synthesis, layout, simulation and
 equivalence tools that `tools/README.rst` lists with their versions and the
 steps they run. Run records are in `runs/`. Open items would stand in
-`signoff/pending`; release 2.0 has none.
+`signoff/pending`; releases 2.0 and 2.1 have none.
