@@ -755,11 +755,11 @@ handoff-eco3: $(STAMPS)/eco3-layout.done
 handoff-readback-eco3:
 	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(ECO3_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_eco3/timing
 
-# Release 2.0: releases 1.0 and 1.1 rebuilt, release 1.3's ECO 2 and 1 GHz grade rebuilt,
-# and the second base, each with the whole sign-off at the release bars and the own checks,
-# then each layout's hand-off views and their read-back against its sign-off, and the
-# abstracts of the release 1.3 layouts and the second base against release 1.1's; every
-# part runs whatever the others' verdicts
+# Release 2.1: releases 1.0 and 1.1 rebuilt, release 1.3's ECO 2 and 1 GHz grade rebuilt,
+# the second base rebuilt and ECO 3 on it, each with the whole sign-off at the release bars
+# and the own checks, then each layout's hand-off views and their read-back against its
+# sign-off, and the abstracts of the release 1.3 layouts, the second base and ECO 3 against
+# release 1.1's; every part runs whatever the others' verdicts
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
@@ -770,9 +770,9 @@ release:
 	done; \
 	exit $$status
 
-# The whole sign-off of release 1.0, of ECOs 1 and 2, of the 1 GHz grade and of the second
-# base, each followed by the own checks on its layout; every part runs whatever the others'
-# verdicts
+# The whole sign-off of release 1.0, of ECOs 1 and 2, of the 1 GHz grade, of the second base
+# and of ECO 3, each followed by the own checks on its layout; every part runs whatever the
+# others' verdicts
 signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-synth.done \
 		$(STAMPS)/eco2-layout.done $(STAMPS)/eco2-synth.done $(STAMPS)/1ghz-finish.done $(STAMPS)/base2-finish.done \
 		$(STAMPS)/eco3-layout.done $(STAMPS)/eco3-synth.done
