@@ -261,3 +261,12 @@ that figure.
      - 0
      - 0
      - 8,241
+   * - 39 release 2.1: SIGNOFF PASS for 1.0, 1.1, both 1.3 layouts, the second base and ECO 3 with the release bars
+     - 75e60e2
+     - sign-off, own checks, hand-off of all six
+     - +72.3 (second base: +72.6, 1.3 at 900 MHz: +41.1, 1 GHz: +43.6 at 1.000 ns, 1.0: +67.5)
+     - 0
+     - +7.6 (second base: +7.8, 1.3 at 900 MHz: +10.1, 1 GHz: +13.4, 1.0: +9.3)
+     - 0
+     - 0
+     - 8,241
