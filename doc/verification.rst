@@ -920,7 +920,12 @@ Results of ECO 3
      - 9 of 9, the second base's checksums among them
    * - CI
      - pass
-     - 19 of 19 in 9.8 minutes on a clean clone
+     - 19 of 19 in 9.8 minutes on a clean clone of dbc2c78
+
+Release 2.1's run (runs record 39) repeated the sign-off and the own checks
+from a clean checkout on a byte-equal layout, with ``SIGNOFF PASS`` and 30
+checks passed, the record check among them, and 11 of 11 own checks. CI
+passed 19 of 19 in 7.6 minutes on commit faf884e.
 
 The first sign-off of the ECO layout ran release 2.0's bench, which writes
 all ones to station 3's ``CTRL`` and expected ``0x1`` back. It failed

@@ -112,7 +112,12 @@ netlist patch of release 1.0's routed layout.
 
 | Release | Commit | Run | Sign-off | Own checks | Hand-off read-back |
 | --- | --- | --- | --- | --- | --- |
-| 2.1, ECO 3 (`lemon_ipf_eco3`) | 75e60e2 | development build, runs record 38; release 2.1's `make release` runs on this commit | `SIGNOFF PASS`, 29 passed, `[frozen]` base layers and goals judged | 11 of 11 on its layout, the spare check with the ECO's map and the second base's checksums among them | passed |
+| 2.1, ECO 3 (`lemon_ipf_eco3`) | 75e60e2 | `make release`, runs record 39 | `SIGNOFF PASS`, 30 passed, `[frozen]` base layers and goals judged | 11 of 11 on its layout, the spare check with the ECO's map, the write-back cycle check and the second base's checksums among them | passed; abstract's outline and pins equal release 1.1's |
+| 2.1, second base rebuilt | 75e60e2 | the same run | `SIGNOFF PASS`, 30 passed | 10 of 10, checksums of 2.0 equal | passed; abstract equal |
+| 2.1, release 1.3 at 900 MHz rebuilt | 75e60e2 | the same run | `SIGNOFF PASS`, 30 passed | 10 of 10, checksums of 1.3 and of 1.1 on the start layout equal | passed; abstract equal |
+| 2.1, release 1.3 at 1 GHz rebuilt | 75e60e2 | the same run | `SIGNOFF PASS`, 30 passed | 9 of 9, checksums of 1.3 equal | passed; abstract equal |
+| 2.1, release 1.1 rebuilt | 75e60e2 | the same run | `SIGNOFF PASS`, 30 passed | 7 of 7, checksums of 1.1 equal | passed |
+| 2.1, release 1.0 rebuilt | 75e60e2 | the same run | `SIGNOFF PASS`, 29 passed | 9 of 9, checksums of 1.0 equal | passed |
 | 2.0, second base (`lemon_ipf_base2`) | 7fd4d5b | `make release`, runs record 36 | `SIGNOFF PASS`, 30 passed | 9 of 9 on its layout, spares' spacing 21.95 and 24.89 um, clear path 322.3 ps | passed; abstract's outline and pins equal release 1.1's |
 | 2.0, release 1.3 at 900 MHz rebuilt | 7fd4d5b | the same run | `SIGNOFF PASS`, 30 passed | 10 of 10, checksums of 1.3 and of 1.1 on the start layout equal | passed; abstract equal |
 | 2.0, release 1.3 at 1 GHz rebuilt | 7fd4d5b | the same run | `SIGNOFF PASS`, 30 passed | 9 of 9, checksums of 1.3 equal | passed; abstract equal |
@@ -139,13 +144,14 @@ compares the abstracts of both release 1.3 layouts, of the second base and of
 ECO 3 with release 1.1's. ECO 3's configuration keeps ports, pins, pin
 order, outline, base layers and the clock tree of the second base under
 `[frozen]`, with goals of no cell added, removed, resized or moved and at
-most 100 nets rerouted. ECO 2's sign-off configuration keeps ports, pins, pin order, outline,
+most 100 nets rerouted. ECO 3's checksums from release 2.1's run are in
+`runs/release-2.1-eco3.sha256` for the next release; no target reads them yet.
+ECO 2's sign-off configuration keeps ports, pins, pin order, outline,
 placement and the clock tree of release 1.1 under `[frozen]`, with the four
 replaced flops excepted by name, and judges goals on the cells added,
 removed, resized and moved and the nets rerouted (runs records 28 and 30).
 
-Closed: every target of the specification in all six layouts (ECO 3's in
-its development build, until release 2.1's run), the write-back disable bit
+Closed: every target of the specification in all six layouts, the write-back disable bit
 as a metal-only change that fits the spares, with the die
 area of the frozen outline and the ECOs' goals judged as goals, the case of
 both resets in any order and overlap in both release 1.3 layouts and in the
@@ -192,8 +198,10 @@ every clock edge, so each macro clock pin now has a clock gate (runs record
 
 ## Targets and results
 
-Figures of ECO 3 come from its development sign-off (runs record 38, on the
-layout of commit 75e60e2, the release 2.1 commit). Figures of the second base come from release 2.0's run (runs record 36,
+Figures of ECO 3 come from release 2.1's run (runs record 39, `make
+release` on commit 75e60e2), which gave the same figures as the development
+sign-off of runs record 38 on a byte-equal layout, and rebuilt the other
+five layouts byte for byte. Figures of the second base come from release 2.0's run (runs record 36,
 `make release` on commit 7fd4d5b), which gave the same figures as the
 development sign-off of runs record 35 on a byte-equal layout. Figures of
 release 1.3 come from its release run (runs record 33, `make release` on
@@ -227,7 +235,7 @@ same for all six.
 | No control output unknown after reset | none | none | none | none | none | none | none | check-reset-x |
 | Macro clock pin idle while its enable is low | always | no violation | no violation | no violation | no violation | no violation | no violation | check-macro-clocks |
 | Hand-off views read back | every view | passed, every part | passed, every part | passed, every part | passed, every part | all parts passed | all parts passed | handoff-readback |
-| Abstract against release 1.1's | only obstructions differ | checked in release 2.1's run | outline and 464 pins equal (obstructions, 22 lines against 22, not compared) | outline and 464 pins equal (obstructions, 22 lines, not compared) | outline and 464 pins equal (obstructions, 26 lines against 22, not compared) | - | - | check-abstract-eco2, check-abstract, check-abstract-eco3 |
+| Abstract against release 1.1's | only obstructions differ | outline and 464 pins equal (obstructions, 22 lines against 22, not compared) | outline and 464 pins equal (obstructions, 22 lines against 22, not compared) | outline and 464 pins equal (obstructions, 22 lines, not compared) | outline and 464 pins equal (obstructions, 26 lines against 22, not compared) | - | - | check-abstract-eco2, check-abstract, check-abstract-eco3 |
 | ECO cells added, removed, resized, moved | ECO 1: <= 400, 0, -, 0; ECO 2: <= 40, 4, 0, 0; ECO 3: 0, 0, 0, 0 | 0, 0, 0, 0 | - | 17, 4, 0, 0 | - | 352, 0, 0, 0 | - | sign-off goals, records 23, 30, 38 |
 | ECO nets rerouted | ECO 1: <= 1,850; ECO 2: <= 120; ECO 3: <= 100 | 63 | - | 38 | - | 935 | - | sign-off goals, records 23, 30, 38 |
 | Spare cells: farthest `clk` register from a spare gate, from a spare flop | <= 30 um | 21.95 um, 24.89 um (spares left) | 21.95 um, 24.89 um | - | - | - | - | check-spares-base2, check-spares-eco3 |
