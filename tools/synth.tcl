@@ -18,17 +18,14 @@ foreach vt $::env(SYNTH_VT) {
         $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
         $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty \
-    $kit/lib/NLDM/fakeram_256x64.lib \
-    $kit/lib/NLDM/fakeregfile_128x64.lib \
-    $kit/lib/NLDM/fakeregfile_64x64.lib
+read_liberty {*}[lmap master $::env(MACRO_MASTERS) { subst $kit/lib/NLDM/$master.lib }]
 
 # Wires of the seven-layer stack
 read_lef $::env(PLATFORM_DIR)/asap7_tech_m1m7.lef
 foreach vt $::env(SYNTH_VT) {
     read_lef $kit/lef/asap7sc7p5t_28_[dict get $flavour_tags $vt]_1x_220121a.lef
 }
-read_lef $kit/lef/fakeram_256x64.lef $kit/lef/fakeregfile_128x64.lef $kit/lef/fakeregfile_64x64.lef
+read_lef {*}[lmap master $::env(MACRO_MASTERS) { subst $kit/lef/$master.lef }]
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Barred cells

@@ -17,7 +17,9 @@ for vt in $SYNTH_VT SLVT; do
         libs+=("$kit/asap7sc7p5t_$part")
     done
 done
-libs+=("$kit/fakeram_256x64.lib" "$kit/fakeregfile_128x64.lib" "$kit/fakeregfile_64x64.lib")
+for master in $MACRO_MASTERS; do
+    libs+=("$kit/$master.lib")
+done
 # SLVT may come in through the layout's repairs, so its cells are known here in any case
 mapfile -t libs < <(printf '%s\n' "${libs[@]}" | awk '!seen[$0]++')
 
