@@ -21,6 +21,13 @@ SHELL := bash
 
 include tools/tools.mk
 
+# Macro masters of a layout
+# One list for each layout feeds synthesis, the layout scripts, the checks and the hand-off.
+# The low-power derivative's targets set their own.
+MACRO_MASTERS := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+LP_MACRO_MASTERS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+export MACRO_MASTERS
+
 # The layout scripts find their folders here
 export BUILD_DIR := $(BUILD)
 export PLATFORM_DIR
@@ -51,7 +58,7 @@ endef
 # Seven-layer platform
 PLATFORM_FILES := $(PLATFORM_DIR)/asap7_tech_m1m7.lef $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
 $(eval $(call stamp,platform,flow/stack.tcl $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl \
-	$(KIT)/openRoad/make_tracks.tcl $(KIT)/KLayout/asap7.lyt,$(realpath $(BUILD))))
+	$(KIT)/openRoad/make_tracks.tcl $(KIT)/KLayout/asap7.lyt,$(realpath $(BUILD)) $(MACRO_MASTERS)))
 
 $(STAMPS)/platform.done: $(STAMPS)/platform.inputs
 	rm -rf $(PLATFORM_DIR)
@@ -581,6 +588,118 @@ $(STAMPS)/eco3-layout.done: $(STAMPS)/eco3-layout.inputs
 
 eco3-layout: $(STAMPS)/eco3-layout.done
 
+# Low-power derivative
+# Release 2.1's function with each footprint bank on one 256x64 and one 256x128 macro, laid
+# out from its own synthesis in release 2.1's outline, pins and grid, with spares and decap.
+# The patches in lp/ apply after ECO 3's to a copy of the frozen sources under
+# build/lp/source, with the project's model of the new macro. The settings that differ from
+# the second base's stand in flow/lp.tcl, the constraints in constraints/lp, and the stages
+# write under build/lp, so no released layout reads anything of it.
+LP := $(BUILD)/lp
+LP_SOURCE := $(LP)/source
+LP_PATCHES := $(ECO3_PATCHES) $(sort $(wildcard lp/*.patch))
+LP_RTL_PATCHES := $(filter %/rtl.patch,$(LP_PATCHES))
+LP_RTL := $(patsubst %,$(LP_SOURCE)/%,$(RTL:rtl/ipf_sram_1rw_256x64.sv=rtl/ipf_sram_1rw_256x64.sv rtl/ipf_sram_1rw_256x128.sv))
+LP_SDC := constraints/lp/lemon_ipf.sdc
+LP_VARIANT := flow/lp.tcl
+LP_LAYOUT := $(LP)/layout
+LP_PLATFORM := $(LP)/platform
+LP_CONFIG := signoff/$(TOP)_lp.toml
+
+.PHONY: lp-source lp-synth lp-platform lp-floorplan lp-place lp-cts lp-route lp-eco lp-finish
+
+$(eval $(call stamp,lp-source,$(LP_PATCHES) lp/fakeram_256x128.v design.json $(RTL) $(wildcard tb/*.sv model/*),,))
+
+$(STAMPS)/lp-source.done: $(STAMPS)/lp-source.inputs
+	rm -rf $(LP_SOURCE)
+	mkdir -p $(LP_SOURCE)
+	cp -r rtl tb model $(LP_SOURCE)/
+	for patch in $(LP_PATCHES); do patch -p1 -s -d $(LP_SOURCE) < $$patch; done
+	cp lp/fakeram_256x128.v $(LP_SOURCE)/model/
+	python3 -c 'import json, sys; \
+		design = json.load(open("design.json")); \
+		moved = lambda path: sys.argv[1] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
+		after = lambda paths, old, new: sum([[path, new] if path == old else [path] for path in paths], []); \
+		design["files"] = [moved(path) for path in after(design["files"], "rtl/ipf_sram_1rw_256x64.sv", "rtl/ipf_sram_1rw_256x128.sv")]; \
+		design["bench"]["files"] = [moved(path) for path in after(design["bench"]["files"], "model/fakeram_256x64.v", "model/fakeram_256x128.v")]; \
+		design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]] + [sys.argv[1] + "/tb"]; \
+		design["model"] = moved(design["model"]); \
+		design["macros"] = after(design["macros"], "fakeram_256x64", "fakeram_256x128"); \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(LP_SOURCE) $(LP)/design.json
+	touch $@
+
+lp-source: $(STAMPS)/lp-source.done
+
+# The derivative's own platform folder differs from the shared one only in the macro LEFs
+# that the GDS merge reads
+$(eval $(call stamp,lp-platform,flow/stack.tcl $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl \
+	$(KIT)/openRoad/make_tracks.tcl $(KIT)/KLayout/asap7.lyt,$(realpath $(BUILD)) $(LP_MACRO_MASTERS)))
+
+$(STAMPS)/lp-platform.done: $(STAMPS)/lp-platform.inputs
+	rm -rf $(LP_PLATFORM)
+	MACRO_MASTERS="$(LP_MACRO_MASTERS)" tclsh flow/stack.tcl $(LP_PLATFORM)
+	touch $@
+
+lp-platform: $(STAMPS)/lp-platform.done
+
+# Synthesis at 900 MHz: the start of the layout and the reference of its equivalence check
+$(eval $(call stamp,lp-synth,$(LP_RTL_PATCHES) $(RTL) tools/synth.tcl $(LP_SDC) $(PLATFORM_FILES),\
+	$(TOP) EXPANSION_ENTRIES=$(EXPANSION_ENTRIES) $(SYNTH_VT) $(TOOL_VERSIONS) $(LP_MACRO_MASTERS),\
+	$(STAMPS)/platform.done $(STAMPS)/lp-source.done))
+
+$(STAMPS)/lp-synth.done: private RTL = $(LP_RTL)
+$(STAMPS)/lp-synth.done: private SDC = $(LP_SDC)
+$(STAMPS)/lp-synth.done: export MACRO_MASTERS = $(LP_MACRO_MASTERS)
+$(STAMPS)/lp-synth.done: $(STAMPS)/lp-synth.inputs
+	rm -rf $(LP)/synth
+	mkdir -p $(LP)/synth
+	$(call synthesize,$(LP)/synth) > $(LP)/synth/synth.log 2>&1 || { tail -20 $(LP)/synth/synth.log; exit 1; }
+	cat $(LP)/synth/reports/cells.txt
+	touch $@
+
+lp-synth: $(STAMPS)/lp-synth.done
+
+# Layout stages of the derivative: stage, script, input, log, stage done before, setting in
+# the hash
+define lp_stage
+$$(eval $$(call stamp,lp-$(1),$(2) $$(SHARED_LAYOUT) $$(BASE2_VARIANT) $$(LP_VARIANT) $$(LP_SDC) $$(PLATFORM_FILES) $(3),$$(TOOL_VERSIONS) $$(LP_MACRO_MASTERS) $(6),$(5)))
+
+$$(STAMPS)/lp-$(1).done: export MACRO_MASTERS = $$(LP_MACRO_MASTERS)
+$$(STAMPS)/lp-$(1).done: $$(STAMPS)/lp-$(1).inputs
+	mkdir -p $$(LP_LAYOUT)
+	LAYOUT_VARIANT=$$(LP_VARIANT) $$(call layout_stage,$(2)) > $$(LP_LAYOUT)/$(4).log 2>&1 || { tail -30 $$(LP_LAYOUT)/$(4).log; exit 1; }
+	grep -h '^$(1):\|^spares:\|^Violations left' $$(LP_LAYOUT)/$(4).log | grep -v '^spares: group' || true
+	touch $$@
+
+lp-$(1): $$(STAMPS)/lp-$(1).done
+endef
+
+$(eval $(call lp_stage,floorplan,flow/floorplan.tcl,$(LP)/synth/$(TOP).v,2_floorplan,$(STAMPS)/lp-synth.done,))
+$(eval $(call lp_stage,place,flow/place.tcl,$(LP_LAYOUT)/2_floorplan.odb,3_place,$(STAMPS)/lp-floorplan.done,))
+$(eval $(call lp_stage,cts,flow/cts.tcl,$(LP_LAYOUT)/3_place.odb,4_cts,$(STAMPS)/lp-place.done,$(THREADS)))
+$(eval $(call lp_stage,route,flow/route.tcl,$(LP_LAYOUT)/4_cts.odb,5_route,$(STAMPS)/lp-cts.done,$(ROUTE_THREADS)))
+$(eval $(call lp_stage,eco,flow/eco.tcl,$(LP_LAYOUT)/5_route.odb,5_eco,$(STAMPS)/lp-route.done,$(ROUTE_THREADS)))
+
+$(STAMPS)/lp-route.done $(STAMPS)/lp-eco.done: private override THREADS = $(ROUTE_THREADS)
+
+# The final views and the GDS, as for the base, with the derivative's macro LEFs
+$(eval $(call stamp,lp-finish,flow/finish.tcl $(SHARED_LAYOUT) $(BASE2_VARIANT) $(LP_VARIANT) $(LP_SDC) $(PLATFORM_FILES) \
+	$(LP_PLATFORM)/asap7.lyt $(LP_LAYOUT)/5_eco.odb,$(TOOL_VERSIONS) $(LP_MACRO_MASTERS),$(STAMPS)/lp-eco.done $(STAMPS)/lp-platform.done))
+
+$(STAMPS)/lp-finish.done: export MACRO_MASTERS = $(LP_MACRO_MASTERS)
+$(STAMPS)/lp-finish.done: $(STAMPS)/lp-finish.inputs
+	LAYOUT_VARIANT=$(LP_VARIANT) $(call layout_stage,flow/finish.tcl) > $(LP_LAYOUT)/6_finish.log 2>&1 \
+		|| { tail -30 $(LP_LAYOUT)/6_finish.log; exit 1; }
+	grep -h '^finish:' $(LP_LAYOUT)/6_finish.log || true
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(LP_LAYOUT)/final.def \
+		-rd in_files="$(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(LP_LAYOUT)/final.gds \
+		-rd tech_file=$(LP_PLATFORM)/asap7.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(LP_LAYOUT)/6_gds.log 2>&1 \
+		|| { tail -20 $(LP_LAYOUT)/6_gds.log; exit 1; }
+	touch $@
+
+lp-finish: $(STAMPS)/lp-finish.done
+
 # Hold cells of the finished layout by the paths they fix
 hold-report: $(STAMPS)/finish.done
 	$(call layout_stage,flow/report_hold_cells.tcl) > $(LAYOUT)/hold_cells.log 2>&1 || { tail -20 $(LAYOUT)/hold_cells.log; exit 1; }
@@ -910,7 +1029,8 @@ SLVT_LAYOUT ?= $(firstword $(wildcard $(LAYOUT)/final.odb) $(LAYOUT)/3_place.odb
 GRID_LAYOUT ?= $(LAYOUT)/final.odb
 GDS_FILE ?= $(LAYOUT)/final.gds
 SCAN_LAYOUT ?= $(firstword $(wildcard $(LAYOUT)/final.odb) $(LAYOUT)/3_place.odb)
-MACRO_MODELS := model/fakeram_256x64.v model/fakeregfile_128x64.v model/fakeregfile_64x64.v
+# Each macro's simulation model, from model/ or for the 256x128 macro from lp/
+MACRO_MODELS = $(foreach master,$(MACRO_MASTERS),$(firstword $(wildcard model/$(master).v lp/$(master).v)))
 CHECK_TIMEOUT := timeout --kill-after=30 1200
 
 .PHONY: check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \

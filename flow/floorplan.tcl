@@ -14,6 +14,18 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Macro derates
+# The constraints derate the typical-only macros by master. A master that their list misses
+# would be timed with the cells' derate and no message, so the flow stops on it.
+set derated [lmap cell [expr {[info exists typical_only] ? $typical_only : {}}] { get_name $cell }]
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && ($master_name ni $macro_masters || $master_name ni $derated)} {
+        error "floorplan: macro master $master_name of [$inst getName] is not in the layout's list\
+            ($macro_masters) or not derated by $flow_sdc ($derated)"
+    }
+}
+
 # Core size
 # Flops are counted at the size of the scan flop that replaces them after the floorplan.
 set cell_area 0.0
@@ -103,17 +115,22 @@ proc macros_of {master_name} {
     return [lsort -dictionary $found]
 }
 
-set footprints [macros_of fakeram_256x64]
-if {[llength $footprints] != 12} {
-    error "floorplan: expected 12 fakeram_256x64 macros, found [llength $footprints]"
-}
-set x [expr {$centre_x - $footprint_row / 2.0}]
-set y [expr {$core_uy - 42.0}]
-foreach {west east} $footprints {
-    place_macro -macro_name $west -location [list $x $y] -orientation MY
-    set x [expr {$x + $footprint_width + $footprint_channel}]
-    place_macro -macro_name $east -location [list $x $y] -orientation R0
-    set x [expr {$x + $footprint_width}]
+# A layout variant with other footprint macros places them itself.
+if {[llength [info procs variant_place_footprints]]} {
+    variant_place_footprints
+} else {
+    set footprints [macros_of fakeram_256x64]
+    if {[llength $footprints] != 12} {
+        error "floorplan: expected 12 fakeram_256x64 macros, found [llength $footprints]"
+    }
+    set x [expr {$centre_x - $footprint_row / 2.0}]
+    set y [expr {$core_uy - 42.0}]
+    foreach {west east} $footprints {
+        place_macro -macro_name $west -location [list $x $y] -orientation MY
+        set x [expr {$x + $footprint_width + $footprint_channel}]
+        place_macro -macro_name $east -location [list $x $y] -orientation R0
+        set x [expr {$x + $footprint_width}]
+    }
 }
 
 # Pin columns on the M3 tracks

@@ -68,7 +68,7 @@ expect_success [quietly {
             read_liberty [glob $kit_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib*]
         }
     }
-    foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    foreach macro $::env(MACRO_MASTERS) {
         read_liberty $kit_dir/$macro.lib
     }
 }] "kit libraries"

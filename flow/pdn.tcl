@@ -60,14 +60,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Macro grid
 # M5 straps cross the horizontal M4 supply pins of every macro.
-define_pdn_grid -name macros -macro -cells {fakeram_256x64} \
+define_pdn_grid -name macros -macro -cells [lsearch -all -inline $macro_masters fakeram_*] \
     -halo $macro_halo -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid macros -layer M5 -width $mesh_m5_width -spacing 0.072 -pitch $macro_m5_pitch \
     -offset 1.0 -snap_to_grid
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-define_pdn_grid -name regfiles -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+define_pdn_grid -name regfiles -macro -cells [lsearch -all -inline $macro_masters fakeregfile_*] \
     -halo $macro_halo -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid regfiles -layer M5 -width $mesh_m5_width -spacing 0.072 -pitch $regfile_m5_pitch \
     -offset 0.5 -snap_to_grid

@@ -17,7 +17,8 @@ set corner SS
 set flavours {R L SL}
 set tech_lef $platform_dir/asap7_tech_m1m7.lef
 set cell_lefs [lmap flavour $flavours { subst $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
-set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+# The Makefile gives each layout its list of macro masters
+set macro_masters $::env(MACRO_MASTERS)
 set macro_lefs [lmap master $macro_masters { subst $kit_dir/lef/$master.lef }]
 set liberty_files {}
 foreach flavour {RVT LVT SLVT} {

@@ -181,7 +181,7 @@ set cell_lefs {}
 foreach flavour {L R SL} {
     lappend cell_lefs $kit/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-set macro_lefs [list $kit/lef/fakeram_256x64.lef $kit/lef/fakeregfile_128x64.lef $kit/lef/fakeregfile_64x64.lef]
+set macro_lefs [lmap master $::env(MACRO_MASTERS) { subst $kit/lef/$master.lef }]
 set lyt [read_file $kit/KLayout/asap7.lyt]
 set lef_entries ""
 foreach lef [concat [list [file normalize $tech_lef]] $cell_lefs $macro_lefs] {
