@@ -1178,7 +1178,29 @@ expect_fault = if $(1) > $(CHECKS)/selftest_$(2).log 2>&1; then \
 		tail -5 $(CHECKS)/selftest_$(2).log; echo "selftest: $(2) did not run on its faulty input"; exit 1; \
 	fi
 
-check-selftest: $(CHECKS)/cells.v
+# Write-back cycle faults
+# Case $(1) of tests/cases is applied to its own copy of ECO 3's patched sources, and the
+# write-back cycle check must fail on it in run $(2). The failure must come from the checker,
+# as errors in its summary or a reach figure short, so a run that stops before its summary
+# fails the self-test.
+writeback_cycle_fault = folder=$(CHECKS)/writeback_cycle_$(1); \
+	rm -rf $$folder; \
+	mkdir -p $$folder; \
+	cp -r $(ECO3_SOURCE) $$folder/source; \
+	patch -p1 -s --forward -d $$folder/source < tests/cases/writeback_cycle_$(1).patch \
+		|| { echo "selftest: writeback-cycle-$(1) does not apply"; exit 1; }; \
+	$(call expect_fault,$(MAKE) --no-print-directory check-writeback-cycle CHECKS=$$folder \
+		WRITEBACK_CYCLE_SOURCE=$$folder/source WRITEBACK_CYCLE_TESTS="$(2)",writeback-cycle-$(1)); \
+	if awk -v runs=$(words $(2)) '/^writeback cycle check: .* sets, .* clears, .* errors,/ { summaries++; errors += $$8 } \
+		/^writeback-cycle: FAIL .*training_loop-cases/ { short = 1 } \
+		END { exit !(summaries == runs && (errors > 0 || short)) }' $(CHECKS)/selftest_writeback-cycle-$(1).log; then \
+		grep -h '^writeback cycle check: .* errors,' $(CHECKS)/selftest_writeback-cycle-$(1).log; \
+		echo "selftest: writeback-cycle-$(1) fails through the checker"; \
+	else \
+		echo "selftest: writeback-cycle-$(1) fails, but not through the checker"; exit 1; \
+	fi
+
+check-selftest: $(CHECKS)/cells.v $(STAMPS)/eco3-source.done
 	@$(call expect_fault,$(call layout_check,checks/slvt_share.tcl,tests/cases/slvt_bad.def),slvt)
 	@$(call expect_fault,$(call layout_check,checks/grid_tracks.tcl,tests/cases/grid_bad.def),grid)
 	@$(call expect_fault,$(PYTHON) checks/gds_layers.py tests/cases/upper_layers_bad.gds,gds)
@@ -1189,6 +1211,10 @@ check-selftest: $(CHECKS)/cells.v
 	@$(call expect_fault,$(PYTHON) checks/layout_checksums.py tests/cases/layout_checksums_bad.def tests/cases/layout_checksums_bad.gds $(RELEASE_RECORD),release-checksums)
 	@$(call expect_fault,CHECK_SPEF= $(call layout_check,checks/clear_path.tcl,$(SCAN_LAYOUT)),clear-path)
 	@$(call expect_fault,$(call macro_clock_run,$(RTL:rtl/ipf_sram_1r1w_64x64.sv=tests/cases/macro_clock_bad_regfile.sv),$(CHECKS)/selftest_macro_clocks_sim.log),macro-clocks)
+	@$(call writeback_cycle_fault,request,training_loop)
+	@$(call writeback_cycle_fault,drops,reset_clk)
+	@$(call writeback_cycle_fault,entries,reset_clk)
+	@$(call writeback_cycle_fault,late,training_loop)
 
 # Spare cells of ECO 3's layout
 # The used spares must be exactly those of the ECO's spare map, each used gate with its
@@ -1289,6 +1315,9 @@ WRITEBACK_CYCLE_TESTS := training_loop reset_clk reset_ring ring_regs
 eco3_design_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	print(" ".join(path for path in (design["files"] if sys.argv[2] == "rtl" else design["bench"]["files"]) \
 	if not path.endswith("/lemon_ipf_tb.sv")))' $(ECO3)/design.json $(1))
+# A copy of those sources in the same folders can stand in for them, as in the self-test
+WRITEBACK_CYCLE_SOURCE ?= $(ECO3_SOURCE)
+writeback_cycle_files = $(patsubst $(ECO3_SOURCE)/%,$(WRITEBACK_CYCLE_SOURCE)/%,$(call eco3_design_files,$(1)))
 
 .PHONY: check-writeback-cycle
 
@@ -1297,15 +1326,18 @@ check-writeback-cycle:
 	@failed=""; \
 	for test in $(WRITEBACK_CYCLE_TESTS); do \
 		log=$(CHECKS)/writeback_cycle_$$test.log; \
-		$(CHECK_TIMEOUT) $(call simulate,lemon_ipf_tb,-I $(ECO3_SOURCE)/tb checks/icg_model.v $(call eco3_design_files,rtl) $(call eco3_design_files,bench) \
-			checks/writeback_cycle_check.sv $(ECO3_SOURCE)/tb/lemon_ipf_tb.sv,+test=$$test +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1 || true; \
+		$(CHECK_TIMEOUT) $(call simulate,lemon_ipf_tb,-I $(WRITEBACK_CYCLE_SOURCE)/tb checks/icg_model.v \
+			$(call writeback_cycle_files,rtl) $(call writeback_cycle_files,bench) checks/writeback_cycle_check.sv \
+			$(WRITEBACK_CYCLE_SOURCE)/tb/lemon_ipf_tb.sv,+test=$$test +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1 || true; \
 		echo "$$test: $$(grep -h '^BENCH' $$log | tail -1 | cut -c1-200)"; \
 		grep -h '^writeback cycle check' $$log || true; \
 		grep -q '^BENCH PASS' $$log && grep -q '^writeback cycle check: .* 0 errors' $$log || failed="$$failed $$test"; \
 	done; \
-	reached=$$(awk '/^writeback cycle check: at a set/ { print ($$7 > 0 && $$12 > 0 && $$16 > 0 && $$22 > 0) } \
-		/^writeback cycle check: at a clear/ { print ($$7 > 0) }' $(CHECKS)/writeback_cycle_training_loop.log | tr -d '\n'); \
-	[ "$$reached" = 11 ] || failed="$$failed training_loop-cases"; \
+	if [[ " $(WRITEBACK_CYCLE_TESTS) " == *" training_loop "* ]]; then \
+		reached=$$(awk '/^writeback cycle check: at a set/ { print ($$7 > 0 && $$12 > 0 && $$16 > 0 && $$22 > 0) } \
+			/^writeback cycle check: at a clear/ { print ($$7 > 0) }' $(CHECKS)/writeback_cycle_training_loop.log | tr -d '\n'); \
+		[ "$$reached" = 11 ] || failed="$$failed training_loop-cases"; \
+	fi; \
 	echo "FIGURE writeback_cycle_failures $$(echo $$failed | wc -w)"; \
 	if [ -z "$$failed" ]; then echo "writeback-cycle: PASS"; else echo "writeback-cycle: FAIL ($$failed )"; exit 1; fi
 

@@ -840,10 +840,20 @@ cycle, and it must also see, at a set, a closing footprint, a grant, a
 write-back in flight and a full buffer, and at a clear a closing footprint.
 It runs in ``make own-checks-eco3``.
 
-It was seen to fail on RTL copies with one fault each, outside the
-repository: ``trn_req`` not gated, drops not counted, the buffer entries not
-gated and the bit applied one cycle late. The sign-off bench failed on the
-first three and passed the last, which only the checker sees.
+Four faults are kept as cases in ``tests/cases``, each a patch on ECO 3's
+patched RTL with a header line that names what it breaks: ``trn_req`` not
+gated (``writeback_cycle_request.patch``), drops not counted
+(``writeback_cycle_drops.patch``), the buffer entries not gated
+(``writeback_cycle_entries.patch``) and the bit applied one cycle late
+(``writeback_cycle_late.patch``). ``make check-selftest``, which CI runs,
+applies each case to its own copy of ``build/eco3/source`` and runs the check
+on that copy in a single run that shows the fault: ``training_loop`` for the
+request and the late bit, ``reset_clk`` for the drops and the entries. A case
+counts as caught only when the checker's own summary reports errors or a
+reach figure falls short, so a copy that does not build or a run that stops
+before its summary fails the self-test. The four cases add about 5 s to it.
+The sign-off bench failed on the first three faults and passed the last,
+which only the checker sees.
 
 Spare check of the ECO
 ----------------------
