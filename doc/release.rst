@@ -514,3 +514,265 @@ Known limits
   cells' pins and extracted no device, so LVS checks connectivity only.
 * The macros have no layout. DRC and LVS take them as black boxes with only
   their LEF pins.
+
+Release history
+===============
+
+This section keeps a short account of every release with its release run,
+and the pictures of the layouts that came before ECO 3.
+
+Releases
+--------
+
+Release 2.1 adds ECO 3, ``lemon_ipf_eco3``: station 3's ``CTRL[1]``,
+``writeback_disable``, which keeps training running but stops its writes into
+the footprint table, so that software can profile a program phase or run a
+short process between two phases of a long one (the interface, section
+Write-back disable). It is the first metal-only ECO of the second base
+(``flow/eco3.tcl``). 34 of the 606 spares are rewired (three flops and 31
+gates, each the nearest unused spare of its master), and only the 63 nets
+whose pins changed are routed again. No cell is added, removed, resized or
+moved, and only V1 and M2 to M7 with their vias change (runs record 38).
+Software of release 2.0 that writes ones to every ``CTRL`` bit of station 3
+now stops write-backs. Station 3 has no ``ring_clk`` spare flop left.
+
+Release 2.0 adds the second base, ``lemon_ipf_base2``: release 1.3's function
+laid out again at 900 MHz from its own synthesis, in release 1.1's outline,
+pins and grid, with 606 spare cells (1.15% of the placed cells, runs record
+34) and 58,055 decap cells in the fill. Every ``clk`` register is within
+21.95 um of a spare gate and 24.89 um of a spare flop, against a bar of 30 um
+(``make check-spares-base2``, runs records 35 and 36). The spares serve a
+change the size of ECO 2 in any unit, and a change the size of ECO 1 stays an
+all-layer change. Later metal-only ECOs start from this layout (the
+specification, section Second base). Release 2.0 also records the checksums
+of release 1.3's two layouts, which its release run checks like those of
+releases 1.0 and 1.1.
+
+Release 1.3 fixes a reset race of the control crossings (ECO 2, runs records
+28 to 31). With both resets overlapping and ``rst_n`` released first, the clk
+domain could leave reset while a station's control copy from before the ring
+reset was still in flight, take it, and start lookups and training while
+``ring_rst_n`` was still low. From release 1.3 each station's control request
+is cleared at the ring pin, through a flop with an asynchronous clear fed by
+the ring domain's synchronizer flop (the specification, section Resets). It
+comes in two layouts, both signed off in runs record 33:
+
+* ``lemon_ipf_eco2``, 900 MHz: a netlist patch of release 1.1's routed layout
+  (``flow/eco2.tcl``). Four request scan flops are replaced by flops with an
+  asynchronous clear, which leave ring chain 14, and 13 cells are added.
+  Nothing of release 1.1 moved or was resized.
+* ``lemon_ipf_1ghz``, 1 GHz: the grade of release 1.2 built again from
+  synthesis of release 1.3's RTL with its own patch (``grade/``), constraints
+  (``constraints/1ghz``) and settings (``flow/grade_1ghz.tcl``).
+
+Both keep release 1.1's outline, pins, pin order and abstract (obstructions
+aside). The RTL and bench changes are patches in ``eco2/`` that make applies
+after ECO 1's to copies under ``build/eco2`` and ``build/1ghz``. Releases 1.0,
+1.1 and 1.2 carry the race. Their erratum, in the integration notes (section
+Release 1.3), asks that ``rst_n`` rise at least 32 ns after ``ring_rst_n``
+falls when both are asserted. Release 1.3 needs no such rule.
+
+Release 1.2 added the 1 GHz grade on release 1.1's RTL. It was not signed
+off, because the locked testbench's ``reset_both`` run failed at 1.000 ns
+through the race above (runs record 27). Release 1.1 is release 1.0 with
+ECO 1, the slot limit on expansion (station 1's ``CTRL[2:1]``,
+``skipped_slots``), delivered as a netlist patch of release 1.0's routed
+layout (runs records 23 and 24).
+
+The RTL was frozen at commit fa68235 with ``EXPANSION_ENTRIES = 7``, and the
+outline with it: core 265.572 x 131.760 um, die 269.892 x 136.080 um
+(36,727 um2). One RTL change came after freeze, for a reason from sign-off.
+The static IR drop failed at 3.00%, because the macros' Liberty views charge
+every clock edge, so each macro clock pin now has a clock gate (runs record
+15).
+
+Release runs
+------------
+
+``make release`` builds all six layouts from one clean checkout. It rebuilds
+release 1.0 and checks its DEF and its GDS (without the dates of writing)
+against ``runs/release-1.0.sha256``, applies ECO 1 and checks release 1.1
+against ``runs/release-1.1.sha256``, applies ECO 2 to release 1.1 and builds
+the grade, checking both against ``runs/release-1.3-eco2.sha256`` and
+``runs/release-1.3-1ghz.sha256``, builds the second base and checks it
+against ``runs/release-2.0-base2.sha256``, and applies ECO 3 to it. It signs
+off the six configurations with the release bars, runs the own checks on the
+six layouts, writes and reads back the six sets of hand-off views and
+compares the abstracts of both release 1.3 layouts, of the second base and of
+ECO 3 with release 1.1's.
+
+ECO 3's configuration keeps ports, pins, pin order, outline, base layers and
+the clock tree of the second base under ``[frozen]``, with goals of no cell
+added, removed, resized or moved and at most 100 nets rerouted. ECO 3's
+checksums from release 2.1's run are in ``runs/release-2.1-eco3.sha256`` for
+the next release, and no target reads them yet. ECO 2's sign-off
+configuration keeps ports, pins, pin order, outline, placement and the clock
+tree of release 1.1 under ``[frozen]``, with the four replaced flops excepted
+by name, and judges goals on the cells added, removed, resized and moved and
+the nets rerouted (runs records 28 and 30).
+
+.. list-table:: Release runs
+   :header-rows: 1
+   :widths: 18 8 14 20 24 16
+
+   * - Release
+     - Commit
+     - Run
+     - Sign-off
+     - Own checks
+     - Hand-off read-back
+   * - 2.1, ECO 3 (``lemon_ipf_eco3``)
+     - 75e60e2
+     - ``make release``, runs record 39
+     - ``SIGNOFF PASS``, 30 passed, ``[frozen]`` base layers and goals judged
+     - 11 of 11 on its layout, the spare check with the ECO's map, the
+       write-back cycle check and the second base's checksums among them
+     - passed; abstract's outline and pins equal release 1.1's
+   * - 2.1, second base rebuilt
+     - 75e60e2
+     - the same run
+     - ``SIGNOFF PASS``, 30 passed
+     - 10 of 10, checksums of 2.0 equal
+     - passed; abstract equal
+   * - 2.1, release 1.3 at 900 MHz rebuilt
+     - 75e60e2
+     - the same run
+     - ``SIGNOFF PASS``, 30 passed
+     - 10 of 10, checksums of 1.3 and of 1.1 on the start layout equal
+     - passed; abstract equal
+   * - 2.1, release 1.3 at 1 GHz rebuilt
+     - 75e60e2
+     - the same run
+     - ``SIGNOFF PASS``, 30 passed
+     - 9 of 9, checksums of 1.3 equal
+     - passed; abstract equal
+   * - 2.1, release 1.1 rebuilt
+     - 75e60e2
+     - the same run
+     - ``SIGNOFF PASS``, 30 passed
+     - 7 of 7, checksums of 1.1 equal
+     - passed
+   * - 2.1, release 1.0 rebuilt
+     - 75e60e2
+     - the same run
+     - ``SIGNOFF PASS``, 29 passed
+     - 9 of 9, checksums of 1.0 equal
+     - passed
+   * - 2.0, second base (``lemon_ipf_base2``)
+     - 7fd4d5b
+     - ``make release``, runs record 36
+     - ``SIGNOFF PASS``, 30 passed
+     - 9 of 9 on its layout, spares' spacing 21.95 and 24.89 um, clear path
+       322.3 ps
+     - passed; abstract's outline and pins equal release 1.1's
+   * - 2.0, release 1.3 at 900 MHz rebuilt
+     - 7fd4d5b
+     - the same run
+     - ``SIGNOFF PASS``, 30 passed
+     - 10 of 10, checksums of 1.3 and of 1.1 on the start layout equal
+     - passed; abstract equal
+   * - 2.0, release 1.3 at 1 GHz rebuilt
+     - 7fd4d5b
+     - the same run
+     - ``SIGNOFF PASS``, 30 passed
+     - 9 of 9, checksums of 1.3 equal
+     - passed; abstract equal
+   * - 2.0, release 1.1 rebuilt
+     - 7fd4d5b
+     - the same run
+     - ``SIGNOFF PASS``, 30 passed
+     - 7 of 7, checksums of 1.1 equal
+     - passed
+   * - 2.0, release 1.0 rebuilt
+     - 7fd4d5b
+     - the same run
+     - ``SIGNOFF PASS``, 29 passed
+     - 9 of 9, checksums of 1.0 equal
+     - passed
+   * - 1.3, 900 MHz (``lemon_ipf_eco2``)
+     - 7fba28d
+     - ``make release``, runs record 33
+     - ``SIGNOFF PASS``, 30 passed, ``[frozen]`` and goals judged
+     - 9 of 9 on its layout, clear path 371.3 ps, checksums of 1.1 equal on
+       the start layout
+     - passed; abstract's outline and pins equal release 1.1's
+   * - 1.3, 1 GHz (``lemon_ipf_1ghz``)
+     - 7fba28d
+     - the same run
+     - ``SIGNOFF PASS``, 30 passed
+     - 8 of 8 on its layout, clear path 372.5 ps
+     - passed; abstract's outline and pins equal release 1.1's
+   * - 1.3, release 1.1 rebuilt
+     - 7fba28d
+     - the same run
+     - ``SIGNOFF PASS``, 30 passed
+     - 7 of 7, checksums of 1.1 equal
+     - passed
+   * - 1.3, release 1.0 rebuilt
+     - 7fba28d
+     - the same run
+     - ``SIGNOFF PASS``, 29 passed
+     - 9 of 9, checksums of 1.0 equal
+     - passed
+   * - 1.2, 1 GHz grade on release 1.1's RTL
+     - 2a6f9b7
+     - ``make release``, runs record 27
+     - not signed off: ``SIGNOFF FAIL`` at the release bars (``reset_both``
+       open)
+     - 7 of 7
+     - failed in the Liberty models
+   * - 1.1 (``lemon_ipf_eco1``)
+     - 404838f
+     - ``make release``, runs record 24
+     - ``SIGNOFF PASS``, 30 passed
+     - 6 of 6 on its layout
+     - passed
+   * - 1.0 (``lemon_ipf``)
+     - ca59402
+     - ``make release``, runs record 21
+     - ``SIGNOFF PASS``, 28 passed
+     - 7 of 7
+     - passed
+
+Pictures of the layouts
+-----------------------
+
+Each picture is drawn from the final DEF of its layout. The twelve footprint
+SRAMs stand in a row along the north edge in mirrored pairs, and the filter
+and queue register files sit at the centre among the standard cells (grey).
+The nine M7 feed columns of the power grid run from south to north, and the
+pins are marked outside the south edge (predict, prefetch and retire, from
+west to east) and the west edge (clocks, resets, ring and scan).
+
+.. figure:: images/lemon_ipf_floorplan.png
+   :alt: Floorplan of the finished layout
+
+   The signed-off layout of release 1.0 (``make images``). Release 1.1 adds
+   352 small cells to it and moves nothing, which the picture would not show.
+
+.. figure:: images/lemon_ipf_1ghz_floorplan.png
+   :alt: Floorplan of the 1 GHz grade
+
+   The 1 GHz layout of release 1.3 (runs record 31, ``make images-1ghz``),
+   with the same macros, pins and grid. The shaded box under the prefetch
+   pins is the region that holds the queue head flops. Release 1.3's 900 MHz
+   layout is release 1.1's with four flops replaced and 13 cells added, which
+   the first picture would not show either.
+
+.. figure:: images/lemon_ipf_base2_floorplan.png
+   :alt: Floorplan of the second base with its spare groups circled
+
+   The second base of release 2.0 (``make images-base2``), with each spare
+   group circled: the 34 clusters of ``clk`` logic in yellow, the six groups
+   in the footprint pin channels in cyan and the four groups of reset flops
+   beside the ring stations in magenta. The decap cells in the fill are not
+   drawn.
+
+.. figure:: images/lemon_ipf_eco3_floorplan.png
+   :alt: Floorplan of ECO 3 with the spares that it uses
+
+   ECO 3 of release 2.1 (``make images-eco3``). The 34 spares that it
+   rewires are red dots: the ring station groups of stations 2 and 3 and
+   cluster c3 beside station 3 at the west, the two repeaters of the bit's
+   long net in clusters c13 and c14, and cluster c5 beside the training unit.
+   Every cell stands where it stood in the second base.
