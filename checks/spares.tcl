@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] read_layout.tcl]
 source [file join [file dirname [info script]] .. flow scan.tcl]
 
 set limit_um 30.0
+# A layout may ask for its ring spare flops in one flavour (L, R or SL)
+set ring_flavour [expr {[info exists ::env(SPARES_RING_FLAVOUR)] ? $::env(SPARES_RING_FLAVOUR) : ""}]
 set from_def [expr {[file extension $layout] ne ".odb"}]
 set placed_states {PLACED LOCKED FIXED}
 set violations {}
@@ -285,6 +287,9 @@ foreach inst $spares {
             set tied {D SETN RESETN}
             if {!$used} {
                 lappend ring_flops $inst
+            }
+            if {$ring_flavour ne "" && ![string match *_ASAP7_75t_$ring_flavour $master]} {
+                violation flop $inst "master $master, not of the $ring_flavour flavour that the layout asks for"
             }
         } else {
             violation flop $inst "no rule for a spare flop of master $master"

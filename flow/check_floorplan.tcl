@@ -83,40 +83,45 @@ proc macros_of {master_name} {
     return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
 }
 
-set footprints [macros_of fakeram_256x64]
-judge "footprint count" [expr {[llength $footprints] == 12}] "[llength $footprints] fakeram_256x64"
-set by_x [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $footprints]
-judge "bank order" [expr {$by_x eq $footprints}] "name order [expr {$by_x eq $footprints ? {equals} : {differs from}}] west-to-east order"
-set problems {}
-set previous ""
-set index 0
-foreach inst $by_x {
-    set box [$inst getBBox]
-    set name [$inst getName]
-    set want [expr {$index % 2 ? "R0" : "MY"}]
-    if {[$inst getOrient] ne $want} {
-        lappend problems "$name is [$inst getOrient], not $want"
-    }
-    if {abs([um [$box yMax]] - $core_uy) > 0.01} {
-        lappend problems "$name top edge at [format %.3f [um [$box yMax]]], core edge at [format %.3f $core_uy]"
-    }
-    if {![regexp "u_bank[expr {$index / 3}]\[./\]" $name]} {
-        lappend problems "$name stands in the place of bank [expr {$index / 3}]"
-    }
-    if {$previous ne ""} {
-        set gap [expr {[um [$box xMin]] - [um [[$previous getBBox] xMax]]}]
-        if {$index % 2 && ($gap < $least_footprint_channel - 0.01 || $gap > $footprint_channel + 0.5)} {
-            lappend problems "pin channel west of $name is [format %.2f $gap] um"
+# A layout variant with other footprint macros checks them itself and gives their list
+if {[llength [info procs variant_check_footprints]]} {
+    set footprints [variant_check_footprints]
+} else {
+    set footprints [macros_of fakeram_256x64]
+    judge "footprint count" [expr {[llength $footprints] == 12}] "[llength $footprints] fakeram_256x64"
+    set by_x [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $footprints]
+    judge "bank order" [expr {$by_x eq $footprints}] "name order [expr {$by_x eq $footprints ? {equals} : {differs from}}] west-to-east order"
+    set problems {}
+    set previous ""
+    set index 0
+    foreach inst $by_x {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        set want [expr {$index % 2 ? "R0" : "MY"}]
+        if {[$inst getOrient] ne $want} {
+            lappend problems "$name is [$inst getOrient], not $want"
         }
-        if {!($index % 2) && ($gap < -0.001 || $gap > 1.0)} {
-            lappend problems "pairs west of $name stand [format %.2f $gap] um apart"
+        if {abs([um [$box yMax]] - $core_uy) > 0.01} {
+            lappend problems "$name top edge at [format %.3f [um [$box yMax]]], core edge at [format %.3f $core_uy]"
         }
+        if {![regexp "u_bank[expr {$index / 3}]\[./\]" $name]} {
+            lappend problems "$name stands in the place of bank [expr {$index / 3}]"
+        }
+        if {$previous ne ""} {
+            set gap [expr {[um [$box xMin]] - [um [[$previous getBBox] xMax]]}]
+            if {$index % 2 && ($gap < $least_footprint_channel - 0.01 || $gap > $footprint_channel + 0.5)} {
+                lappend problems "pin channel west of $name is [format %.2f $gap] um"
+            }
+            if {!($index % 2) && ($gap < -0.001 || $gap > 1.0)} {
+                lappend problems "pairs west of $name stand [format %.2f $gap] um apart"
+            }
+        }
+        set previous $inst
+        incr index
     }
-    set previous $inst
-    incr index
+    judge "footprint row" [expr {![llength $problems] && [llength $footprints] == 12}] \
+        [expr {[llength $problems] ? [join $problems {; }] : "one row on the north edge, MY and R0 pairs, pins on shared channels"}]
 }
-judge "footprint row" [expr {![llength $problems] && [llength $footprints] == 12}] \
-    [expr {[llength $problems] ? [join $problems {; }] : "one row on the north edge, MY and R0 pairs, pins on shared channels"}]
 
 set problems {}
 set regfiles {}

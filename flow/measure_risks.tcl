@@ -87,14 +87,14 @@ set footprints {}
 set regfiles {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq "fakeram_256x64"} {
+    if {[string match fakeram_* $master]} {
         lappend footprints [box_of [$inst getBBox]]
     } elseif {[string match fakeregfile_* $master]} {
         lappend regfiles [box_of [$inst getBBox]]
     }
 }
 if {[llength $footprints] == 0} {
-    give_up "no footprint macros (fakeram_256x64) in $layout"
+    give_up "no footprint macros (fakeram_*) in $layout"
 }
 if {[llength $regfiles] == 0} {
     give_up "no register-file macros in $layout"
@@ -271,7 +271,7 @@ foreach net [$block getNets] {
     }
 }
 
-foreach name {M6 M7} {
+foreach name {M5 M6 M7} {
     if {![dict exists $straps "grid $name"]} {
         give_up "no power grid straps (special wires) on $name"
     }
@@ -372,8 +372,8 @@ proc report_use {name region boxes} {
     }
 }
 
-# Risk 1: upper layers over and around the macro row
-foreach name {M6 M7} {
+# Risk 1: M5 to M7 over and around the macro row
+foreach name {M5 M6 M7} {
     dict for {region boxes} $upper_regions {
         report_use $name $region $boxes
     }

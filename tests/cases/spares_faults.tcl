@@ -125,3 +125,21 @@ set flags [lift [list $tie_net]]
 restore [list $tie_net] $flags
 write_db $folder/spares_flop_data.odb
 puts "spares-faults: [$flop getName]/D on net [$net getName] of [$register getName] in $folder/spares_flop_data.odb"
+
+set flags [lift [list $tie_net]]
+[$flop findITerm D] disconnect
+[$flop findITerm D] connect $tie_net
+restore [list $tie_net] $flags
+
+# Ring spare flop of another flavour
+# The first unused ring spare flop takes the R flavour of its master, or L if it is R.
+set name [lindex [unused_spares {^spare_ring[0-9]+_dffasrhqn_[0-9]+$}] 0]
+if {$name eq ""} {
+    error "spares-faults: no unused ring spare flop in $layout"
+}
+set flop [$block findInst $name]
+set master [[$flop getMaster] getName]
+set other [expr {[string match *_R $master] ? "L" : "R"}]
+$flop swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $master _$other]]
+write_db $folder/spares_ring_flavour.odb
+puts "spares-faults: [$flop getName] from $master to [[$flop getMaster] getName] in $folder/spares_ring_flavour.odb"
