@@ -180,6 +180,15 @@ images-eco3: $(STAMPS)/eco3-layout.done
 		$(ECO3_LAYOUT)/final_spares.png
 	convert $(ECO3_LAYOUT)/final_spares.png -colors 64 PNG8:doc/images/lemon_ipf_eco3_floorplan.png
 
+# The derivative's floorplan picture, drawn the same way, its spare groups circled as for the
+# second base
+images-lp: $(STAMPS)/lp-finish.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LP_LAYOUT)/final.def PICTURE_PNG=$(LP_LAYOUT)/final_floorplan.png \
+		PICTURE_VIEW=floorplan MACRO_MASTERS="$(LP_MACRO_MASTERS)" openroad -threads $(THREADS) -exit flow/picture.tcl \
+		> $(LP_LAYOUT)/6_picture.log 2>&1 || { tail -20 $(LP_LAYOUT)/6_picture.log; exit 1; }
+	$(PYTHON) flow/mark_picture.py $(LP_LAYOUT)/final.def $(LP_LAYOUT)/final_floorplan.png $(LP_LAYOUT)/final_spares.png
+	convert $(LP_LAYOUT)/final_spares.png -colors 64 PNG8:doc/images/lemon_ipf_lp_floorplan.png
+
 # Later stages
 # Detailed routing has a thread count of its own, pinned so that runs repeat.
 ROUTE_THREADS ?= 8
@@ -874,6 +883,19 @@ handoff-eco3: $(STAMPS)/eco3-layout.done
 handoff-readback-eco3:
 	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(ECO3_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_eco3/timing
 
+# Hand-off views of the derivative, with its own constraints, macro masters and platform
+# folder, read back against its own sign-off; make release then compares its abstract with
+# release 1.1's
+LP_HANDOFF := $(LP)/handoff
+
+handoff-lp: $(STAMPS)/lp-finish.done
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(LP_LAYOUT) HANDOFF=$(LP_HANDOFF) HANDOFF_SDC=$(LP_SDC) \
+		HANDOFF_AFTER= LAYOUT_VARIANT=$(LP_VARIANT) PLATFORM_DIR=$(LP_PLATFORM) MACRO_MASTERS="$(LP_MACRO_MASTERS)"
+
+handoff-readback-lp:
+	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(LP_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_lp/timing \
+		READBACK_REFERENCE_SDC=constraints/lp/func.sdc MACRO_MASTERS="$(LP_MACRO_MASTERS)"
+
 # Release 2.1: releases 1.0 and 1.1 rebuilt, release 1.3's ECO 2 and 1 GHz grade rebuilt,
 # the second base rebuilt and ECO 3 on it, each with the whole sign-off at the release bars
 # and the own checks, then each layout's hand-off views and their read-back against its
@@ -935,6 +957,12 @@ ci-bench-eco3: $(STAMPS)/eco3-source.done
 ci-bench-1ghz: $(STAMPS)/1ghz-source.done
 	signoff run $(GHZ_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1ghz
 
+# The same on the low-power derivative's RTL, with the 256x128 macro's model
+.PHONY: ci-bench-lp
+
+ci-bench-lp: $(STAMPS)/lp-source.done
+	signoff run $(LP_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-lp
+
 # The second base's placed design with its spares: the early sign-off, the floorplan and
 # scan check and the scan shift through every chain
 .PHONY: early-base2 check-floorplan-base2 check-scan-base2
@@ -948,6 +976,20 @@ check-floorplan-base2: $(STAMPS)/base2-place.done
 check-scan-base2: $(STAMPS)/base2-place.done
 	$(MAKE) --no-print-directory check-scan CHECKS=$(BASE2)/checks_placed SCAN_LAYOUT=$(BASE2_LAYOUT)/3_place.odb
 
+# The same on the derivative's placed design
+.PHONY: early-lp check-floorplan-lp check-scan-lp
+
+early-lp: $(STAMPS)/lp-place.done
+	signoff run $(LP_CONFIG) -j $(THREADS) --early $(LP_LAYOUT)/3_place.def --out $(BUILD)/signoff/early-lp
+
+check-floorplan-lp: export MACRO_MASTERS = $(LP_MACRO_MASTERS)
+check-floorplan-lp: $(STAMPS)/lp-place.done
+	LAYOUT_VARIANT=$(LP_VARIANT) $(call layout_stage,flow/check_floorplan.tcl)
+
+check-scan-lp: $(STAMPS)/lp-place.done
+	$(MAKE) --no-print-directory check-scan CHECKS=$(LP)/checks_placed SCAN_LAYOUT=$(LP_LAYOUT)/3_place.odb \
+		MACRO_MASTERS="$(LP_MACRO_MASTERS)"
+
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/summary
@@ -957,6 +999,7 @@ ci:
 	$(MAKE) --no-print-directory ci-bench-eco2 > $(BUILD)/ci/bench_eco2.log 2>&1 & bench_eco2_job=$$!; \
 	$(MAKE) --no-print-directory ci-bench-1ghz > $(BUILD)/ci/bench_1ghz.log 2>&1 & bench_1ghz_job=$$!; \
 	$(MAKE) --no-print-directory ci-bench-eco3 > $(BUILD)/ci/bench_eco3.log 2>&1 & bench_eco3_job=$$!; \
+	$(MAKE) --no-print-directory ci-bench-lp > $(BUILD)/ci/bench_lp.log 2>&1 & bench_lp_job=$$!; \
 	if $(MAKE) --no-print-directory ci-flow; then \
 		passed=$$((passed + 1)); echo "ci: ci-flow passed"; flow=1; \
 	else \
@@ -1011,6 +1054,11 @@ ci:
 	else \
 		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_eco3.log; echo "ci: bench of ECO 3 FAILED"; \
 	fi; \
+	if wait $$bench_lp_job; then \
+		passed=$$((passed + 1)); tail -3 $(BUILD)/ci/bench_lp.log; echo "ci: bench of the low-power derivative passed"; \
+	else \
+		failed=$$((failed + 1)); tail -40 $(BUILD)/ci/bench_lp.log; echo "ci: bench of the low-power derivative FAILED"; \
+	fi; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary; \
 	[ $$failed = 0 ]
 
@@ -1059,9 +1107,12 @@ check-reset-x:
 BENCH_PERIOD_NS ?= 1.111
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2> /dev/null)
 BENCH_DIR ?= tb
+# Binds of the masters that only some layouts have, one file each, taken from the layout's list
+MACRO_CLOCK_BINDS = $(wildcard $(MACRO_MASTERS:%=checks/macro_clock_%.sv))
 
 macro_clock_run = ( { $(CHECK_TIMEOUT) $(call simulate,lemon_ipf_tb,-I $(BENCH_DIR) checks/icg_model.v $(1) \
-		$(filter-out $(BENCH_DIR)/lemon_ipf_tb.sv,$(BENCH_FILES)) checks/macro_clock_check.sv $(BENCH_DIR)/lemon_ipf_tb.sv,\
+		$(filter-out $(BENCH_DIR)/lemon_ipf_tb.sv,$(BENCH_FILES)) checks/macro_clock_check.sv $(MACRO_CLOCK_BINDS) \
+		$(BENCH_DIR)/lemon_ipf_tb.sv,\
 		+test=workload +period_ns=$(BENCH_PERIOD_NS) +macro_clock_check) > $(2) 2>&1 || true; }; \
 	grep -h '^gated macro clock edges\|^BENCH\|rose' $(2) | cut -c1-200 || true; \
 	if grep -q '^BENCH PASS' $(2) && grep -q '^gated macro clock edges' $(2); then \
@@ -1074,6 +1125,13 @@ macro_clock_run = ( { $(CHECK_TIMEOUT) $(call simulate,lemon_ipf_tb,-I $(BENCH_D
 check-macro-clocks:
 	@mkdir -p $(CHECKS)
 	@$(call macro_clock_run,$(RTL),$(CHECKS)/macro_clocks_sim.log)
+
+# The same on the low-power derivative's RTL and bench, with its macro masters
+.PHONY: check-macro-clocks-lp
+
+check-macro-clocks-lp: $(STAMPS)/lp-source.done
+	@$(MAKE) --no-print-directory check-macro-clocks CHECKS=$(LP)/checks DESIGN_JSON=$(LP)/design.json \
+		BENCH_DIR=$(LP_SOURCE)/tb MACRO_MASTERS="$(LP_MACRO_MASTERS)"
 
 # The kit's cell models in all three threshold voltages, made at run time
 $(CHECKS)/cells.v: checks/cell_models.py
@@ -1122,6 +1180,10 @@ check-release-checksums-1ghz:
 check-release-checksums-base2:
 	$(PYTHON) checks/layout_checksums.py $(BASE2_LAYOUT)/final.def $(BASE2_LAYOUT)/final.gds runs/release-2.0-base2.sha256
 
+# ECO 3 against release 2.1's record
+check-release-checksums-eco3:
+	$(PYTHON) checks/layout_checksums.py $(ECO3_LAYOUT)/final.def $(ECO3_LAYOUT)/final.gds runs/release-2.1-eco3.sha256
+
 # The abstracts of the grade and of ECO 2 against release 1.1's: only the obstructions may differ
 ABSTRACT_REFERENCE ?= $(ECO1)/handoff/$(TOP).lef
 ABSTRACT ?= $(GHZ)/handoff/$(TOP).lef
@@ -1137,6 +1199,9 @@ check-abstract-base2:
 
 check-abstract-eco3:
 	$(PYTHON) checks/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ECO3_HANDOFF)/$(TOP).lef
+
+check-abstract-lp:
+	$(PYTHON) checks/compare_abstracts.py $(ABSTRACT_REFERENCE) $(LP_HANDOFF)/$(TOP).lef
 
 # Spare cells of the second base
 # The check runs on the final layout, then on two faulty copies of it, and each copy must
@@ -1314,8 +1379,10 @@ WRITEBACK_CYCLE_TESTS := training_loop reset_clk reset_ring ring_regs
 # files from the own checks, whose sub-make reads another design file
 eco3_design_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	print(" ".join(path for path in (design["files"] if sys.argv[2] == "rtl" else design["bench"]["files"]) \
-	if not path.endswith("/lemon_ipf_tb.sv")))' $(ECO3)/design.json $(1))
-# A copy of those sources in the same folders can stand in for them, as in the self-test
+	if not path.endswith("/lemon_ipf_tb.sv")))' $(WRITEBACK_CYCLE_DESIGN) $(1))
+# A copy of those sources in the same folders can stand in for them, as in the self-test, and
+# the derivative's own design file and sources for both
+WRITEBACK_CYCLE_DESIGN ?= $(ECO3)/design.json
 WRITEBACK_CYCLE_SOURCE ?= $(ECO3_SOURCE)
 writeback_cycle_files = $(patsubst $(ECO3_SOURCE)/%,$(WRITEBACK_CYCLE_SOURCE)/%,$(call eco3_design_files,$(1)))
 
@@ -1350,7 +1417,46 @@ own-checks-eco3: $(STAMPS)/eco3-layout.done $(STAMPS)/eco3-source.done
 		FEED_POINTS_CONFIGS=$(ECO3_CONFIG) FEED_POINTS_FILE=$(BASE2_LAYOUT)/power_sources.toml \
 		CLEAR_PATH_LAYOUT=$(ECO3_LAYOUT)/final.odb CLEAR_PATH_SPEF=$(ECO3_LAYOUT)/final.spef \
 		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
-			check-clear-path check-release-checksums-base2 check-spares-eco3 check-writeback-cycle"
+			check-clear-path check-release-checksums-base2 check-release-checksums-eco3 check-spares-eco3 \
+			check-writeback-cycle"
+
+# Spare cells of the derivative
+# The second base's check, with the ring spare flops required in L, on the final layout and
+# on three faulty copies, each of which must fail on the rule that its fault breaks.
+.PHONY: check-spares-lp own-checks-lp
+
+check-spares-lp: export MACRO_MASTERS = $(LP_MACRO_MASTERS)
+check-spares-lp: export SPARES_RING_FLAVOUR = L
+check-spares-lp:
+	@mkdir -p $(CHECKS)
+	$(call layout_check,checks/spares.tcl,$(LP_LAYOUT)/final.odb) > $(CHECKS)/spares.log 2>&1 \
+		|| { grep -h '^spares: violation' $(CHECKS)/spares.log | head -20; tail -5 $(CHECKS)/spares.log; exit 1; }
+	grep -h '^spares: kind\|^spares: farthest\|^FIGURE\|^spares: PASS' $(CHECKS)/spares.log
+	SPARES_FAULTS_DIR=$(CHECKS) $(call layout_check,tests/cases/spares_faults.tcl,$(LP_LAYOUT)/final.odb) \
+		> $(CHECKS)/spares_faults.log 2>&1 || { tail -5 $(CHECKS)/spares_faults.log; exit 1; }
+	@for fault in gate-output:gate flop-data:flop ring-flavour:flop; do \
+		name=$${fault%%:*}; rule=$${fault##*:}; \
+		$(call expect_fault,$(call layout_check,checks/spares.tcl,$(CHECKS)/spares_$$(echo $$name | tr - _).odb),spares-$$name); \
+		if grep -q "^spares: FAIL, .*of the $$rule rule" $(CHECKS)/selftest_spares-$$name.log; then \
+			echo "selftest: spares-$$name fails on the $$rule rule"; \
+		else \
+			echo "selftest: spares-$$name fails, but not on the $$rule rule"; exit 1; \
+		fi; \
+	done
+	rm -f $(CHECKS)/spares_gate_output.odb $(CHECKS)/spares_flop_data.odb $(CHECKS)/spares_ring_flavour.odb
+
+# The second base's checks on the derivative's layout and RTL, with its macro masters, the
+# feed points against its own grid script, ECO 2's clear path, the spare check and the
+# write-back cycle check on its sources
+own-checks-lp: $(STAMPS)/lp-finish.done $(STAMPS)/lp-source.done
+	@$(MAKE) --no-print-directory own-checks CHECKS=$(LP)/checks DESIGN_JSON=$(LP)/design.json \
+		MACRO_MASTERS="$(LP_MACRO_MASTERS)" BENCH_DIR=$(LP_SOURCE)/tb SLVT_LAYOUT=$(LP_LAYOUT)/final.odb \
+		GRID_LAYOUT=$(LP_LAYOUT)/final.odb SCAN_LAYOUT=$(LP_LAYOUT)/final.odb GDS_FILE=$(LP_LAYOUT)/final.gds \
+		FEED_POINTS_CONFIGS=$(LP_CONFIG) FEED_POINTS_FILE=$(LP_LAYOUT)/power_sources.toml \
+		CLEAR_PATH_LAYOUT=$(LP_LAYOUT)/final.odb CLEAR_PATH_SPEF=$(LP_LAYOUT)/final.spef \
+		WRITEBACK_CYCLE_DESIGN=$(LP)/design.json WRITEBACK_CYCLE_SOURCE=$(LP_SOURCE) \
+		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
+			check-clear-path check-spares-lp check-writeback-cycle"
 
 # Known risks
 # Track use of M6 and M7 around the macro row, the retire line fan-out and the lower

@@ -39,6 +39,10 @@ module ipf_macro_clock_check #(
 
 endmodule
 
+// Binds of the masters that every layout has. A master that only some layouts have gets its
+// bind in checks/macro_clock_MASTER.sv, which make adds from the layout's list of macro
+// masters, so that the released layouts compile the same files as before and log no warning
+// of a bind without a target.
 bind fakeram_256x64 ipf_macro_clock_check #(.KIND("fakeram_256x64 clk")) u_clock_check (
   .clock  (clk),
   .enable (ce_in)
