@@ -13,14 +13,16 @@ set flow_sdc constraints/lp/lemon_ipf.sdc
 set constraints_dir constraints/lp
 
 # Footprint macros
-# Each bank's two macros face one pin channel, where its read-data register sits. The 84 um
-# macros reach down to 49.92 um, below the register files' top (55.78 um) and beside the
-# west edge's clock, reset and ring pins, so they stand in two groups between those: banks
-# 0 and 1 west of the register files, banks 2 and 3 mirrored east of them, each group
-# short, tall, tall, short. The centre of the north edge stays free for the lookup logic.
-# The second arrangement compared at placement ("rows") put the two tall pairs at the
-# sides and the four short macros in a row over the register files.
-set footprint_arrangement banks
+# The 84 um macros reach down to 49.92 um, below the register files' top (55.78 um), and one
+# at the west end would stand beside the west edge's clock, reset and ring pins. So the four
+# 256x128 macros stand in two mirrored pairs at the sides, 40 um or more from the west edge,
+# and the four 256x64 macros in a row of two mirrored pairs over the register files. Each
+# pair's pins face one channel, where the read-data bits of both macros sit. Word 0 (tag,
+# confidence and offsets), which the hit compare reads, comes from the centre.
+# The arrangement "banks", compared at placement, put each bank's two macros on one channel,
+# banks 0 and 1 west of the register files and 2 and 3 east of them.
+set footprint_arrangement rows
+set footprint_tall_west 44.0
 set footprint_group_west 26.0
 set footprint_pair_channel 8.0
 set footprint_tall_gap 8.0
@@ -37,7 +39,7 @@ proc lp_bank_macros {bank} {
 }
 
 proc variant_place_footprints {} {
-    global footprint_arrangement footprint_group_west footprint_pair_channel footprint_tall_gap core_uy
+    global footprint_arrangement footprint_tall_west footprint_group_west footprint_pair_channel footprint_tall_gap core_uy
     set die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set width 16.72
     set places {}
@@ -66,7 +68,7 @@ proc variant_place_footprints {} {
     } elseif {$footprint_arrangement eq "rows"} {
         set talls [lmap bank {0 1 2 3} { lindex [lp_bank_macros $bank] 1 }]
         set shorts [lmap bank {0 1 2 3} { lindex [lp_bank_macros $bank] 0 }]
-        set x [expr {$footprint_group_west + 18.0}]
+        set x $footprint_tall_west
         foreach inst [lrange $talls 0 1] orientation {MY R0} {
             lappend places $inst $x $orientation
             set x [expr {$x + $width + $footprint_pair_channel}]
@@ -313,39 +315,46 @@ proc variant_before_detailed_route {} {
     base2_before_detailed_route
 }
 
-# Floorplan check of the footprint macros: four of each master, each bank's two macros
-# facing one pin channel from the north edge, and the tall ones clear of the register
+# Floorplan check of the footprint macros: four of each master, in pairs from west to east
+# whose pins face one channel (two macros of one master, or one bank's two macros in the
+# arrangement "banks"), flush with the north edge, and the tall ones clear of the register
 # files and of the west edge's pins
 proc variant_check_footprints {} {
-    global core_lx core_uy least_footprint_channel footprint_channel
+    global core_lx core_uy least_footprint_channel footprint_channel footprint_arrangement
     set shorts [macros_of fakeram_256x64]
     set talls [macros_of fakeram_256x128]
     judge "footprint count" [expr {[llength $shorts] == 4 && [llength $talls] == 4}] \
         "[llength $shorts] fakeram_256x64, [llength $talls] fakeram_256x128"
 
     set problems {}
-    for {set bank 0} {$bank < 4} {incr bank} {
-        set pair [lmap inst [concat $shorts $talls] { expr {[regexp "u_bank$bank\[./\]" [$inst getName]] ? $inst : [continue]} }]
-        if {[llength $pair] != 2} {
-            lappend problems "bank $bank has [llength $pair] footprint macros"
-            continue
-        }
-        lassign [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $pair] west east
+    set by_x [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} \
+        [concat $shorts $talls]]
+    foreach {west east} $by_x {
+        set label "[$west getName] and [$east getName]"
         if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
-            lappend problems "bank $bank is [$west getOrient] [$east getOrient] from west to east, not MY R0"
+            lappend problems "$label are [$west getOrient] [$east getOrient] from west to east, not MY R0"
+        }
+        if {$footprint_arrangement eq "banks"} {
+            regexp {u_bank([0-9])} [$west getName] -> west_bank
+            regexp {u_bank([0-9])} [$east getName] -> east_bank
+            if {$west_bank ne $east_bank} {
+                lappend problems "$label belong to two banks"
+            }
+        } elseif {[[$west getMaster] getName] ne [[$east getMaster] getName]} {
+            lappend problems "$label are of two masters"
         }
         set gap [expr {[um [[$east getBBox] xMin]] - [um [[$west getBBox] xMax]]}]
         if {$gap < $least_footprint_channel - 0.01 || $gap > $footprint_channel + 0.5} {
-            lappend problems "bank $bank's pin channel is [format %.2f $gap] um"
+            lappend problems "the pin channel of $label is [format %.2f $gap] um"
         }
-        foreach inst $pair {
+        foreach inst [list $west $east] {
             if {abs([um [[$inst getBBox] yMax]] - $core_uy) > 0.01} {
                 lappend problems "[$inst getName] top edge at [format %.3f [um [[$inst getBBox] yMax]]]"
             }
         }
     }
-    judge "footprint banks" [expr {![llength $problems]}] \
-        [expr {[llength $problems] ? [join $problems {; }] : "each bank's macros MY and R0 on one pin channel, flush with the north edge"}]
+    judge "footprint pairs" [expr {![llength $problems]}] \
+        [expr {[llength $problems] ? [join $problems {; }] : "MY and R0 pairs on shared pin channels, flush with the north edge ($footprint_arrangement)"}]
 
     set problems {}
     set regfiles [concat [macros_of fakeregfile_128x64] [macros_of fakeregfile_64x64]]
