@@ -98,6 +98,11 @@ proc variant_place_footprints {} {
     }
 }
 
+# Macro clock buffers
+# Each drives one macro clock pin, or one clock gate's clock input, a few micrometres away,
+# so the smallest clock buffer serves where the base has BUFx12f.
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
 # Spares
 # Tall pin channels get a group for about every 40 um of their height, and clusters stand
 # below the foot of the macro above them, or anywhere where no macro is overhead.
