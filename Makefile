@@ -34,6 +34,15 @@ export PLATFORM_DIR
 export THREADS
 export LAYOUT_VARIANT
 
+# Synthesis and the layout stages run at a thread count of their own, whatever THREADS says,
+# so that every build of a layout gives the same database and the recorded checksums hold.
+# Detailed routing and the ECO stages have ROUTE_THREADS.
+LAYOUT_THREADS := 8
+LAYOUT_STAMPS = $(addprefix $(STAMPS)/,synth.done floorplan.done place.done cts.done finish.done eco1-synth.done \
+	eco2-synth.done 1ghz-synth.done 1ghz-floorplan.done 1ghz-place.done 1ghz-cts.done 1ghz-finish.done \
+	base2-floorplan.done base2-place.done base2-cts.done base2-finish.done eco3-synth.done lp-synth.done \
+	lp-floorplan.done lp-place.done lp-cts.done lp-finish.done)
+
 # build may be a link into the cache, whose folder may not exist on a new machine
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
@@ -194,7 +203,7 @@ images-lp: $(STAMPS)/lp-finish.done
 ROUTE_THREADS ?= 8
 
 $(eval $(call stamp,cts,flow/cts.tcl $(SHARED_LAYOUT) $(SDC) $(PLATFORM_FILES) $(LAYOUT)/3_place.odb,\
-	$(TOOL_VERSIONS) $(THREADS),$(STAMPS)/place.done))
+	$(TOOL_VERSIONS) $(LAYOUT_THREADS),$(STAMPS)/place.done))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(call layout_stage,flow/cts.tcl) > $(LAYOUT)/4_cts.log 2>&1 || { tail -30 $(LAYOUT)/4_cts.log; exit 1; }
@@ -447,7 +456,7 @@ endef
 
 $(eval $(call ghz_stage,floorplan,flow/floorplan.tcl,$(GHZ)/synth/$(TOP).v,2_floorplan,synth,))
 $(eval $(call ghz_stage,place,flow/place.tcl,$(GHZ_LAYOUT)/2_floorplan.odb,3_place,floorplan,))
-$(eval $(call ghz_stage,cts,flow/cts.tcl,$(GHZ_LAYOUT)/3_place.odb,4_cts,place,$(THREADS)))
+$(eval $(call ghz_stage,cts,flow/cts.tcl,$(GHZ_LAYOUT)/3_place.odb,4_cts,place,$(LAYOUT_THREADS)))
 $(eval $(call ghz_stage,route,flow/route.tcl,$(GHZ_LAYOUT)/4_cts.odb,5_route,cts,$(ROUTE_THREADS)))
 $(eval $(call ghz_stage,eco,flow/eco.tcl,$(GHZ_LAYOUT)/5_route.odb,5_eco,route,$(ROUTE_THREADS)))
 
@@ -499,7 +508,7 @@ endef
 
 $(eval $(call base2_stage,floorplan,flow/floorplan.tcl,$(ECO2)/synth/$(TOP).v,2_floorplan,$(STAMPS)/eco2-synth.done,))
 $(eval $(call base2_stage,place,flow/place.tcl,$(BASE2_LAYOUT)/2_floorplan.odb,3_place,$(STAMPS)/base2-floorplan.done,))
-$(eval $(call base2_stage,cts,flow/cts.tcl,$(BASE2_LAYOUT)/3_place.odb,4_cts,$(STAMPS)/base2-place.done,$(THREADS)))
+$(eval $(call base2_stage,cts,flow/cts.tcl,$(BASE2_LAYOUT)/3_place.odb,4_cts,$(STAMPS)/base2-place.done,$(LAYOUT_THREADS)))
 $(eval $(call base2_stage,route,flow/route.tcl,$(BASE2_LAYOUT)/4_cts.odb,5_route,$(STAMPS)/base2-cts.done,$(ROUTE_THREADS)))
 $(eval $(call base2_stage,eco,flow/eco.tcl,$(BASE2_LAYOUT)/5_route.odb,5_eco,$(STAMPS)/base2-route.done,$(ROUTE_THREADS)))
 
@@ -685,7 +694,7 @@ endef
 
 $(eval $(call lp_stage,floorplan,flow/floorplan.tcl,$(LP)/synth/$(TOP).v,2_floorplan,$(STAMPS)/lp-synth.done,))
 $(eval $(call lp_stage,place,flow/place.tcl,$(LP_LAYOUT)/2_floorplan.odb,3_place,$(STAMPS)/lp-floorplan.done,))
-$(eval $(call lp_stage,cts,flow/cts.tcl,$(LP_LAYOUT)/3_place.odb,4_cts,$(STAMPS)/lp-place.done,$(THREADS)))
+$(eval $(call lp_stage,cts,flow/cts.tcl,$(LP_LAYOUT)/3_place.odb,4_cts,$(STAMPS)/lp-place.done,$(LAYOUT_THREADS)))
 $(eval $(call lp_stage,route,flow/route.tcl,$(LP_LAYOUT)/4_cts.odb,5_route,$(STAMPS)/lp-cts.done,$(ROUTE_THREADS)))
 $(eval $(call lp_stage,eco,flow/eco.tcl,$(LP_LAYOUT)/5_route.odb,5_eco,$(STAMPS)/lp-route.done,$(ROUTE_THREADS)))
 
@@ -708,6 +717,8 @@ $(STAMPS)/lp-finish.done: $(STAMPS)/lp-finish.inputs
 	touch $@
 
 lp-finish: $(STAMPS)/lp-finish.done
+
+$(LAYOUT_STAMPS): private override THREADS = $(LAYOUT_THREADS)
 
 # Hold cells of the finished layout by the paths they fix
 hold-report: $(STAMPS)/finish.done
@@ -896,40 +907,80 @@ handoff-readback-lp:
 	$(MAKE) --no-print-directory handoff-readback HANDOFF=$(LP_HANDOFF) SIGNOFF_TIMING=$(BUILD)/signoff/$(TOP)_lp/timing \
 		READBACK_REFERENCE_SDC=constraints/lp/func.sdc MACRO_MASTERS="$(LP_MACRO_MASTERS)"
 
-# Release 2.1: releases 1.0 and 1.1 rebuilt, release 1.3's ECO 2 and 1 GHz grade rebuilt,
-# the second base rebuilt and ECO 3 on it, each with the whole sign-off at the release bars
-# and the own checks, then each layout's hand-off views and their read-back against its
-# sign-off, and the abstracts of the release 1.3 layouts, the second base and ECO 3 against
-# release 1.1's; every part runs whatever the others' verdicts
+# Release 3.0
+# Every layout is built first, at the pinned thread counts of synthesis and layout, so that
+# each recorded checksum holds. The whole sign-off of each configuration then runs with the release bars,
+# one after another at $(THREADS) threads, while a second stream follows one configuration
+# behind with its own checks, its hand-off views and their read-back against that
+# sign-off. The abstracts of the layouts in release 1.1's outline are compared with release
+# 1.1's at the end. Every part runs whatever the others' verdicts, and each part's verdict
+# and times are in build/release/summary.
+RELEASE_CONFIGS := base eco1 eco2 1ghz base2 eco3 lp
+RELEASE_FOLLOW_THREADS := 4
+RELEASE_DIR := $(BUILD)/release
+release_config = $(if $(filter base,$(1)),$(CONFIG),signoff/$(TOP)_$(1).toml)
+release_suffix = $(if $(filter base,$(1)),,-$(1))
+RELEASE_LAYOUTS := $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-synth.done \
+	$(STAMPS)/eco2-layout.done $(STAMPS)/eco2-synth.done $(STAMPS)/1ghz-finish.done $(STAMPS)/base2-finish.done \
+	$(STAMPS)/eco3-layout.done $(STAMPS)/eco3-synth.done $(STAMPS)/lp-finish.done $(STAMPS)/lp-synth.done \
+	$(STAMPS)/eco1-source.done $(STAMPS)/eco2-source.done $(STAMPS)/1ghz-source.done $(STAMPS)/eco3-source.done \
+	$(STAMPS)/lp-source.done $(STAMPS)/lp-platform.done
+
+.PHONY: release-layouts
+
+release-layouts: $(RELEASE_LAYOUTS)
+
 release:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
-	for step in handoff handoff-readback handoff-eco1 handoff-readback-eco1 handoff-eco2 handoff-readback-eco2 \
-		handoff-1ghz handoff-readback-1ghz handoff-base2 handoff-readback-base2 handoff-eco3 handoff-readback-eco3 \
-		check-abstract-eco2 check-abstract check-abstract-base2 check-abstract-eco3; do \
-		$(MAKE) --no-print-directory $$step || { status=1; echo "release: $$step FAILED"; }; \
+	@rm -rf $(RELEASE_DIR); mkdir -p $(RELEASE_DIR); status=0; \
+	note() { echo "release: $$(date -u +%H:%M:%S) $$*" | tee -a $(RELEASE_DIR)/summary; }; \
+	note "layouts"; \
+	$(MAKE) --no-print-directory release-layouts > $(RELEASE_DIR)/layouts.log 2>&1 \
+		|| { status=1; note "layouts FAILED"; tail -30 $(RELEASE_DIR)/layouts.log; }; \
+	note "layouts ended"; \
+	( for config in $(RELEASE_CONFIGS); do \
+		if signoff run $$(echo $(foreach config,$(RELEASE_CONFIGS),$(config):$(call release_config,$(config))) | tr ' ' '\n' \
+				| sed -n "s/^$$config://p") -j $(THREADS) --release $(SIGNOFF_ARGS) > $(RELEASE_DIR)/signoff_$$config.log 2>&1; then \
+			echo passed > $(RELEASE_DIR)/signoff_$$config.state; \
+		else \
+			echo FAILED > $(RELEASE_DIR)/signoff_$$config.state; \
+		fi; \
+	done ) & signoffs=$$!; \
+	for config in $(RELEASE_CONFIGS); do \
+		while [ ! -f $(RELEASE_DIR)/signoff_$$config.state ]; do sleep 20; done; \
+		note "sign-off of $$config $$(cat $(RELEASE_DIR)/signoff_$$config.state): $$(tail -1 $(RELEASE_DIR)/signoff_$$config.log)"; \
+		[ "$$(cat $(RELEASE_DIR)/signoff_$$config.state)" = passed ] || status=1; \
+		suffix=$$(echo $(foreach config,$(RELEASE_CONFIGS),$(config):$(call release_suffix,$(config))) | tr ' ' '\n' \
+			| sed -n "s/^$$config://p"); \
+		for step in own-checks$$suffix handoff$$suffix handoff-readback$$suffix; do \
+			if $(MAKE) --no-print-directory $$step THREADS=$(RELEASE_FOLLOW_THREADS) > $(RELEASE_DIR)/$${step}.log 2>&1; then \
+				note "$$step passed: $$(grep -h ' passed, \| PASS$$\|^readback: PASS' $(RELEASE_DIR)/$${step}.log | tail -1)"; \
+			else \
+				status=1; note "$$step FAILED"; tail -20 $(RELEASE_DIR)/$${step}.log; \
+			fi; \
+		done; \
 	done; \
+	wait $$signoffs; \
+	for step in check-abstract-eco2 check-abstract check-abstract-base2 check-abstract-eco3 check-abstract-lp; do \
+		if $(MAKE) --no-print-directory $$step > $(RELEASE_DIR)/$${step}.log 2>&1; then \
+			note "$$step passed: $$(tail -1 $(RELEASE_DIR)/$${step}.log)"; \
+		else \
+			status=1; note "$$step FAILED"; tail -20 $(RELEASE_DIR)/$${step}.log; \
+		fi; \
+	done; \
+	note "ended with status $$status"; \
 	exit $$status
 
-# The whole sign-off of release 1.0, of ECOs 1 and 2, of the 1 GHz grade, of the second base
-# and of ECO 3, each followed by the own checks on its layout; every part runs whatever the
-# others' verdicts
-signoff: $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-synth.done \
-		$(STAMPS)/eco2-layout.done $(STAMPS)/eco2-synth.done $(STAMPS)/1ghz-finish.done $(STAMPS)/base2-finish.done \
-		$(STAMPS)/eco3-layout.done $(STAMPS)/eco3-synth.done
+# The whole sign-off of release 1.0, of ECOs 1 and 2, of the 1 GHz grade, of the second base,
+# of ECO 3 and of the low-power derivative, each followed by the own checks on its layout;
+# every part runs whatever the others' verdicts
+signoff: $(RELEASE_LAYOUTS)
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
-	signoff run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco2 || status=1; \
-	signoff run $(GHZ_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
-	signoff run $(BASE2_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-base2 || status=1; \
-	signoff run $(ECO3_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco3 || status=1; \
+	for config in $(RELEASE_CONFIGS); do \
+		signoff run $$(echo $(foreach config,$(RELEASE_CONFIGS),$(config):$(call release_config,$(config))) | tr ' ' '\n' \
+			| sed -n "s/^$$config://p") -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) --no-print-directory own-checks$$(echo $(foreach config,$(RELEASE_CONFIGS),$(config):$(call release_suffix,$(config))) \
+			| tr ' ' '\n' | sed -n "s/^$$config://p") || status=1; \
+	done; \
 	exit $$status
 
 # CI
