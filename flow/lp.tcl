@@ -162,8 +162,9 @@ proc variant_before_stitch {} {
         }
     }
 
-    # Ring stations: beside the middle of each station's cells, the two reset flops in
-    # different rows, because two of them side by side break rules that no other cells do
+    # Ring stations: beside the middle of each station's cells. The two reset flops go to
+    # opposite corners of the group, two columns apart, because two of them abutting, side by
+    # side or row on row, break rules that no other cells do.
     for {set station 0} {$station < 4} {incr station} {
         set sum_x 0
         set sum_y 0
@@ -195,7 +196,7 @@ proc variant_before_stitch {} {
         }
         spare_group ring$station $x $y $spare_ring_cells $spare_ring_tie 4
         set flop "spare_ring${station}_dffasrhqn_1"
-        set other "spare_ring${station}_nor2_0"
+        set other "spare_ring${station}_tiehi_0"
         set flop_target [dict get $spare_targets $flop]
         dict set spare_targets $flop [dict get $spare_targets $other]
         dict set spare_targets $other $flop_target
