@@ -909,17 +909,23 @@ handoff-readback-lp:
 
 # Release 3.0
 # Every layout is built first, at the pinned thread counts of synthesis and layout, so that
-# each recorded checksum holds. The whole sign-off of each configuration then runs with the release bars,
-# one after another at $(THREADS) threads, while a second stream follows one configuration
-# behind with its own checks, its hand-off views and their read-back against that
-# sign-off. The abstracts of the layouts in release 1.1's outline are compared with release
-# 1.1's at the end. Every part runs whatever the others' verdicts, and each part's verdict
-# and times are in build/release/summary.
+# each recorded checksum holds. The whole sign-off of each configuration then runs with the
+# release bars. The configurations of a sign-off stream (separated by commas) run one after
+# another, and the streams side by side, each at RELEASE_SIGNOFF_THREADS. A follower takes
+# each configuration as its sign-off ends and runs its own checks, its hand-off views and
+# their read-back against that sign-off. The abstracts of the layouts in release 1.1's
+# outline are compared with release 1.1's at the end. Every part runs whatever the others'
+# verdicts, and each part's verdict and time are in build/release/summary.
 RELEASE_CONFIGS := base eco1 eco2 1ghz base2 eco3 lp
+RELEASE_STREAMS ?= base,eco1,eco2,1ghz,base2,eco3,lp
+RELEASE_SIGNOFF_THREADS ?= $(THREADS)
 RELEASE_FOLLOW_THREADS := 4
 RELEASE_DIR := $(BUILD)/release
 release_config = $(if $(filter base,$(1)),$(CONFIG),signoff/$(TOP)_$(1).toml)
 release_suffix = $(if $(filter base,$(1)),,-$(1))
+# Shell lookups of a configuration's sign-off file and target suffix
+release_table = $(foreach config,$(RELEASE_CONFIGS),$(config):$(call $(1),$(config)))
+release_lookup = $$(echo $(call release_table,$(1)) | tr ' ' '\n' | sed -n "s/^$(2)://p")
 RELEASE_LAYOUTS := $(STAMPS)/finish.done $(STAMPS)/synth.done $(STAMPS)/eco1-layout.done $(STAMPS)/eco1-synth.done \
 	$(STAMPS)/eco2-layout.done $(STAMPS)/eco2-synth.done $(STAMPS)/1ghz-finish.done $(STAMPS)/base2-finish.done \
 	$(STAMPS)/eco3-layout.done $(STAMPS)/eco3-synth.done $(STAMPS)/lp-finish.done $(STAMPS)/lp-synth.done \
@@ -936,35 +942,43 @@ release:
 	note "layouts"; \
 	$(MAKE) --no-print-directory release-layouts > $(RELEASE_DIR)/layouts.log 2>&1 \
 		|| { status=1; note "layouts FAILED"; tail -30 $(RELEASE_DIR)/layouts.log; }; \
-	note "layouts ended"; \
-	( for config in $(RELEASE_CONFIGS); do \
-		if signoff run $$(echo $(foreach config,$(RELEASE_CONFIGS),$(config):$(call release_config,$(config))) | tr ' ' '\n' \
-				| sed -n "s/^$$config://p") -j $(THREADS) --release $(SIGNOFF_ARGS) > $(RELEASE_DIR)/signoff_$$config.log 2>&1; then \
-			echo passed > $(RELEASE_DIR)/signoff_$$config.state; \
-		else \
-			echo FAILED > $(RELEASE_DIR)/signoff_$$config.state; \
-		fi; \
-	done ) & signoffs=$$!; \
-	for config in $(RELEASE_CONFIGS); do \
-		while [ ! -f $(RELEASE_DIR)/signoff_$$config.state ]; do sleep 20; done; \
+	note "layouts ended; sign-off streams $(RELEASE_STREAMS) at $(RELEASE_SIGNOFF_THREADS) threads each"; \
+	streams=""; \
+	for stream in $(RELEASE_STREAMS); do \
+		( for config in $$(echo $$stream | tr , ' '); do \
+			if signoff run $(call release_lookup,release_config,$$config) -j $(RELEASE_SIGNOFF_THREADS) --release \
+					$(SIGNOFF_ARGS) > $(RELEASE_DIR)/signoff_$$config.log 2>&1; then \
+				echo passed > $(RELEASE_DIR)/signoff_$$config.state; \
+			else \
+				echo FAILED > $(RELEASE_DIR)/signoff_$$config.state; \
+			fi; \
+		done ) & streams="$$streams $$!"; \
+	done; \
+	pending="$(RELEASE_CONFIGS)"; \
+	while [ -n "$$(echo $$pending)" ]; do \
+		config=""; \
+		for candidate in $$pending; do \
+			if [ -f $(RELEASE_DIR)/signoff_$$candidate.state ]; then config=$$candidate; break; fi; \
+		done; \
+		if [ -z "$$config" ]; then sleep 20; continue; fi; \
+		pending=$$(echo $$pending | tr ' ' '\n' | { grep -vx "$$config" || true; } | tr '\n' ' '); \
 		note "sign-off of $$config $$(cat $(RELEASE_DIR)/signoff_$$config.state): $$(tail -1 $(RELEASE_DIR)/signoff_$$config.log)"; \
 		[ "$$(cat $(RELEASE_DIR)/signoff_$$config.state)" = passed ] || status=1; \
-		suffix=$$(echo $(foreach config,$(RELEASE_CONFIGS),$(config):$(call release_suffix,$(config))) | tr ' ' '\n' \
-			| sed -n "s/^$$config://p"); \
+		suffix=$(call release_lookup,release_suffix,$$config); \
 		for step in own-checks$$suffix handoff$$suffix handoff-readback$$suffix; do \
-			if $(MAKE) --no-print-directory $$step THREADS=$(RELEASE_FOLLOW_THREADS) > $(RELEASE_DIR)/$${step}.log 2>&1; then \
-				note "$$step passed: $$(grep -h ' passed, \| PASS$$\|^readback: PASS' $(RELEASE_DIR)/$${step}.log | tail -1)"; \
+			if $(MAKE) --no-print-directory $$step THREADS=$(RELEASE_FOLLOW_THREADS) > $(RELEASE_DIR)/$$step.log 2>&1; then \
+				note "$$step passed: $$(grep -h ' passed, \| PASS$$\|^readback: PASS' $(RELEASE_DIR)/$$step.log | tail -1)"; \
 			else \
-				status=1; note "$$step FAILED"; tail -20 $(RELEASE_DIR)/$${step}.log; \
+				status=1; note "$$step FAILED"; tail -20 $(RELEASE_DIR)/$$step.log; \
 			fi; \
 		done; \
 	done; \
-	wait $$signoffs; \
+	wait $$streams; \
 	for step in check-abstract-eco2 check-abstract check-abstract-base2 check-abstract-eco3 check-abstract-lp; do \
-		if $(MAKE) --no-print-directory $$step > $(RELEASE_DIR)/$${step}.log 2>&1; then \
-			note "$$step passed: $$(tail -1 $(RELEASE_DIR)/$${step}.log)"; \
+		if $(MAKE) --no-print-directory $$step > $(RELEASE_DIR)/$$step.log 2>&1; then \
+			note "$$step passed: $$(tail -1 $(RELEASE_DIR)/$$step.log)"; \
 		else \
-			status=1; note "$$step FAILED"; tail -20 $(RELEASE_DIR)/$${step}.log; \
+			status=1; note "$$step FAILED"; tail -20 $(RELEASE_DIR)/$$step.log; \
 		fi; \
 	done; \
 	note "ended with status $$status"; \
@@ -976,19 +990,18 @@ release:
 signoff: $(RELEASE_LAYOUTS)
 	@status=0; \
 	for config in $(RELEASE_CONFIGS); do \
-		signoff run $$(echo $(foreach config,$(RELEASE_CONFIGS),$(config):$(call release_config,$(config))) | tr ' ' '\n' \
-			| sed -n "s/^$$config://p") -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) --no-print-directory own-checks$$(echo $(foreach config,$(RELEASE_CONFIGS),$(config):$(call release_suffix,$(config))) \
-			| tr ' ' '\n' | sed -n "s/^$$config://p") || status=1; \
+		signoff run $(call release_lookup,release_config,$$config) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) --no-print-directory own-checks$(call release_lookup,release_suffix,$$config) || status=1; \
 	done; \
 	exit $$status
 
 # CI
 # The testbench, its mutants and the project lock run beside the flow. The placed design
 # then goes through equivalence, the early sign-off, the floorplan check and the own
-# checks that need no routing. The second base is then placed with its spares, and its
-# placed design goes through the early sign-off, the floorplan check and the scan shift.
-# A step that cannot run because the flow stopped counts as failed.
+# checks that need no routing. The second base and the low-power derivative are then
+# placed with their spares, and each placed design goes through the early sign-off, the
+# floorplan check and the scan shift. A step that cannot run because the flow stopped
+# counts as failed.
 ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
@@ -1074,6 +1087,20 @@ ci:
 	for step in early-base2 check-floorplan-base2 check-scan-base2; do \
 		if [ $$flow = 0 ]; then \
 			failed=$$((failed + 1)); echo "ci: $$step FAILED (no placed second base)"; \
+		elif $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "ci: $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+		fi; \
+	done; \
+	if $(MAKE) --no-print-directory lp-place; then \
+		passed=$$((passed + 1)); echo "ci: lp-place passed"; flow=1; \
+	else \
+		failed=$$((failed + 1)); echo "ci: lp-place FAILED"; flow=0; \
+	fi; \
+	for step in early-lp check-floorplan-lp check-scan-lp; do \
+		if [ $$flow = 0 ]; then \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED (no placed derivative)"; \
 		elif $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); echo "ci: $$step passed"; \
 		else \
