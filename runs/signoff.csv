@@ -98,16 +98,16 @@ lemon_ipf_eco3,wire_length_um,446310
 lemon_ipf_lp,bench_latency_cycles,11
 lemon_ipf_lp,bench_lookups_per_100_cycles,200
 lemon_ipf_lp,bench_prefetches_per_100_cycles,200
-lemon_ipf_lp,cell_area_um2,8167.91
+lemon_ipf_lp,cell_area_um2,8092.24
 lemon_ipf_lp,core_area_um2,34991.8
 lemon_ipf_lp,die_area_um2,36726.9
 lemon_ipf_lp,excepted_endpoints,2164
 lemon_ipf_lp,exceptions,14
-lemon_ipf_lp,hold_slack_ns,0.009179
+lemon_ipf_lp,hold_slack_ns,0.011066
 lemon_ipf_lp,max_delays_ns,11.611
 lemon_ipf_lp,period_ns,1.111
-lemon_ipf_lp,power_mw,44.8082
-lemon_ipf_lp,setup_slack_ns,0.042506
+lemon_ipf_lp,power_mw,44.8552
+lemon_ipf_lp,setup_slack_ns,0.054243
 lemon_ipf_lp,synth_cells,44302
 lemon_ipf_lp,timed_endpoints,45674
-lemon_ipf_lp,wire_length_um,428779
+lemon_ipf_lp,wire_length_um,435647
