@@ -915,10 +915,13 @@ handoff-readback-lp:
 # each configuration as its sign-off ends and runs its own checks, its hand-off views and
 # their read-back against that sign-off. The abstracts of the layouts in release 1.1's
 # outline are compared with release 1.1's at the end. Every part runs whatever the others'
-# verdicts, and each part's verdict and time are in build/release/summary.
+# verdicts, and each part's verdict and time are in build/release/summary. A sign-off took
+# 33.4 minutes and 13.6 GB at 4 threads and 25.9 minutes and 23 GB at 8 (runs record 42), so
+# two streams at 4 threads finish the seven sooner than one at 8 and fit the machine's
+# 15 cores and 47 GB beside the follower's 4 threads.
 RELEASE_CONFIGS := base eco1 eco2 1ghz base2 eco3 lp
-RELEASE_STREAMS ?= base,eco1,eco2,1ghz,base2,eco3,lp
-RELEASE_SIGNOFF_THREADS ?= $(THREADS)
+RELEASE_STREAMS ?= base,eco1,eco2,1ghz base2,eco3,lp
+RELEASE_SIGNOFF_THREADS ?= 4
 RELEASE_FOLLOW_THREADS := 4
 RELEASE_DIR := $(BUILD)/release
 release_config = $(if $(filter base,$(1)),$(CONFIG),signoff/$(TOP)_$(1).toml)
