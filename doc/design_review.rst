@@ -486,3 +486,101 @@ verification plan. Sign-off checks are named by the command's check names.
        says that station 3 has no ``ring_clk`` spare flop left.
      - ``+test=ring_regs`` and ``+test=training_loop``; the interface,
        section Incompatibilities of release 2.1
+
+Low-power derivative (release 3.0)
+==================================
+
+The plan of the low-power derivative had its own review, whose findings are
+numbered D1 to D8 again. They are listed here apart from the plan's D1 to D8
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The 46.0 mW goal rested on the macro change alone, 45.70 to 45.86 mW
+       by estimate, and on the views' power per clock edge whatever the
+       width, of which 0.52 mW is leakage that a real macro would not save.
+     - serious
+     - The goal stays. The first routed layout's power report was read by
+       group and led to two logic changes, each measured: the read-data
+       clock gate (0.56 mW) and BUFx4 macro clock buffers (0.17 mW). The
+       saving is quoted as the views' figure with the leakage part named.
+     - sign-off ``power`` and ``goals``; power by group before and after
+       each change (runs record 41)
+   * - D2
+     - The second base's spare placement cannot meet 30 um beside an 84 um
+       macro: one channel group near mid-height, clusters below the lowest
+       macro's foot, channels found only between 256x64 macros.
+     - serious
+     - A channel group for about every 40 um of channel height, channels
+       found between any two footprint macros whose pins face each other,
+       and each cluster below the foot of the macro above it.
+     - ``check-spares-lp``: 23.14 um to a spare gate and 24.30 um to a spare
+       flop on the final layout (runs record 42)
+   * - D3
+     - The locked testbench counts twelve 256x64 macro clock pins and five
+       pin kinds, so the derivative fails its macro clock check, and a bind
+       for the new master would never be reported.
+     - serious
+     - ``lp/tb.patch`` changes only the tally: four and four footprint pins,
+       one kind more. The new master's bind is a file of its own that the
+       layout's list of macro masters brings in.
+     - ``check-macro-clocks`` in ``own-checks-lp`` (four pins of each
+       footprint kind, no violation); it fails on a wrapper with its gate
+       bypassed and on the derivative without the new bind
+   * - D4
+     - The 256x128 macro would lose the typical-only derate without a
+       message, 10.9 ps optimistic at SS against +7.6 ps of hold margin.
+     - serious
+     - ``constraints/lp`` names the new master. The floorplan stops when a
+       macro master of the netlist is missing from the layout's list or from
+       the derated cells. The released constraints are unchanged.
+     - the derivative's floorplan log and the sign-off's ``slack`` and
+       ``sdc``; the released layouts still equal their checksums
+   * - D5
+     - A seventh configuration would end the release run at 270 to 290
+       minutes against 270.
+     - serious
+     - One sign-off timed at eight threads (25.9 minutes) and at four
+       (33.4 minutes). Every layout is built first at pinned thread counts,
+       the sign-offs run in two streams of four threads side by side, and a
+       follower runs each configuration's own checks, hand-off and read-back
+       as its sign-off ends.
+     - the timings in runs record 42 and the release run's times in its
+       record
+   * - D6
+     - The ring spare flops came out RVT, and neither ``dont_touch`` nor
+       ``dont_use`` could hold them in L without side effects.
+     - minor
+     - They are set back to L after the clock tree and its repairs and again
+       before detailed routing, and the spare check requires L. Each ring
+       group's two reset flops stand at opposite corners; one of them, whose
+       pins are tied, still shows markers of two rules that no other cell
+       breaks (open, runs record 42).
+     - ``check-spares-lp`` with ``SPARES_RING_FLAVOUR=L``, and its faulty
+       copy with one ring spare flop swapped to R
+   * - D7
+     - Several lists of the three macro masters (floorplan, its check,
+       settings, GDS merge, hand-off read-back, macro models) fail on a new
+       master.
+     - minor
+     - One list per layout in the Makefile (``MACRO_MASTERS``, the
+       derivative's ``LP_MACRO_MASTERS``), exported to synthesis, the
+       equivalence script, the layout scripts, the platform's GDS merge
+       technology, the hand-off read-back, the macro models and the macro
+       clock binds.
+     - ``make lp-finish``, ``handoff-readback-lp``; the released layouts
+       rebuilt with the list equal their checksums
+   * - D8
+     - The requirements name three 256x64 macros per bank and sixteen macros.
+     - minor
+     - The specification's section Low-power derivative and the README state
+       the departure (twelve macros) and its reason.
+     - the specification, section Low-power derivative

@@ -736,6 +736,64 @@ function.
      - 1.39%, 1.42%
      - 1.39%, 1.42%
 
+Release 3.0
+===========
+
+Release 3.0 is the low-power derivative (``lemon_ipf_lp``): release 2.1's
+function with each footprint bank on one 256x64 and one 256x128 macro (the
+specification, section Low-power derivative). It replaces release 2.1 at the
+chip with the same outline, pins, pin order, feed points and grid pitch, and
+its abstract has release 1.1's outline and pins (``make check-abstract-lp``);
+only the obstructions over the macros differ. The interface is release
+2.1's, without a new row.
+
+It is a new layout, not an ECO, so every mask is made again. Its twelve
+macros (four ``fakeram_256x64``, four ``fakeram_256x128`` and the four register
+files) are not the sixteen of the requirements: a chip that places the
+block's macros from its own list must add the 256x128 macro's views (LEF,
+Liberty, model) and drop four 256x64. The views are taken together from
+``build/lp/handoff/`` (``make handoff-lp``, read back by ``make
+handoff-readback-lp``), whose platform folder's GDS merge technology names
+the new macro's LEF. The derivative's spares and locked decap make it a base
+for metal-only ECOs of its own.
+
+The power figure is the kit's views' figure. The views charge 1.345 pJ for
+every macro clock edge and 128.9 uW of leakage a macro, whatever its width,
+so the 0.52 mW of macro leakage that the derivative saves would not be saved
+by real macros, and a real 256x128 macro draws more for each access than a
+256x64. A chip-level power budget should take the derivative's macro power
+from the real macros' data, and the logic part (clock tree, flops, other
+logic) from the table below.
+
+.. list-table:: Release 3.0 at the chip (runs record 42)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``lemon_ipf_lp``
+     - ``lemon_ipf_eco3``
+   * - setup at SS, hold at FF
+     - +54.2 ps, +11.1 ps
+     - +72.3 ps, +7.6 ps
+   * - mean clock arrival at the clk registers, SS
+     - 300.8 ps
+     - 297.8 ps
+   * - mean clock arrival at the ring_clk registers, SS
+     - 153.1 ps
+     - 147.2 ps
+   * - port skew at SS
+     - 7.7 ps (bar 55.6)
+     - 21.3 ps (bar 55.6)
+   * - power at TT in the workload
+     - 44.86 mW (goal at most 46.0)
+     - 49.94 mW
+   * - of it clock tree, flops, other logic
+     - 2.42, 4.22, 3.06 mW
+     - 2.74, 4.83, 3.08 mW
+   * - static IR drop, VDD and VSS
+     - 1.39%, 1.42%
+     - 1.39%, 1.42%
+
 Known limits
 ============
 

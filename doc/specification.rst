@@ -2459,3 +2459,198 @@ are those of the second base.
 Only metal and via masks change: the XOR of the two GDS files differs on V1
 and M2 to M7 with their vias, 12 layers, and on nothing below M2 but V1 (runs
 record 38). The integration notes list the masks to make again.
+
+Low-power derivative
+====================
+
+The low-power derivative (release 3.0, ``lemon_ipf_lp``) is release 2.1's
+function with each footprint bank on one 256x64 macro and one 256x128 macro,
+laid out again in release 2.1's outline, pins and grid, with spares and decap
+as in the second base. It is a drop-in replacement for release 2.1 at the
+chip.
+
+Its aim is power. In the workload, 39.3 of release 2.1's 49.94 mW are in the
+macros, and every lookup, training read and write clocks all three macros of
+its bank. A 256x128 macro (``fakeram_256x128``, 16.72 x 84.0 um, two 256x64
+stacked) has the same timing and the same energy per clock edge as a 256x64
+in the kit's views, so a bank of one macro of each width reads the same 192
+bits with two clock edges instead of three.
+
+The derivative therefore has twelve macros, not the sixteen of the
+requirements (three 256x64 per bank): four 256x64, four 256x128 and the four
+register files. The departure is on purpose, for the power that the views
+give. The table's organization, contents and timing are unchanged: a bank is
+still one 256-entry table of 192-bit words read and written in one access.
+
+What changed in the RTL
+-----------------------
+
+``lp/rtl.patch`` is applied after the ECO 1, ECO 2 and ECO 3 patches to a copy
+under ``build/lp``. It adds ``ipf_sram_1rw_256x128``, the wrapper of the new
+macro, with its own clock gate and test enable as the 256x64 wrapper has.
+``ipf_footprint_bank`` takes word 0 (tag, confidence and offsets) from a
+256x64 wrapper and words 1 and 2 (the four line footprints) from a 256x128
+wrapper, both on the bank's address, enables and write data.
+
+The patch also puts each bank's read-data register on a clock gate of its
+own, whose enable is a flop of ``ce & !we`` and which ``scan_en`` opens in
+shift. The macros change their output only at a read and hold it until the
+next, so the register, which loaded every cycle, takes a new value only in
+the cycle after a read. From a bank's first read on, the register holds the
+same value in every cycle as before, and before it both are unknown. Nothing
+changes at the ports or in any other register, so the interface gains no
+row. The reason and the saving are in runs record 41.
+
+The project has its own simulation model of the new macro
+(``lp/fakeram_256x128.v``) with the behaviour of the 256x64 model: a write
+replaces the word, a read gives the old word and holds it until the next
+read, and contents start unknown. The testbench is release 2.1's except for
+the tally of macro clock pins that its gate checkers watch (``lp/tb.patch``:
+four 256x64 and four 256x128 pins, one kind more).
+
+Macros and floorplan
+--------------------
+
+.. list-table:: Macros of the derivative
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Macro
+     - Count
+     - Use and place
+   * - ``fakeram_256x128``
+     - 4
+     - words 1 and 2 of each bank; two mirrored pairs at the sides, from core
+       x = 41.8 um in the west and mirrored in the east, flush with the north
+       edge, reaching down to 49.92 um
+   * - ``fakeram_256x64``
+     - 4
+     - word 0 of each bank; a row of two mirrored pairs over the register
+       files, flush with the north edge
+   * - ``fakeregfile_128x64``
+     - 2
+     - filter, as before
+   * - ``fakeregfile_64x64``
+     - 2
+     - queue, as before
+
+Release 1.0's row of mirrored pairs does not carry over. A tall macro over
+the centre would reach 5.9 um below the register files' top (55.78 um), and
+one at the west end would stand beside the west edge's clock, reset and ring
+pins. The tall macros therefore stand at the sides, 40 um or more from the
+west edge and clear of the register files, and the short ones over the
+register files. Every macro's pins face a channel of 8 um shared with a
+macro of the same master, where its read-data bits sit, and word 0, which the
+hit compare reads, comes from the centre of the north edge. The second
+arrangement, laid out for the comparison, put each bank's two macros on one channel; it timed
+56 ps worse at placement, needed a third more hold cells and drew 0.28 mW
+more (runs record 40).
+
+``flow/lp.tcl`` places the macros by query and master and holds the settings
+that differ from the second base's. The register files, their M3 track
+alignment, the pins, the outline and the power grid come from the same
+scripts as before. The macro grid of the footprint macros covers both masters
+with the same M5 straps, and the grid's share of the M6 and M7 tracks is
+unchanged. ``constraints/lp`` derates the new macro as typical-only, as the
+others, and the flow stops at the floorplan when a macro master of the
+netlist is missing from the layout's list or from the derated cells, since a
+master that the derate misses would be timed at the cells' 5% without a
+message. The released layouts' constraints are unchanged.
+
+Spares and decap
+----------------
+
+The derivative carries spares and locked decap so that it is itself a base
+for metal-only ECOs, with the second base's kinds of group and its spacing
+bar of 30 um from every ``clk`` register to a spare gate and to a spare flop.
+Two of the second base's placement rules change for the tall channels:
+
+- a pin channel gets a group for about every 40 um of its height, so each
+  channel between two 256x128 macros has two and each between two 256x64
+  macros one;
+- a cluster stands below the foot of the macro above its lattice point,
+  or anywhere where no macro is overhead, instead of below the lowest macro's
+  foot.
+
+Each ring station group puts its two DFFASRHQNx1 at opposite corners of
+the group, two columns apart. In the first routed layout ring group 3's two
+flops stood row on row and showed markers of two rules (LIG.SDT.S.8 and
+V1.S.4) that no other cell of the layout breaks. Apart, one of them still
+shows one LIG.SDT.S.8 and two V1.S.4 markers beside the vias of its tied
+pins, so the markers come with that flop's pin access rather than with the
+two flops side by side; this is open (runs record 42). The flops are set back to L after the
+clock tree and its repairs and again before detailed routing, since the
+timing-driven placement gives them another flavour and a ``dont_touch`` on
+a sink would stop the tree builder; the spare check requires L.
+
+.. list-table:: Spares of the derivative and of the second base
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Derivative
+     - Second base
+   * - spare cells, groups
+     - 542, 40 (30 clusters, 6 channel groups, 4 ring groups)
+     - 606, 44 (34 clusters, 6 channel groups, 4 ring groups)
+   * - gates, ``clk`` flops, ``ring_clk`` flops
+     - 428, 66, 8 (L)
+     - 480, 74, 8 (R)
+   * - spacing to a spare gate, to a spare flop
+     - 23.14 um, 24.30 um
+     - 21.95 um, 24.89 um
+
+The derivative needs fewer clusters because its logic packs between the tall
+pairs. Its spares serve the same changes as the second base's: one of ECO 2's
+size in any unit.
+
+Power
+-----
+
+The power in the workload at TT fell from 49.94 mW (release 2.1) to
+44.86 mW on the final layout (runs record 42), against the goal of 46.0 mW.
+Runs record 41 gives the power by group before and after each change:
+
+.. list-table:: Power by group (mW), release 2.1 and the derivative
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Release 2.1
+     - Derivative
+   * - footprint macros (leakage)
+     - 12.46 (1.55)
+     - 8.32 (1.03)
+   * - filter and queue macros
+     - 5.63
+     - 5.63
+   * - locked macro power
+     - 21.20
+     - 21.20
+   * - clock tree
+     - 2.74
+     - 2.42
+   * - flops
+     - 4.83
+     - 4.22
+   * - other logic
+     - 3.08
+     - 3.06
+   * - total
+     - 49.94
+     - 44.86
+
+Three changes give it: the bank change (4.40 mW, of it 4.15 mW in the
+footprint macros), the read-data clock gate (0.56 mW) and the macro clock
+buffers, which are BUFx4 in place of BUFx12f since each drives one pin a few
+micrometres away (0.17 mW). Moving the ring groups' flops apart gave the
+final layout another clock tree, 0.05 mW above the layout before it.
+
+The macro saving is the kit's views' figure, not a silicon estimate. The
+views charge 1.345 pJ for each edge on a macro clock pin and 128.9 uW of
+leakage a macro, whatever its width. A real 256x128 macro would draw more for
+each access than a 256x64 and leak about twice as much, so of the 4.15 mW,
+the 0.52 mW of leakage would not be saved on silicon, and the access part
+would shrink by less than the views show. The locked macro power of the
+limits counts a 256x128 macro as two 256x64 (3.0 mW), so the IR drop budget
+does not shrink with the macro count.

@@ -948,3 +948,71 @@ bound to the RTL's names (the equivalence check proves the netlist equal to
 the RTL's synthesis instead); and lookups meeting write-backs in the
 full-buffer case, because the model does not arbitrate training against
 lookups.
+
+Low-power derivative
+====================
+
+The derivative runs release 2.1's bench and model on its RTL under
+``build/lp/source`` (``make lp-source``). ``lp/tb.patch`` changes only the
+tally of the macro clock pins that the gate checkers watch: four 256x64 and
+four 256x128 pins, one kind more. Nothing of the workload, stimulus or
+scoreboard changes, so the power workload is release 2.1's. The new macro's
+model (``lp/fakeram_256x128.v``) behaves as the 256x64 model does.
+
+The read-data clock gate keeps every register's value from a bank's first
+read on, by the macros' behaviour: their output changes only at a read. That
+argument, the bench at the ports and the gate-level runs cover it; no proof
+compares the derivative's registers with release 2.1's, since the two
+netlists have different macros.
+
+.. list-table:: Checks of the derivative
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it adds for the derivative
+   * - ``ci-bench-lp``
+     - the sign-off's lock, design, bench, coverage and mutants on the
+       derivative's RTL, in CI
+   * - ``check-floorplan-lp``
+     - four macros of each footprint master in MY and R0 pairs of one master
+       on shared channels, flush with the north edge, the tall ones 40 um or
+       more from the west edge and clear of the register files; in CI. It
+       fails on the arrangement with one channel for each bank (runs record
+       40).
+   * - ``early-lp``, ``check-scan-lp``
+     - the placed design's constraints and taps, and the scan shift through
+       every chain, in CI
+   * - ``check-macro-clocks``
+     - the gate check with the new master's bind, four pins of each
+       footprint kind
+   * - ``check-spares-lp``
+     - the second base's spare rules with the ring spare flops required in
+       L, on the final layout and on three faulty copies (a gate output
+       connected, a flop D untied, a ring spare flop in R), each failing on
+       its rule
+   * - ``check-writeback-cycle``
+     - ECO 3's exact-cycle checker on the derivative's sources
+   * - other own checks
+     - SLVT share, grid share, no M8, M9, V7 or V8 shapes, feed points, scan
+       shift, reset check and ECO 2's clear path, as for the second base
+
+Results of the derivative
+-------------------------
+
+The development sign-off of the final layout (runs record 42) passed the
+bench with every test at RTL and on the routed netlist from four start states,
+coverage of 99.79% of lines and 99.63% of branches, 30 of 30 mutants and 20 of
+20 control mutants caught (one control mutant set aside by the check's rule),
+and the equivalence of the routed netlist with the derivative's synthesis
+(135 outputs, 10,791 register next states, 1,436 macro inputs). The own checks
+of the derivative passed 10 of 10 on that layout, the spare check's three
+faulty copies each failing on its rule. CI runs ``ci-bench-lp`` and places
+the derivative for its early sign-off, floorplan and scan checks; it passed
+on commit d969bea (24 of 24). Release 3.0's run repeated the sign-off and
+the own checks from a clean checkout (runs record 43).
+
+These are not covered: a proof that the derivative's registers equal release
+2.1's in every cycle (the two netlists have different macros, so the
+equivalence check compares the derivative only with its own synthesis), and
+the register values before a bank's first read, which are unknown in both.

@@ -270,3 +270,30 @@ that figure.
      - 0
      - 0
      - 8,241
+   * - 40 derivative: macro arrangement, banks against rows, at placement and to GDS
+     - 47208b5
+     - placement, layout
+     - +84.1 at placement (banks: +28.5)
+     - 0
+     - -
+     - 0
+     - -
+     - -
+   * - 41 derivative: power by group, bank change, read-data clock gate, macro clock buffers
+     - 699b39f
+     - sign-off power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 42 derivative: development sign-off at 8 and 4 threads, ring spare flops apart
+     - 415700d
+     - sign-off, own checks
+     - +54.2
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 8,092
