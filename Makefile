@@ -1265,6 +1265,10 @@ check-release-checksums-base2:
 check-release-checksums-eco3:
 	$(PYTHON) checks/layout_checksums.py $(ECO3_LAYOUT)/final.def $(ECO3_LAYOUT)/final.gds runs/release-2.1-eco3.sha256
 
+# The derivative against release 3.0's record
+check-release-checksums-lp:
+	$(PYTHON) checks/layout_checksums.py $(LP_LAYOUT)/final.def $(LP_LAYOUT)/final.gds runs/release-3.0-lp.sha256
+
 # The abstracts of the grade and of ECO 2 against release 1.1's: only the obstructions may differ
 ABSTRACT_REFERENCE ?= $(ECO1)/handoff/$(TOP).lef
 ABSTRACT ?= $(GHZ)/handoff/$(TOP).lef
@@ -1537,7 +1541,7 @@ own-checks-lp: $(STAMPS)/lp-finish.done $(STAMPS)/lp-source.done
 		CLEAR_PATH_LAYOUT=$(LP_LAYOUT)/final.odb CLEAR_PATH_SPEF=$(LP_LAYOUT)/final.spef \
 		WRITEBACK_CYCLE_DESIGN=$(LP)/design.json WRITEBACK_CYCLE_SOURCE=$(LP_SOURCE) \
 		OWN_CHECKS="check-slvt check-grid check-gds check-reset-x check-macro-clocks check-scan check-feed-points \
-			check-clear-path check-spares-lp check-writeback-cycle"
+			check-clear-path check-release-checksums-lp check-spares-lp check-writeback-cycle"
 
 # Known risks
 # Track use of M6 and M7 around the macro row, the retire line fan-out and the lower
