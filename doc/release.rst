@@ -2,6 +2,80 @@
 Lemon-IPF release notes
 ============================
 
+Release 3.0
+===========
+
+Release 3.0 adds the low-power derivative, ``lemon_ipf_lp``: release 2.1's
+function with each footprint bank on one 256x64 macro (word 0) and one
+256x128 macro (words 1 and 2), laid out again in release 2.1's outline, pins
+and grid, with spares and locked decap so that it can take metal-only ECOs
+of its own. A bank access now clocks two macros instead of three, each
+bank's read-data register takes a clock edge only in the cycle after a read,
+and the macro clock buffers are the smallest clock buffer. In the power
+workload the block draws 44.86 mW against release 2.1's 49.94 mW, below the
+goal of 46.0 mW. That is the kit's views' figure, and 0.52 mW of it is macro
+leakage that real macros would not save (the integration notes, section
+Release 3.0). The block has twelve macros instead of sixteen, a departure
+from the requirements made for this power (the specification, section
+Low-power derivative).
+
+Nothing changes at the ports or in the registers, so the interface and the
+software are release 2.1's. The layout is new, so every mask is made again.
+
+Release 3.0 is built from commit 415700d by ``make release`` (release 3.0's
+run, runs record 43). The run builds releases 1.0, 1.1, both release 1.3
+layouts, the second base and ECO 3 again and checks each against its
+recorded checksums, builds the derivative, signs off the seven
+configurations with the release bars in two streams of four threads, runs
+the own checks on the seven layouts, writes and reads back the seven sets of
+hand-off views, and compares five abstracts with release 1.1's. It ran 154
+minutes and gave SIGNOFF PASS for all seven. The derivative's checksums are
+in ``runs/release-3.0-lp.sha256``.
+
+Views
+-----
+
+``make handoff-lp`` writes ``build/lp/handoff/`` with the same files as
+release 2.1, the new macro's LEF named in the platform folder's GDS merge
+technology. The abstract has release 1.1's outline and 464 pins.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``lemon_ipf_lp`` (runs records 42 and 43)
+     - ``lemon_ipf_eco3`` (release 2.1)
+   * - setup at SS, hold at FF
+     - +54.2 ps, +11.1 ps
+     - +72.3 ps, +7.6 ps
+   * - power at TT in the workload (goal at most 46.0 mW)
+     - 44.86 mW
+     - 49.94 mW
+   * - of it footprint macros (leakage), clock tree, flops, other logic
+     - 8.32 (1.03), 2.42, 4.22, 3.06 mW
+     - 12.46 (1.55), 2.74, 4.83, 3.08 mW
+   * - static IR drop, VDD and VSS
+     - 1.39%, 1.42%
+     - 1.39%, 1.42%
+   * - macros
+     - 12: four 256x64, four 256x128, four register files
+     - 16
+   * - spares, spacing to a spare gate and to a spare flop
+     - 542, 23.14 um, 24.30 um
+     - 606, 34 of them in use; 21.95 um, 24.89 um
+   * - placed cells
+     - 51,157
+     - 52,834
+
+Open in this release: ring group 3's tied spare reset flop still shows
+markers of two DRC rules that no other cell of the derivative breaks (one
+LIG.SDT.S.8, two V1.S.4; not judged by the sign-off), and no proof compares
+the derivative's registers with release 2.1's (runs record 42).
+
 Release 2.1
 ===========
 

@@ -114,7 +114,10 @@ so the sign-off does not judge them.
 
 GATE.S.1 (44 markers, on ``OA332x1`` and ``AO332x1`` in R) and
 GATE.ACTIVE.S.4 (2, on ``AO211x2``) lie on logic cells, not on spares; both
-rules are on the sign-off's list of rules that stock blocks break.
+rules are on the sign-off's list of rules that stock blocks break. GATE.S.1
+is the sixteenth rule: ECO 3's layout shows none in release 3.0's run (runs
+record 43), where its fifteen rules include GATE.ACTIVE.S.4 (2), LIG.SDT.S.8
+(2) and V1.S.4 (4).
 
 Own checks
 ----------

@@ -297,3 +297,12 @@ that figure.
      - 0
      - 0
      - 8,092
+   * - 43 release 3.0: SIGNOFF PASS for all seven configurations with the release bars, in 154 minutes
+     - 415700d
+     - sign-off, own checks, hand-off of all seven
+     - +54.2 (ECO 3: +72.3, second base: +72.6, 1.3 at 900 MHz: +41.1, 1 GHz: +43.6 at 1.000 ns, 1.0: +67.5)
+     - 0
+     - +11.1 (ECO 3: +7.6, second base: +7.8, 1.3 at 900 MHz: +10.1, 1 GHz: +13.4, 1.0: +9.3)
+     - 0
+     - 0
+     - 8,092
