@@ -108,7 +108,9 @@ Clocks and resets
      - 10 ns (100 MHz)
 
 The two clocks are independent, and the block needs no phase relation between
-them. Both clocks must run while either reset is asserted.
+them. Both clocks must run while either reset is asserted. Outside reset
+either clock may stop. While ``ring_clk`` stands the clk domain keeps its
+control copy, and while ``clk`` stands reads return the last snapshot.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and may be asserted
 and released at any time, each alone or both together. Each pulse must last at
@@ -812,7 +814,7 @@ Known limits
   delay the fetch unit.
 * The first-line latency of 11 or 12 cycles holds only for a lookup without a
   bank conflict, whose lines were not requested recently, with ``pf_ready``
-  high.
+  high and at most one line in the hit's lane from its target's cycle on.
 * After a reset of the clk domain, lookups start only once the ring domain has
   copied its control values across, so ``ring_clk`` must run and the ring
   domain must be out of reset.

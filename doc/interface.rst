@@ -313,7 +313,8 @@ line addresses and lane 1 only odd ones.
 
 The first line of a hit is valid at the port 11 or 12 cycles after its target
 was valid at the predict port, for a lookup without a bank conflict whose
-lines were not requested recently and with ``pf_ready`` high.
+lines were not requested recently, with ``pf_ready`` high and at most one
+line in the hit's lane from its target's cycle on.
 
 Ring port
 =========
@@ -445,17 +446,22 @@ long one, without changing what the table has learnt. ``training_enable =
 0`` does not serve there, because it stops training at the retire pins, so
 the open footprints go stale and the counters stop.
 
-While the bit is in use, footprints open, are marked and close as before,
-and each closing footprint counts in ``footprints_closed``. It does not
-enter the write-back buffer and counts in ``writeback_drops`` instead.
-Footprints that were buffered before stay in the buffer, and no table read
-for a write-back is requested, so they are written after the bit clears. A
-write-back whose read was granted before completes and counts in
-``writebacks``. ``forced_grants`` counts no grant while the bit is in use.
-Lookups, expansion, the filter, the queue, the sweep and the other counters
-do not change. Dropping at the buffer's input matters: with the buffer's
-own overflow rule the short process's last four footprints would stay and
-be written after it, and the long process's would be dropped.
+The bit acts on footprints as they close, and a footprint closes only when a
+later target needs its place. The footprints still open when the bit is
+set, up to eight, are therefore dropped as they close, and those open when
+it clears are written. To keep a short process out of the table, clear the
+bit only after eight taken branches of the next phase have retired.
+
+While the bit is in use, footprints open, are marked and close as before.
+A closing footprint with at least one line counts in
+``footprints_closed``, does not enter the write-back buffer and counts in
+``writeback_drops`` instead. A footprint with no line is discarded
+uncounted, whether the bit is in use or not. Footprints that were buffered
+before stay in the buffer, and no table read for a write-back is requested,
+so they are written after the bit clears. A write-back whose read was
+granted before completes and counts in ``writebacks``. ``forced_grants``
+counts no grant while the bit is in use. Lookups, expansion, the filter, the
+queue, the sweep and the other counters do not change.
 
 The bit crosses to the clk domain with ``training_enable``, in station 3's
 control crossing. Let E be the ``clk`` edge at which the destination copy
@@ -478,6 +484,9 @@ A reset of the ring domain alone returns ``CTRL`` to ``0x1``, so write-backs
 start again within 16 ring cycles after the ring domain's e5. A reset of the
 clk domain alone keeps ``CTRL``, and the bit is copied again before training
 restarts.
+
+Counters
+^^^^^^^^
 
 .. list-table:: Counters
    :header-rows: 1
@@ -538,7 +547,7 @@ restarts.
    * - 3
      - ``0x10``
      - ``footprints_closed``
-     - closed footprints, whether they enter the write-back buffer or not
+     - closed footprints with at least one line
    * - 3
      - ``0x11``
      - ``writebacks``
@@ -555,10 +564,18 @@ restarts.
 
 Counters are 32 bits, count in the clk domain, reset to 0 with it and wrap. A
 read returns a snapshot of all four counters of the station, taken at one
-``clk`` cycle at most 16 ring cycles before the station answers. To read an
-exact total, stop the predict and retire streams, hold ``pf_ready`` high until
-``pf_valid`` is low on both lanes, wait 32 more ``clk`` cycles for the
-write-backs and then 16 ring cycles, and read.
+``clk`` cycle at most 16 ring cycles before the station answers. After a
+reset of the ring domain, a read answered within 16 ring cycles after its e5
+returns 0 or a snapshot taken within 16 ring cycles of the fall of
+``ring_rst_n``. From a reset of the clk domain until 32 ``clk`` cycles plus
+16 ring cycles after its e4, a read returns the last snapshot from before
+that reset.
+
+To read an exact total, stop the predict and retire streams, hold
+``pf_ready`` high for 64 x ``EXPANSION_ENTRIES`` + 300 ``clk`` cycles (748 at
+7 entries), after which expansion, the queue and the write-backs are idle,
+then wait 16 ring cycles and read. The specification, section Counters,
+derives the bound.
 
 Where requests meet
 ===================
@@ -653,7 +670,12 @@ Where requests meet
        restarts, so no footprint is buffered in between.
    * - A ring read of a counter while it counts
      - The read returns a snapshot of all four counters taken in one ``clk``
-       cycle, at most 16 ring cycles old, never a mix of two counts.
+       cycle, never a mix of two counts. It is at most 16 ring cycles old,
+       except after a reset of either domain: within 16 ring cycles after
+       the ring domain's e5 it may be 0 or taken within 16 ring cycles of
+       the fall of ``ring_rst_n``, and from a clk-domain reset until 32
+       ``clk`` cycles plus 16 ring cycles after its e4 it is the last one
+       from before that reset.
    * - A predict or retire transfer during reset or the sweep
      - Ignored. The first accepted transfer is the one valid in the cycle
        ending at edge e261 (see the specification, section Resets).

@@ -83,8 +83,9 @@ Release 2.1 adds ECO 3, ``lemon_ipf_eco3``: station 3's ``CTRL[1]``
 ``writeback_disable``, which keeps training running but stops its writes
 into the footprint table, so that software can profile a program phase or
 run a short process between two phases of a long one without changing what
-the table holds. It is the first metal-only ECO of the second base. The
-patch rewires 34 of the 606 spare cells (three flops and 31 gates) and
+the table holds, clearing the bit only after eight taken branches of the
+next phase have retired. It is the first metal-only ECO of the second base.
+The patch rewires 34 of the 606 spare cells (three flops and 31 gates) and
 routes only the 63 nets whose pins changed. No cell is added, removed, moved
 or resized, and only V1 and M2 to M7 with their vias change. The
 specification's section ECO 3 describes the patch and the spares that are
@@ -601,7 +602,8 @@ Releases
 Release 2.1 adds ECO 3, ``lemon_ipf_eco3``: station 3's ``CTRL[1]``,
 ``writeback_disable``, which keeps training running but stops its writes into
 the footprint table, so that software can profile a program phase or run a
-short process between two phases of a long one (the interface, section
+short process between two phases of a long one, clearing the bit only after
+eight taken branches of the next phase have retired (the interface, section
 Write-back disable). It is the first metal-only ECO of the second base
 (``flow/eco3.tcl``). 34 of the 606 spares are rewired (three flops and 31
 gates, each the nearest unused spare of its master), and only the 63 nets

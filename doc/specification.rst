@@ -313,9 +313,11 @@ be added on this path without giving a cycle back elsewhere.
 The latency figure is the cycle in which ``pf_valid`` first shows a line of the
 hit minus the cycle in which its target was valid. It is counted for hits
 whose lookup was not delayed by a bank conflict and none of whose lines was
-requested recently, with ``pf_ready`` high on both lanes. With ``pf_ready``
-high a lane holds at most one line, which leaves at the edge at which the next
-one is written, so the bound holds at full rate.
+requested recently, with ``pf_ready`` high on both lanes and at most one
+line in the hit's lane from its target's cycle on. Such a lane passes its
+line at the edge at which the next one is written, so the bound holds at full
+rate. A backlog left by a stall stays while lines keep arriving one a cycle,
+and a hit's first line then waits behind it.
 
 Bank arbitration and the skid buffer
 ====================================
@@ -384,7 +386,8 @@ Every cycle the lanes are chosen in this order:
 #. The new hits of the cycle (up to two) are assigned to the lanes still free
    and not held, each only to a lane of a parity it has lines of. The
    assignment places as many hits as possible. Among equal choices hit 0 takes
-   lane 0 rather than lane 1, and hit 0 is placed rather than hit 1. A new hit
+   lane 0 rather than lane 1, and hit 0 is placed rather than hit 1. A lone
+   hit takes lane 0 when it has lines of both parities. A new hit
    that gets no lane becomes the waiter, for the next cycle, of a lane of its
    parity that has no waiter (lane 0 first, hit 0 choosing first). If there is
    none, the hit is dropped and counted in ``late_drops``.
@@ -834,7 +837,7 @@ output register.
    * - 3
      - ``COUNT0``
      - ``footprints_closed``
-     - footprints entering the write-back buffer
+     - closed footprints with at least one line
    * - 3
      - ``COUNT1``
      - ``writebacks``
@@ -847,6 +850,30 @@ output register.
      - ``COUNT3``
      - ``forced_grants``
      - write-back reads granted with force
+
+The exact-total procedure (the interface, section Counters) holds
+``pf_ready`` high for 64 x ``EXPANSION_ENTRIES`` + 300 ``clk`` cycles after
+the last targets. Counted from the last predict target, on each lane:
+
+* Every lookup still in the pipeline has entered expansion by cycle 16: a
+  hit reaches the lane choice in cycle 6, and a skid-buffer lookup waits
+  only for training's accesses to its bank, at most eight.
+* The lines still to be emitted then lie in the expansion entries and the
+  lane's waiter, at most 64 each (a footprint has 64 lines of each parity),
+  so at most 64 x (``EXPANSION_ENTRIES`` + 1).
+* The lane emits one of them in every cycle in which it is not held. With
+  ``pf_ready`` high it is held only while its 67 places are all taken or
+  reserved, and each held cycle frees one because the port takes a line, so
+  it is held in at most 5 cycles.
+* The last line emitted is valid at the port 5 cycles after its lane choice
+  and leaves behind at most 66 lines, one a cycle.
+* The counters take the last increments at most two cycles later.
+
+The sum is less than 64 x ``EXPANSION_ENTRIES`` + 160 cycles. With the
+retire stream stopped the write-back buffer holds at most four footprints,
+since footprints are not closed by time, and their read-merge-writes end
+within 32 cycles. The procedure therefore leaves at least 140 cycles of
+margin, and a snapshot taken after it holds the final totals.
 
 Crossings
 ---------
@@ -880,6 +907,10 @@ station at once, as one 128-bit word, into a hold register and hands it over,
 and the ring side copies it into the snapshot registers. Transfers run
 continuously, so a read returns a snapshot at most 16 ring cycles old and
 never a mix of two counts. Snapshots reset to 0 with the ring domain.
+A reset of the ring domain alone leaves the clk side running, so the first
+transfer to land after the ring domain's e4 carries counts taken within 16
+ring cycles of the fall of ``ring_rst_n``, and the next one the running
+counts.
 
 After a reset of the clk domain the counter crossing waits 32 ``clk`` cycles
 before its first transfer. The reset clears the request, but the ring side may
@@ -995,7 +1026,8 @@ e260 is ignored and one valid in the cycle ending at e261 is taken.
        stays set. Within 16 ring cycles after the ring domain's e5 the
        copy equals the defaults.
      - Stations, packets in flight, ``CTRL`` (to defaults) and snapshots (to
-       0) reset. Snapshots show the running counts within 16 ring cycles.
+       0) reset. Snapshots show the running counts within 16 ring cycles
+       after e5, and 0 or counts from the fall of ``ring_rst_n`` until then.
    * - both
      - As for ``rst_n`` alone, but lookups and training stay off until the
        ring domain has left reset and every station's copy has landed.
@@ -2336,11 +2368,12 @@ ECO 3 (release 2.1, ``lemon_ipf_eco3``) adds station 3's ``CTRL[1]``
 as before, but no closed footprint enters the write-back buffer and no
 write-back read is requested, so the footprint table keeps what it has
 learnt while lookups and prefetches go on. Software uses it to profile a
-program phase, or to run a short process between two phases of a long one.
-The interface gives the exact cycle from which the bit is in use and its
-outcome against a full buffer, a write-back in flight, a forced grant and
-each reset (the interface, sections Write-back disable and Where requests
-meet).
+program phase, or to run a short process between two phases of a long one,
+clearing it only after eight taken branches of the next phase have retired,
+because the bit acts on footprints as they close. The interface gives the
+exact cycle from which the bit is in use and its outcome against a full
+buffer, a write-back in flight, a forced grant and each reset (the
+interface, sections Write-back disable and Where requests meet).
 
 ECO 3 is the first metal-only change of the second base. Every cell of the
 second base stays where it is, and the patch rewires 34 of its spare cells
@@ -2359,10 +2392,11 @@ echoes both bits, and its control crossing carries both to the clk domain.
   gated by the bit, in every use (tail, entry writes, count and the next
   request's candidate);
 - ``trn_req`` takes ``next_req`` gated by the bit;
-- ``inc_closed`` still counts every closing footprint, and ``inc_wb_drops``
-  takes the same count while the bit is set and the overflow count
-  otherwise. The buffer takes no footprint while the bit is set, so it
-  cannot overflow then.
+- ``inc_closed`` still counts every closing footprint with a line, and
+  ``inc_wb_drops`` takes the same count while the bit is set and the
+  overflow count otherwise. A footprint with no line is discarded
+  uncounted, whether the bit is in use or not. The buffer takes no
+  footprint while the bit is set, so it cannot overflow then.
 
 Dropping at the buffer's input, and not flushing the buffer, keeps the
 footprints of the long program that were buffered before the bit was set

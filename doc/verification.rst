@@ -808,10 +808,13 @@ over the ring.
        is in flight (it completes) and while the buffer is full (the
        buffered footprints stay, ``writebacks`` and ``forced_grants`` stop,
        and exactly those are written after the clear). A second program's
-       phase between two phases of a first, with the buffer drained before
-       it and the bit set during it: afterwards the first program hits with
-       the same prefetch count and the second misses, judged at the ports. A
-       write of all ones to station 3's ``CTRL`` stops write-backs.
+       phase between two phases of a first, with the first program's open
+       footprints closed and the buffer drained before it, the bit set
+       during it, and the second program's open footprints closed by eight
+       targets without lines before the bit cleared: afterwards the first
+       program hits with the same prefetch count and the second misses,
+       judged at the ports. A write of all ones to station 3's ``CTRL``
+       stops write-backs.
    * - ``+test=reset_clk``
      - Two resets of the clk domain alone in mid-traffic with the bit set:
        the bit is kept and every footprint after the sweep is dropped. A READ
