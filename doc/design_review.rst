@@ -427,10 +427,13 @@ verification plan. Sign-off checks are named by the command's check names.
        the bit clears. A flush instead drops up to four in a cycle, more
        than the 2-bit ``inc_wb_drops`` can count.
      - serious
-     - While the bit is in use a closing footprint does not enter the
-       buffer and counts in ``footprints_closed`` and ``writeback_drops``.
-       Footprints buffered before stay, no write-back read starts, and they
-       are written after the bit clears.
+     - While the bit is in use a closing footprint with at least one line
+       does not enter the buffer and counts in ``footprints_closed`` and
+       ``writeback_drops``. Footprints buffered before stay, no write-back
+       read starts, and they are written after the bit clears. Software
+       clears the bit only after eight taken branches of the next phase have
+       retired, because the eight footprints open when it clears are written
+       later.
      - ``+test=training_loop``, the second program's phase judged at the
        ports, with the counter balance at every quiet point
    * - W3

@@ -566,10 +566,10 @@ Counters are 32 bits, count in the clk domain, reset to 0 with it and wrap. A
 read returns a snapshot of all four counters of the station, taken at one
 ``clk`` cycle at most 16 ring cycles before the station answers. After a
 reset of the ring domain, a read answered within 16 ring cycles after its e5
-returns 0 or a snapshot taken within 16 ring cycles of the fall of
-``ring_rst_n``. From a reset of the clk domain until 32 ``clk`` cycles plus
-16 ring cycles after its e4, a read returns the last snapshot from before
-that reset.
+may also return 0 or a snapshot taken within 16 ring cycles of the fall of
+``ring_rst_n``. From a reset of the clk domain alone until the cleared counts
+arrive, at most 32 ``clk`` cycles plus 16 ring cycles after its e4, a read
+returns the last snapshot from before that reset.
 
 To read an exact total, stop the predict and retire streams, hold
 ``pf_ready`` high for 64 x ``EXPANSION_ENTRIES`` + 300 ``clk`` cycles (748 at
@@ -672,10 +672,11 @@ Where requests meet
      - The read returns a snapshot of all four counters taken in one ``clk``
        cycle, never a mix of two counts. It is at most 16 ring cycles old,
        except after a reset of either domain: within 16 ring cycles after
-       the ring domain's e5 it may be 0 or taken within 16 ring cycles of
-       the fall of ``ring_rst_n``, and from a clk-domain reset until 32
-       ``clk`` cycles plus 16 ring cycles after its e4 it is the last one
-       from before that reset.
+       the ring domain's e5 it may also be 0 or taken within 16 ring cycles
+       of the fall of ``ring_rst_n``, and from a reset of the clk domain
+       alone until the cleared counts arrive, at most 32 ``clk`` cycles plus
+       16 ring cycles after its e4, it is the last one from before that
+       reset.
    * - A predict or retire transfer during reset or the sweep
      - Ignored. The first accepted transfer is the one valid in the cycle
        ending at edge e261 (see the specification, section Resets).
